@@ -1,0 +1,10 @@
+# Fantail-L1D build: RTL checks, synthesis, layout and sign-off
+SHELL := /bin/bash
+ROOT := $(CURDIR)
+BUILD := $(ROOT)/build
+TOP := fantail_l1d
+
+.PHONY: all
+all: place
+
+include $(wildcard tools/*.mk murphi/*.mk)
