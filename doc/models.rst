@@ -1,0 +1,157 @@
+Protocol models
+===============
+
+We checked the ordering of misses, refills, store-through writes, credits, invalidations and queued stores in two
+Murphi models before the store queue and the miss unit were written. The L2 link model follows the messages between
+the block and its L2 slice, one operation at a time. The pipeline model follows S1, S2, S3, the merge write and the
+array arbitration cycle by cycle, because the pipeline reads the tags and the queue in one cycle and writes them a
+cycle or two later. Both are checked exhaustively by rumur. ``make model`` builds and runs them in ``build/murphi``
+(it is not part of CI), and fails on any error, deadlock, failed invariant, missing tool or a run past five minutes.
+
+Both models are finite: every run accepts a fixed number of loads, stores and outside writes and then stops. A state
+that still has work and cannot move is therefore a deadlock. Every idle field is undefined, so that equal states
+merge.
+
+L2 link model
+-------------
+
+``murphi/l2_link.m`` holds the block and the L2 as two sides that exchange messages. The block side has the lines
+of one set, the miss entries, the store queue with its credits and a single pipeline slot in which one request at a
+time reaches S3 in program order. A load in that slot waits (is replayed) while a store to its chunk is queued,
+while its line has an open miss, or while every miss entry is busy. The L2 side reads a line when it starts the
+refill, sends four beats in order with no other refill in between, performs stores in the order sent and returns
+their credits in that order, and performs writes of a second core, each followed by an invalidation and its
+acknowledge. Eviction of a valid line may happen at any time, which covers every victim choice. Allocation disable
+is covered by letting any miss start as "no install".
+
+Each line has two watched chunks, carried by beat 0 and by beat 3, so that a waiting load is answered both before
+the install and with it. A message that its receiver does not expect (a beat for no open miss, a credit with no
+store sent, a store with no free L2 buffer, an acknowledge with no invalidation) is an error.
+
+=====================================  =====  ============================================
+parameter                              value  reason
+=====================================  =====  ============================================
+lines of the set                       2      a miss and a store on different lines
+miss entries                           2      both lines missing at once
+store-queue entries                    2      a store waiting behind another
+credits                                2, 1   both: credit order, and a store out of credits
+own stores per line                    1
+second-core writes                     1      one invalidation
+loads                                  4
+=====================================  =====  ============================================
+
+The model checks the following.
+
+* Ownership: a valid line holds the L2 value or the value of a queued store to it, except while an invalidation
+  for it is on its way, and a line is never installed while it is already present.
+* Data: a load returns a value the L2 has performed, never a younger store of its own, never a value older than
+  its own earlier store to the chunk, and never one older than a write whose invalidation was acknowledged before
+  the load was accepted, or than what an earlier load of the chunk returned.
+* Order: stores reach the L2 in program order, and each credit frees the entry that the L2 performed.
+* Deadlock: every request is answered and the queue drains.
+
+It leaves out the cycle timing, the array arbitration and the pipeline replays, which the pipeline model covers,
+as well as segment operations, resets and more than one invalidation in flight.
+
+Pipeline model
+--------------
+
+``murphi/pipeline.m`` is one set with two ways. Its tables are the tags and the data of one watched chunk in each
+way, the store queue, the miss entries, the refill buffer, the replay buffer and the merge register. Each firing of
+the ``clock`` rule is one cycle, with the LSU request, a refill beat, a store credit and the pseudo-LRU choice as
+its inputs. The L2 side takes miss requests, starts refills, performs stores and sends invalidations between cycles.
+The array arbitration is as specified: the merge write, a refill beat, an invalidation's tag write, then S1 (the
+replay buffer first, then an invalidation lookup, then a new request). A request that cannot finish in S3 is
+replayed with the requests behind it, and a tag write replays S2 and S3. The only bypass is the R1 one: a store in
+S2 merges onto the chunk of a store hit in S3 on the same way, else onto the merge being written, and a load counts
+the store in S3 as queued.
+
+The watched chunk has two bytes, so that a merge onto a stale chunk loses a byte. The model starts with line 0 in
+way 0 and a line that the LSU never touches in way 1, so that the first miss has to choose a valid victim. It runs
+twice, with the watched chunk in beat 0 (written with the victim clear) and in beat 3 (written with the install).
+
+=====================================  =====
+parameter                              value
+=====================================  =====
+sets, ways                             1, 2
+lines used by the LSU                  2
+miss entries                           2
+store-queue entries, credits           2, 1
+bytes in the watched chunk             2
+stores, loads, invalidations           2, 2, 1
+=====================================  =====
+
+The model checks the following.
+
+* Data: every load returns, byte for byte, the youngest older store to it or the L2 value, taken when the load
+  was accepted. This covers hits and refill answers.
+* Ownership: a valid way holds its line as the L2 and the queued stores have it (except during its own merge
+  write), a line sits in one way at most, no line is valid while a miss on it is open, and the victims of open misses
+  differ. At an invalidation acknowledge the line is in no way and every open miss on it is "no install".
+* Order: stores enter the queue in program order after any replay, and every accepted request gets exactly one
+  response, with at most one response per cycle.
+* Deadlock: the checker runs with stuttering detection, so a state whose only successor is itself fails.
+
+It leaves out the skid buffer and port registers (a request is accepted when S1 is free and nothing waits in the
+replay buffer), more than one set, the segment buffer, the pseudo-LRU update (any allowed way may be the victim),
+beats of two refills in the refill buffer at once (the L2 starts a refill only after the last beat of the previous
+one is written), and the rate at which beats arrive. Every refill beat takes an array cycle in the model. A design
+that lets a "no install" beat that answers nothing skip its cycle is not covered.
+
+Results
+-------
+
+These are the figures of ``make model`` on 4 threads. The times leave out the compile, which takes a few minutes
+for each run.
+
+==================  ===========  ============  ========  ======
+run                 states       rules fired   time (s)  result
+==================  ===========  ============  ========  ======
+l2_link             13,887,302   47,459,143    114       passed
+l2_link_credit1     13,642,678   46,500,247    98        passed
+pipeline            3,153,342    22,296,783    87        passed
+pipeline_beat3      3,157,573    21,450,847    86        passed
+==================  ===========  ============  ========  ======
+
+Both models passed with the rules as the specification states them. They found no fault in the design, but
+several rules had to be made precise before they passed, and each is now in the specification:
+
+1. A miss waits only for older stores to its line. The miss entry records how many queue entries existed when it
+   was allocated, counts that number down with each credit, and waits while one of those entries is on its line.
+2. A store that enters the queue marks every open miss on its line "no install", sent or not, and waits for that
+   miss's last beat.
+3. When a store enters the queue in the cycle in which a "no install" refill processes its last beat, the store
+   must not be left waiting for that miss. In the model the store sees the miss as open, and the last beat clears
+   the wait of every entry, the new one included.
+4. S3 uses the miss entries and tags as they were at the start of the cycle. A miss entry that closes in that cycle
+   is not yet free for a load in S3, and the victim is chosen from the tags before any write of that cycle (a tag
+   write in that cycle replays the load anyway).
+5. An invalidation lookup is replayed by a tag write like any other request.
+6. The invalidation tag write clears the way that the lookup found. If a refill has taken that way in the meantime,
+   the new line is lost, which is safe in a store-through cache.
+7. The block may assume nothing newer of refill data than the line as the L2 read it when it started the refill.
+8. "Started after the acknowledge" means accepted at the LSU port after the cycle in which ``l2_inv_ack`` pulses.
+
+Deliberately broken copies
+--------------------------
+
+To show that each check can fail, we ran copies of the models in ``build/murphi`` with one rule removed, and one of
+them through ``make model`` as well, which then exits with an error. Each copy failed within a few seconds. Each trace was turned into a directed case in ``tests/cases`` and assigned to a testbench run.
+
+=========================================  ============================================  =======================================  ====================
+rule removed                               checker report                                case                                     run
+=========================================  ============================================  =======================================  ====================
+miss waits for older stores (link)         valid line holds neither L2 nor queued value  murphi_miss_waits_older_store            ``test=ordering``
+store marks waiting misses, not only sent  load returned a younger store                 murphi_younger_store_marks_waiting_miss  ``test=ordering``
+miss waits only for older stores (link)    deadlock                                      murphi_miss_store_no_deadlock            ``test=ordering``
+invalidation marks an open miss (link)     valid line holds neither L2 nor queued value  murphi_inv_during_refill                 ``test=invalidate``
+R1 bypass from S3 and the merge register   valid way does not hold its line              murphi_store_chunk_bypass                ``test=store_chunk``
+load counts the store in S3 as queued      load hit returned a wrong value               murphi_load_behind_store                 ``test=store_chunk``
+tag write replays S3                       valid way does not hold its line              murphi_store_victim_beat0                ``test=refill_race``
+tag write replays S2                       line valid while a miss on it is open         murphi_load_install_race                 ``test=refill_race``
+"no install" answering beat takes a cycle  two responses in one cycle                    murphi_answer_vs_hit                     ``test=ordering``
+tag write replays an invalidation lookup   open miss may still install at the ack        none                                     ``test=invalidate``
+=========================================  ============================================  =======================================  ====================
+
+The last case is harmless in data. There the miss was allocated after the invalidation had arrived, so its refill
+already carries the new line. We keep the replay because it makes the acknowledge rule hold as stated.

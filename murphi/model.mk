@@ -1,0 +1,44 @@
+# Murphi models of the L2 link and the pipeline (run by hand, not in CI)
+
+MODEL_DIR := $(BUILD)/murphi
+MODEL_TIMEOUT := 300
+MODEL_THREADS := 4
+MODEL_RUNS := l2_link l2_link_credit1 pipeline pipeline_beat3
+
+.PHONY: model
+model: $(addprefix model-,$(MODEL_RUNS))
+
+$(MODEL_DIR)/l2_link.m $(MODEL_DIR)/pipeline.m: $(MODEL_DIR)/%.m: murphi/%.m
+	mkdir -p $(@D)
+	cp $< $@
+
+# one credit, so that a store waits for a credit with another entry behind it
+$(MODEL_DIR)/l2_link_credit1.m: murphi/l2_link.m
+	mkdir -p $(@D)
+	sed 's/^  CREDIT_COUNT: 2;/  CREDIT_COUNT: 1;/' $< > $@
+	grep -q '^  CREDIT_COUNT: 1;' $@
+
+# the watched chunk in the last beat, written together with the new tag
+$(MODEL_DIR)/pipeline_beat3.m: murphi/pipeline.m
+	mkdir -p $(@D)
+	sed 's/^  WATCHED_BEAT: 0;/  WATCHED_BEAT: 3;/' $< > $@
+	grep -q '^  WATCHED_BEAT: 3;' $@
+
+# The link model ends every run, so a state with no enabled rule is a
+# deadlock. The pipeline clock always ticks, so there a stall shows up as a
+# state whose only successor is itself.
+model-l2_link model-l2_link_credit1: MODEL_DEADLOCK := stuck
+model-pipeline model-pipeline_beat3: MODEL_DEADLOCK := stuttering
+
+model-%: $(MODEL_DIR)/%.m
+	@command -v rumur > /dev/null || { echo "model: rumur is not installed (apt-get install rumur)"; exit 1; }
+	@command -v cc > /dev/null || { echo "model: no C compiler"; exit 1; }
+	rumur --threads $(MODEL_THREADS) --deadlock-detection $(MODEL_DEADLOCK) --output $(MODEL_DIR)/$*.c $<
+	cc -O2 -mcx16 -o $(MODEL_DIR)/$* $(MODEL_DIR)/$*.c -lpthread
+	@status=0; timeout $(MODEL_TIMEOUT) $(MODEL_DIR)/$* > $(MODEL_DIR)/$*.log 2>&1 || status=$$?; \
+	if [ $$status -eq 124 ]; then echo "model $*: timed out after $(MODEL_TIMEOUT) s"; exit 1; fi; \
+	if [ $$status -ne 0 ] || ! grep -q 'No error found' $(MODEL_DIR)/$*.log; then \
+	  grep -A2 'error trace for' $(MODEL_DIR)/$*.log; grep '^Rule' $(MODEL_DIR)/$*.log; \
+	  echo "model $*: FAILED (exit $$status), trace in $(MODEL_DIR)/$*.log"; exit 1; \
+	fi; \
+	echo "model $*: passed, $$(grep -E '^\s+[0-9]+ states' $(MODEL_DIR)/$*.log | sed 's/^\s*//')"
