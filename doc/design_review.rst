@@ -1,0 +1,118 @@
+==========================
+Fantail-L1D design review
+==========================
+
+The plan was reviewed against the requirements by reviewers who had no part in it. They worked concrete cases
+through it step by step, recomputed its budgets and reported only faults they could show. The plan was fixed
+before design work started, and a second review of the fixed plan found three more cases, entered as R12 to R14.
+Severity is high where a function or a target breaks, medium where a redesign or a missed closure is likely, and
+low where a rule of the PDK or the flow is broken without a functional effect.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 7 30 20
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Stores A and B to one chunk on consecutive cycles both hit. B reads the chunk in S2 while A's merge is still
+       in S3, merges onto the old data and overwrites A's bytes. A load one or two cycles behind a store reads the
+       stale chunk the same way, and its queue compare misses the store still in S3.
+     - high
+     - S2 compares set, chunk and way with the store in S3 and the merge being written. A store merges onto the
+       newest merged chunk in flight, and a load counts both as queued stores.
+     - ``test=store_chunk``, pipeline model
+   * - R2
+     - With no credits left, store S to line L waits in the queue. A younger load misses on L and its request waits
+       for S, while S at the head waits for that miss. Nothing moves and the queue fills. Reading "open" as "sent"
+       instead lets a younger store reach the L2 ahead of an older miss, so the older load gets the younger value.
+     - high
+     - Both waits are ordered by age. A miss waits only for older stores to its line, and a younger store marks
+       the miss no-install and waits for its refill.
+     - L2 link model (deadlock, load value), ``test=ordering``
+   * - R3
+     - A store hits the victim way of a refill, and its merge lands after beat 0 has written the new line, so the
+       new line holds the old line's bytes. A store that reads the tags one cycle before the install misses,
+       finds no open miss to mark, and the line is installed without its bytes.
+     - high
+     - Every tag write (victim clear, install, invalidation) replays the requests of that set in S2 and S3.
+     - ``test=refill_race``, pipeline model
+   * - R4
+     - With a load hit every cycle, a refill that is not installed takes no array cycle, so the waiting load's
+       answer and a hit need the response register in the same cycle and one is lost.
+     - medium
+     - Every refill beat takes an array cycle, installed or not, and the beat that answers the waiting load goes
+       down the pipeline in the slot that its array cycle keeps free.
+     - ``test=refill_race``, ``test=ordering`` (every accepted ID answered exactly once), pipeline model
+   * - R5
+     - A store hits and is answered, then waits for credits. ``rst_n`` alone empties the queue, so the L2 never
+       gets the store, but the tag still marks the line valid and a later load returns the lost value. At power-up
+       the tag words are random and half of them pass parity.
+     - high
+     - After ``rst_n`` the block writes an invalid tag word into every set of every way (128 cycles) and counts as
+       in reset until then.
+     - ``test=reset_core``, gate-level runs of the testbench from random flop values
+   * - R6
+     - An acknowledge already in the ``clk_mnt`` synchronizer reaches ``mnt_ack`` after ``rst_n`` asserts, with
+       reset read data. A request still high when the reset ends is performed again.
+     - medium
+     - The read-data holding register has no reset, so a crossing acknowledge completes with the data read
+       before the reset. A request not yet performed waits for the end of the sweep and is performed once.
+     - ``test=reset_core``, ``test=reset_mnt``
+   * - R7
+     - An outline of 105 by 430 um leaves 19,789 um² beside the macros, so 8,100 um² of final cells is 40.9%, and
+       no outline in the quoted range reaches 48%.
+     - high
+     - The macro row sets the width, and the height follows as H = (25,361 + A/0.48)/W, about 98 um for
+       A = 8,100 um², recomputed from the first placement before the outline is frozen.
+     - floorplan check (utilization) on every placement, outline at RTL freeze
+   * - R8
+     - The spine holds about 80% of the logic in 44% of the free area: 5,300 um² of cells in about 8,000 um² is
+       over 60% at synthesis and near 80% with forwarding and repair.
+     - medium
+     - Only the S1 to S3 logic stays in the spine. The pseudo-LRU, refill buffer, store data, maintenance
+       registers and counters go into the bands and channels over the inner ways, no region above about 60%.
+     - density and congestion of the first placement and global route, recorded in the runs
+   * - R9
+     - Four columns of two tag SRAMs abut at 67 by 43 um, but each facing pair needs room for 552 pins, the
+       comparators, the parity trees and hold buffers.
+     - medium
+     - Two channels of about 5 um between facing columns, a block of about 77 by 43 um.
+     - first floorplan and placement (legal macros, pin access, no overflow at the block)
+   * - R10
+     - Maintenance address, data and read data cross straight into ``clk`` registers, so every path from those
+       73 pins is cut as asynchronous and the 4.5 ns budget measures nothing.
+     - medium
+     - Every maintenance pin is registered on ``clk_mnt``, and ``mnt_rdata`` comes from a ``clk_mnt`` register.
+     - sign-off constraint checks and the port budget in ``func``
+   * - R11
+     - ASAP7's only flop with an asynchronous clear has no scan input, so asynchronous reset synchronizers
+       contradict full scan.
+     - low
+     - Each reset is synchronized by two plain flops, assertion and release both on the clock, so every flop can
+       be a scan flop.
+     - scan shift simulation through every chain, ``test=reset_core``, ``test=reset_mnt``
+   * - R12
+     - A load misses on X and its refill is delayed. An invalidation of X marks the miss no-install and is
+       acknowledged. A second load of X, accepted after the acknowledge, joins the open miss and returns the
+       data from before the other core's write.
+     - high
+     - A load never joins an open miss. It replays until the miss has closed, then looks up again and sends a new
+       miss.
+     - ``test=ordering``, L2 link model
+   * - R13
+     - Store credits carry no ID. If the L2 completes stores out of order, a credit frees the wrong store-queue
+       entry, and a load that waits for a store may go ahead before that store is performed.
+     - high
+     - The port rules require the L2 to perform stores and return credits in the order sent.
+     - ``test=ordering`` (the testbench's L2 checks its own completions are in order), L2 link model
+   * - R14
+     - A maintenance request held high through a ``clk_mnt`` reset is seen as a new request when the reset ends
+       and is performed a second time.
+     - medium
+     - The master drops ``mnt_req`` during ``rst_mnt_n``. After the reset the block accepts a request only once it
+       has sampled ``mnt_req`` low.
+     - ``test=reset_mnt``

@@ -1,0 +1,574 @@
+==========================
+Fantail-L1D specification
+==========================
+
+Fantail-L1D is the L1 data cache of our server core, one per core on a 16-core chip. It holds 64 KB in 8 ways of 128
+sets with 64-byte lines, writes every store through to the L2, and is tagged by a 74-bit global virtual address
+(GVA) that a segment buffer of ``SEG_ENTRIES`` entries makes from the core's 64-bit effective address (EA). Because
+every process sees one global address space, the cache has no homonyms and needs no flush on a context switch.
+
+In the core tile the block is a strip between the load-store unit (LSU) to the north and the L2 slice to the south.
+The LSU sends one load or store per cycle and gets data back 4 cycles later on a hit. The L2 serves line misses,
+takes the store-through writes under a credit scheme and invalidates lines that other cores write. A slow
+maintenance port on the east edge reads a mode register, a fault log and event counters. The block is built in ASAP7
+at 800 MHz, flat as the one level ``fantail_l1d``, with 24 SRAM macros and about 47,000 cells.
+
+What the ports do, cycle by cycle, and the outcome wherever requests meet is given in the interface description. The
+pipeline description holds the detail of the RTL as written.
+
+Addresses and the tag word
+==========================
+
+The EA splits into a 36-bit segment number (EA[63:28]) and a 28-bit offset (EA[27:0]). The segment buffer maps the
+segment number to a 46-bit GSID, and the GVA is {GSID, EA[27:0]}. The cache index and the chunk select come from the
+offset alone, so the arrays are read while the segment lookup is still going on.
+
+=============  ===========  ===================================================
+field          bits         use
+=============  ===========  ===================================================
+set            EA[12:6]     address of the tag SRAMs, 128 sets
+chunk          EA[5:4]      16-byte chunk of the line
+doubleword     EA[3]        half of the chunk that a load returns
+tag            GVA[73:13]   61 bits, {GSID[45:0], EA[27:13]}
+=============  ===========  ===================================================
+
+Each tag SRAM word holds one way of one set:
+
+=====  ==========  ==========================================================
+bits   field       meaning
+=====  ==========  ==========================================================
+60:0   tag         GVA[73:13] of the line
+61     valid       the line is present
+62     reserved    written 0
+63     parity      even parity over bits 62:0, so all 64 bits XOR to 0
+=====  ==========  ==========================================================
+
+A word whose parity fails counts as invalid. The lookup misses on it, the victim choice treats the way as free, and
+the event is counted in ``PARITY_ERRORS``. The all-zero word is a correct invalid word, and it is what the tag sweep
+after reset writes.
+
+Memories
+========
+
+The block has 24 SRAMs, all single-port with a one-cycle read.
+
+=====================  ============  =====  ==============================================
+macro                  size (um)     count  use
+=====================  ============  =====  ==============================================
+``fakeram_256x128``    16.72 x 84.0  16     data, two per way (even and odd chunks)
+``fakeram7_128x64``    16.72 x 21.6  8      tags, one per way
+=====================  ============  =====  ==============================================
+
+Each way owns one tag SRAM, addressed by the set, and two data SRAMs. The even SRAM holds chunks 0 and 2 of every
+line and the odd SRAM chunks 1 and 3, both at address {EA[12:6], EA[5]}, and EA[4] picks the SRAM. For example,
+chunk 3 of set 5 is word 11 of the odd SRAM. Eight ways of 2 x 256 x 16 bytes make the 64 KB.
+
+A load reads all eight tags and, from each way, the one chunk that EA[4] selects, all in the same cycle. The way
+select therefore happens after the read, and only 8 of the 16 data SRAMs are enabled. Stores, refill beats and tag
+writes each write a single SRAM, since the SRAMs have no write mask. A store that hits is written as a whole merged
+chunk one cycle after it leaves the pipeline.
+
+The pseudo-LRU state (a 7-bit tree per set, 896 bits) sits in flops, because it is read and written in the same
+cycle as a hit and an SRAM would need a second port.
+
+Pipeline
+========
+
+========  =====  ============================================================================================
+stage     cycle  work
+========  =====  ============================================================================================
+S0        0      request on the pins, written into the request buffer at the end of the cycle
+S1        1      segment lookup (36-bit compare over all entries, 46-bit GSID select), address and enables to
+                 all 24 SRAMs
+S2        2      SRAM read, 61-bit tag compare with parity in all ways, store merge in each way, store-queue
+                 compare on the GVA, hit vector and captured chunks registered
+S3        3      way select along the OR chain, doubleword select, store enters the queue, miss allocated or
+                 replay decided, response registered
+(pins)    4      response on the pins
+========  =====  ============================================================================================
+
+A load hit takes 4 cycles pin to pin. The two port registers take one cycle each, and we can't drop them, because a
+500 ps input or output budget leaves too little of the cycle for logic on either side. The SRAM read needs its own
+clock edge between S1 and S2. That leaves S2 and S3 for the compare and the way select, which do not fit together in
+one cycle (see Clocks).
+
+The hit vector is computed in the centre of the strip, next to the tag SRAMs and the GSID register, and is
+registered during S2 into a copy of the hit register inside each data way. In S3 each way then needs only a local
+AND of its captured 128-bit chunk with its own hit bit. The results are ORed along two chains, ways 0 to 3 from the
+west and ways 7 to 4 from the east, which meet at the spine, where EA[3] picks the doubleword for the response. The
+same 128-bit result is the old chunk that a store hit merges into.
+
+Every accepted request is written into a four-entry request buffer and stays there until it completes in S3. S1
+reads the entry at the issue pointer directly, so there is no separate S1 register. A request that can't get the
+arrays in its S1 cycle waits in the buffer. ``lsu_req_ready`` comes from a register and is set only when at most one
+request will be waiting for issue, so the request that arrives while ready falls always has a place. The same buffer
+serves the replays (see Replay). After a stall the buffer empties at once, and the next load hit again answers in 4
+cycles.
+
+Units
+=====
+
+==========================================  ===============================================================
+module                                      contents
+==========================================  ===============================================================
+``fantail_l1d``                             top: request buffer, array arbitration, S1 to S3 control,
+                                            response register, invalidation control, tag sweep
+``l1d_segment_buffer``                      ``SEG_ENTRIES`` entries of segment number, GSID, shared and valid
+                                            in flops, S1 lookup, insert and remove checks
+``l1d_tag_array``                           8 tag SRAMs, comparators, parity, hit vector
+``l1d_data_way``                            one per way: two data SRAMs, even/odd select, store merge,
+                                            captured chunk, hit register copy, its link of the OR chain
+``l1d_plru``                                tree pseudo-LRU, 7 bits for each of 128 sets
+``l1d_store_queue``                         8 entries of chunk GVA, data, byte mask and state, overlap
+                                            check, in-order drain with credits
+``l1d_miss_unit``                           4 miss entries, refill buffer and writes, victim choice,
+                                            invalidation matching
+``l1d_maint``                               maintenance pin registers, four-phase crossing, mode, fault log,
+                                            counters
+``l1d_sram_data``, ``l1d_sram_tag``         wrappers of the two SRAM macros
+``l1d_clock_gate``, ``l1d_sync``,           wrappers of the clock-gate cell, the two-flop synchronizer and
+``l1d_reset_sync``                          the reset synchronizer
+==========================================  ===============================================================
+
+``SEG_ENTRIES`` may be anything from 24 to 40, with 32 planned. It changes the size of the block and the depth of
+the S1 lookup, but not the throughput, because the lookup is one cycle at any of these sizes. Each entry is 84 flops
+with a 36-bit and a 46-bit comparator and its share of the GSID select. A trial synthesis of the buffer alone gave
+about 8,400 cells for 32 entries, or about 260 cells an entry, so the accepted range moves the block by about 2,100
+cells either way. The first synthesis sets it to the value that brings the base nearest 47,000 cells.
+
+.. note::
+
+   Set at the first synthesis: ``SEG_ENTRIES`` = (to be filled), giving (to be filled) cells for the base.
+
+Segment inserts and removes travel down the pipeline as LSU operations. An insert compares its segment number and
+its GSID with every resident entry in S1 and writes an entry there. Because it drains the pipeline first and lets
+nothing in until it has written, no lookup sees an entry half written. The checks and the replacement order are
+given in the interface description, section Segment operations.
+
+Array arbitration
+=================
+
+The arrays do one operation per cycle. When several want the same cycle, this order decides:
+
+1. the merge write of a store that hit, in the cycle after its S3
+2. a refill beat
+3. an invalidation's tag write
+4. a replayed request
+5. a new request, which includes an invalidation lookup (an invalidation lookup goes ahead of a new LSU request)
+
+Merge writes come first because the merged chunk is held in only one register and a younger store may already depend
+on it. Refill beats come next because the L2 sends them without a ready. They wait in a four-entry refill buffer,
+which the beats of one refill fill in chunk order, for at most three merge writes. Every beat takes an array cycle,
+installed or not. The beat that carries the waiting load's chunk goes down S2 and S3 as a fill answer, in the slot
+its array cycle kept free, so the answer never meets a hit in the response register.
+
+Segment operations use no SRAM but still take an S1 slot, since they pass S2 and S3 for their response. During the
+tag sweep only the tag writes of the sweep run. The address and enable selects of the SRAMs come from registers, so
+the replay decision of S3 never reaches an SRAM pin. When S3 replays in a cycle in which S1 reads the arrays, that
+read is simply wasted.
+
+Replay
+======
+
+A load or store that can't complete in S3 is replayed. The load or store in S2 is squashed, and the issue pointer of
+the request buffer moves back to the oldest entry, so the replayed request and everything after it issue again in
+order. Nothing is copied. ``lsu_req_ready`` stays low while the replay is being issued again.
+
+=============================================  ==================  =========================================
+cause                                          requests            issued again when
+=============================================  ==================  =========================================
+tag write on its set during S2 or S3           loads and stores    at once
+overlap with a queued store, the S3 store or   loads               one of the overlapping stores has left
+a merge in flight (same chunk GVA, a byte of                       the queue
+the doubleword in the store's mask)
+miss on a line with an open miss               loads               that miss has closed
+miss with all 4 miss entries open              loads               any miss has closed
+all 8 store-queue entries in use               stores              any entry has left
+=============================================  ==================  =========================================
+
+While a replayed request waits, its S1 slot is free for an invalidation lookup. This matters because a load may wait
+for a whole refill, and an L2 that holds the refill until an earlier invalidation is acknowledged would otherwise
+deadlock. Invalidations keep no order with LSU requests, and an invalidation that meets a tag write just looks up
+again without squashing anything. New LSU requests never pass a replayed one.
+
+A load never joins another load's miss. Each miss entry holds exactly one waiting load, and a second load on the
+line replays until the miss has closed and then looks up again. This keeps the miss entry small, and it matters for
+ordering (see the design review, case R12). Replay keeps the LSU's order for requests to one address, so a younger
+request never completes before an older one that was replayed.
+
+Store queue and miss unit
+=========================
+
+Stores look up the cache like loads. In S3 a store enters the store queue and is answered. If it hit, its merged
+chunk is written one array cycle later. The queue drains in order to the L2, one write per credit, with 4 credits
+after reset. An entry is freed when its credit returns, which tells us that the L2 has performed the write. Because
+credits carry no ID, the L2 must perform the writes and return the credits in the order sent.
+
+A load that misses opens the lowest free miss entry with its line, victim way, ID, chunk and doubleword. The victim
+is the lowest-numbered invalid way that no other open miss in the set has taken, else the pseudo-LRU way, else (when
+another miss has taken that one) the lowest-numbered way not taken. A way whose tag fails parity counts as invalid.
+The entry sends its line address to the L2 once every store that was queued on its line when it opened has had its
+credit back. When several entries are ready, the lowest-numbered goes first.
+
+The four refill beats come in chunk order. Beat 0 clears the victim's tag, each beat writes its chunk into the
+victim way, and the last beat writes the new tag and touches the pseudo-LRU. A no-install refill writes nothing. The
+install decision is taken again at every beat, so a refill marked no-install after beat 0 leaves an invalid victim
+behind. The waiting load is answered from the beat that carries its chunk. The entry is open from allocation to the
+last beat.
+
+The block takes one invalidation at a time. A hit waits for its tag write (behind refill beats) and then
+acknowledges, and a line that is absent acknowledges straight after the lookup. The tag write clears the way that
+the lookup found. If a refill has taken that way as its victim in the meantime and installed its new line there, the
+write clears the new line. That costs a later miss but is safe, because the cache holds no dirty data.
+
+Back-to-back stores to one chunk need a bypass. A store in S2 reads the chunk from the SRAM while up to two older
+merges of the same chunk are still ahead of it, one in S3 and one being written. S2 therefore compares set, chunk
+and way with both, and the store merges onto the newest merged chunk in flight. A load counts both as queued stores,
+so it replays instead of reading the stale chunk.
+
+Ordering rules
+--------------
+
+The ordering of misses, refills, queued stores and invalidations is the block's main hazard. These rules hold it:
+
+1. A miss request is not sent while the store queue holds an older store to the same line. It waits for that store's
+   credit. This matters even though an overlapping load replays, because a load of another chunk of the line does
+   not overlap and would otherwise install a line without the queued store's bytes.
+2. A store that enters the queue on a line with an open miss, sent or not, marks the miss "no install". The store is
+   not sent to the L2 until that refill's last beat has been processed.
+3. An invalidation that matches an open miss marks it "no install", also when some of its beats have already
+   arrived. A no-install refill answers its waiting load and writes nothing into the arrays.
+4. ``MODE`` bit 1 (allocate disable) makes every miss allocated while it is set a no-install miss.
+5. ``l2_inv_ack`` is sent after the invalidation's tag write, or after its lookup when the line is absent, in the
+   order the invalidations were accepted.
+6. A load never joins an open miss (see Replay).
+7. Every tag write replays the requests of that set in S2 and S3, because they looked up the tag as it was before.
+
+Rules 1 and 2 are ordered by age. A miss waits only for the stores that were queued when it opened, and a store
+waits only for a miss that was open when it entered, so every wait points at an older operation and no cycle of
+waits can form. Waiting for every queued store of the line instead deadlocks (case R2), and marking only misses
+already sent lets a younger store reach the L2 first, so that the older load returns the younger value. Rule 6
+closes the gap that rule 3 leaves. Without it, a load accepted after an invalidation acknowledge could join an open
+no-install miss and return the old line.
+
+These rules were model-checked before the store queue and the miss unit were written, with one model of the L2 link
+messages and one of the pipeline cycle by cycle. The protocol models description gives their sizes, what they check
+and what they leave out. The L2 link model showed each clause above to be needed: the age order of rules 1 and 2
+(without it the model deadlocks or returns a younger value), rule 1 for loads of another chunk of the line, and the
+marking of a miss whose beats have already started. It also fixed what the block may assume of refill data, which is
+the line as the L2 read it when it started the refill, and nothing newer.
+
+Both models pass with the rules as written here. Besides the clauses above, they made these points precise:
+
+* A store that enters the queue in the cycle in which a no-install refill processes its last beat does not wait for
+  that miss, since the entry is closing.
+* S3 decides on the miss entries and tags as they were at the start of its cycle. An entry that closes in that cycle
+  is not yet free for the load in S3, and the victim is chosen from the tags before any write of that cycle.
+* A tag write replays an invalidation lookup of its set like any other request.
+* A load "accepted after the acknowledge" is one accepted in a cycle after the one in which ``l2_inv_ack`` pulses.
+
+Each rule was shown to be needed by a copy of a model with that rule removed, and each such trace is a directed case
+of a testbench run:
+
+================================================================  ====================
+case                                                              run
+================================================================  ====================
+a load one cycle behind a store to its chunk (R1)                 ``test=store_chunk``
+two stores to one chunk on consecutive cycles (R1)                ``test=store_chunk``
+a store to the victim line in the cycle beat 0 clears it (R3)     ``test=refill_race``
+a load that read the tags just before the install (R3)            ``test=refill_race``
+a refill answer and a hit wanting one cycle (R4)                  ``test=ordering``
+a miss and a younger store on one line, no credits (R2)           ``test=ordering``
+a miss on a line with an older store to another chunk             ``test=ordering``
+a younger store on a line whose miss is not yet sent              ``test=ordering``
+an invalidation between refill beats                              ``test=invalidate``
+a tag write during an invalidation lookup                         ``test=invalidate``
+================================================================  ====================
+
+Throughput
+==========
+
+The block takes one access per cycle. At 800 MHz a stream of 8-byte loads is 6.4 GB/s. The arrays have one port, so
+each refill beat and each merge write of a store hit takes one array cycle away from new requests. A miss costs 4
+cycles and a store hit 1. For example, 100 accesses with 2 misses and 10 store hits take about 118 cycles.
+
+We measure the rate against the cycles that are left free. Over a window of *N* cycles in which the LSU offers a
+request in every cycle, with *A* requests accepted, *R* refill beats and *M* store-hit merge writes,
+
+   access_rate_pct = 100 x *A* / (*N* - *R* - *M*).
+
+The window leaves out the pipeline's fill and drain at the start and end of the run. A replay, a stall on a full
+queue or a lost cycle in the request buffer all count against the design. The specification requires access_rate_pct
+of at least 99.5 in the sustained workload of the testbench (``test=workload``), which also reports load_gbps as 8
+bytes x loads answered x 0.8 GHz / *N*. Invalidations and segment operations take array cycles too, but the workload
+sends none.
+
+Resets and modes
+================
+
+Clock domains and the maintenance crossing
+------------------------------------------
+
+Everything runs on ``clk`` except the maintenance pin registers and the handshake logic behind them, which run on
+``clk_mnt``. The maintenance registers themselves are in the ``clk`` domain, next to the events they count. Every
+``mnt_*`` pin is registered on ``clk_mnt``, so the 4.5 ns port budget is timed at every one of them. The registered
+request crosses to ``clk`` through a two-flop synchronizer while address, write enable and data are held steady, and
+the clk side samples them once the request has arrived. The access is performed in one ``clk`` cycle, its read data
+go into a holding register, and the acknowledge crosses back the same way. ``mnt_rdata`` is loaded from the holding
+register when the synchronized acknowledge rises, in the same ``clk_mnt`` cycle as ``mnt_ack``. No other signal
+crosses between the domains.
+
+Resets
+------
+
+``rst_n`` and ``rst_mnt_n`` are each synchronized in their own domain by two plain flops (``l1d_reset_sync``), so
+both the assertion and the release take effect on the clock. Every flop has a synchronous reset or none. We use no
+asynchronous reset because ASAP7's only flop with an asynchronous clear has no scan input, and every flop must be a
+scan flop. A reset pulse must last at least 4 cycles of its own clock. In the core domain the control outputs are
+cleared straight from the synchronizer, and the rest of the logic takes a copy one flop later, so no port is ready
+in a cycle in which the logic behind it is still in reset.
+
+A core reset alone resets the segment buffer, store queue, miss entries, credits, counters, mode and fault log. The
+SRAMs keep their contents through a reset and come up random at power-up, so after ``rst_n`` is released the block
+writes the all-zero tag word into every set of all 8 tag SRAMs, one set per cycle, and clears that set's pseudo-LRU
+bits. The core domain counts as in reset until this sweep has ended, 128 cycles later, and its ports accept nothing
+until then. The data SRAMs are not cleared, since no line is valid. The maintenance side goes on through a core
+reset. An acknowledge already raised completes with the data read before the reset, because the holding register has
+no reset, and a request not yet performed waits for the end of the sweep and is then performed once.
+
+A maintenance reset alone resets the pin registers and the handshake. A request in flight is abandoned, performed at
+most once. The block then waits to see ``mnt_req`` low before it takes a new request, so a request that the master
+still holds is not performed a second time. The port-visible behaviour of both resets is in the interface
+description, section Reset.
+
+Modes and scan
+--------------
+
+The block has two modes, ``func`` and ``shift``. In ``shift`` both clocks run at 100 MHz with ``scan_en`` high. Scan
+is full. Every flop, the reset synchronizers included, becomes a mux-D scan flop, and the flops are stitched by
+placement into 8 chains. Chain 7 holds the ``clk_mnt`` domain alone, and chains 0 to 6 the ``clk`` flops. The SRAM
+chip enables are held low while ``scan_en`` is high, so shifting cannot write an SRAM.
+
+Register banks that load under one enable (the request buffer entries, the S2 and S3 registers, the captured chunks
+and merge data, the segment entries, the store-queue and miss entries with their L2 outputs, the refill buffer, the
+invalidation register, the fault record, the read-data holding register and the counters) are clock-gated through
+``l1d_clock_gate``, whose test enable is ``scan_en``, so every gate is open while shifting.
+
+Floorplan
+=========
+
+Outline
+-------
+
+The strip is about four times as wide (east to west) as it is tall, and the core tile fixes its width. We define
+utilization as the standard-cell area over the core area that the macros leave free. This is the only reading under
+which the two targets agree, 48% with the final RTL and about 44% with the base, since the final adds about 8% of
+logic. The outline is sized for the final RTL at 48% and frozen with the RTL, and the base is built in the same
+outline.
+
+The macro row sets the width. Each way is two data SRAMs of 16.72 um with a channel of about 6 um between them, 39.4
+um in all, and the eight ways take 315 um. The central spine is about 115 um wide, so
+
+   W = 315 + 115 = about 430 um.
+
+The height then follows from the cell area. With *A* the final standard-cell area after placement and the 24 macros
+taking 25,361 um²,
+
+   H = (25,361 + *A* / 0.48) / W.
+
+Our first estimate is 6,800 um² for the base at synthesis, about 7,500 um² for the base after placement and 8,100
+um² for the final. That gives H = 98 um, an aspect of 4.4 to 1, 16,875 um² of free area, and 44.4% for the base in
+the same outline. The data SRAMs are 84 um tall, so the height beyond 84 um goes to bands above and below the row,
+about 7 um each at this estimate. The south band gets the larger share, because the L2 port brings 490 pins against
+287 from the LSU, and the refill buffer and store data sit there.
+
+.. note::
+
+   Set by the first synthesis and placement, and recomputed before the outline is frozen: base cell count (to be
+   filled), base cell area after placement (to be filled), *A* = 1.08 x that area (to be filled), outline W x H =
+   (to be filled), utilization of the base (to be filled).
+
+The cell figure of 94,000 in the sign-off limits is a setting of that check and not this specification's size, which
+remains about 47,000 cells for the base.
+
+Macros
+------
+
+The data SRAMs form one row across the strip, ways 0 to 3 west of the spine and ways 4 to 7 east of it, in order
+from west to east. All pins of the macros are on the M4 left edge in R0. Within a way the two SRAMs face each other
+across the channel, so the west SRAM is placed MY and the east one R0, and the channel holds that way's logic
+(merge, captured chunk, hit register copy and its link of the OR chain).
+
+The spine holds the tag SRAMs as one block of four columns of two. The columns face each other in pairs across two
+channels of about 5 um, which hold the comparators and parity trees. The block is 4 x 16.72 + 2 x 5 = 77 um wide and
+2 x 21.6 = 43 um tall, centred in the spine.
+
+Regions
+-------
+
+Only the S1 to S3 logic stays in the spine: the LSU port and response registers and the segment buffer to the north
+of the tag block, and the store queue's address and control, the miss entries and the L2 port registers to the
+south. Everything off those paths (the pseudo-LRU, the refill buffer, the store data, the maintenance registers and
+counters) goes into the bands and channels over the inner ways. No region should be placed above about 60%.
+
+==========================  ===============  ==============================  ====================
+region (H = 98 um)          free area (um²)  contents                        cells at 60% (um²)
+==========================  ===============  ==============================  ====================
+spine                       8,400            S1 to S3 logic, port registers  5,000
+each way (channel, bands)   1,060            way logic, off-path units       640
+==========================  ===============  ==============================  ====================
+
+With 8,100 um² of final cells and at most 5,000 um² of them in the spine, the ways and bands carry the other 3,100
+um² at about 36% on average, which leaves room for repair buffers along the strip.
+
+Pins
+----
+
+======  ==================================================  =====
+edge    ports                                               pins
+======  ==================================================  =====
+north   ``lsu_*``                                           287
+south   ``l2_*``                                            490
+east    clocks, resets, ``mnt_*``, ``scan_*``               96
+======  ==================================================  =====
+
+The LSU and L2 pins are each spread over about twice the spine's width (about 230 um), centred on it and ordered by
+bit. On the south edge that is a pitch of about 0.47 um, or about ten M5 tracks for each pin. Wide buses (refill and
+store data out to the ways, way-select results back) run east and west on M6 over the macros, whose obstructions end
+at M4.
+
+Power grid
+----------
+
+The grid uses the M1 and M2 rails under the cells, M5 straps over logic and macros, M6, and M7 straps, which are the
+block's supply pins and where the tile's grid lands from M8. The M5 straps run over every SRAM column and pick up
+the SRAMs' M4 supply pins directly, so no macro current flows through the cell rails.
+
+The static IR drop must stay within 3% of the supply on each supply net, counted from the M7 pins. The tile's grid
+above M7 takes its own share, because the drops of the two levels add. The analysis takes 4 mW for each data SRAM
+and 2 mW for each tag SRAM, 80 mW for the 24 macros, and the cell power from the activity of the workload run.
+
+Clocks
+======
+
+Periods and corners
+-------------------
+
+===========  ======  ===========  ==================================
+clock        mode    period       uncertainty (setup, hold)
+===========  ======  ===========  ==================================
+``clk``      func    1.25 ns      40 ps, 8 ps
+``clk_mnt``  func    10 ns        40 ps, 8 ps
+both         shift   10 ns        40 ps, 8 ps
+===========  ======  ===========  ==================================
+
+Setup is timed at the SS corner (0.63 V, 100 C), and hold at SS and at FF (0.77 V, 0 C). On-chip variation is a 5%
+derate, early and late, on cells and nets. The SRAMs have a typical view only, so they take 10%, and every figure
+that rests on their timing is an estimate.
+
+``clk`` and ``clk_mnt`` are asynchronous. The paths between them (into the two synchronizers, and from the held
+address, write enable, data and read data) are not cut but bounded to 1.25 ns, one ``clk`` period, without clock
+latency. The held values are steady for at least one ``clk`` cycle after the synchronized request or acknowledge
+arrives before anything samples them, so this bound leaves them settled in time. Hold is not checked across the
+crossing, since a hold check between unrelated clocks means nothing. The reset pins are asynchronous inputs into
+their synchronizers and are bounded the same way. No clock groups or full false paths are used, so every path of the
+block stays timed, and each exception is written next to its constraint with its reason.
+
+In ``func`` sign-off holds ``scan_en`` low by case analysis, while the layout flow leaves it free so that the shift
+paths also get timed and hold-repaired in the one run. In ``shift`` ``scan_en`` is held high, which selects every
+scan input, opens every clock gate and holds the SRAM enables low, so the timed paths are the chains themselves.
+
+Port budgets
+------------
+
+================  ===========  ============  =================================
+interface         clock        input/output  left inside the block
+================  ===========  ============  =================================
+``lsu_*``         ``clk``      500 ps        1,250 - 500 - 40 = 710 ps
+``l2_*``          ``clk``      625 ps        1,250 - 625 - 40 = 585 ps
+``mnt_*``         ``clk_mnt``  4.5 ns        10,000 - 4,500 - 40 = 5,460 ps
+================  ===========  ============  =================================
+
+The delays count from the mean clock arrival at the block's registers, so the insertion delay of our tree does not
+eat the budget, only its skew at the port registers does. Every input goes straight into a register and every output
+comes straight from one, so the budget on the right holds only wire, buffers and the register's own setup or
+clock-to-output time. The scan ports take 500 ps in both modes, on ``clk`` for chains 0 to 6 and on ``clk_mnt`` for
+chain 7. No driver or load is given for the neighbours, so every input, the clocks included, is taken as driven by a
+``BUFx2_ASAP7_75t_L``, and every output drives 4 fF (about one buffer input and 15 um of wire).
+
+The S2 budget
+-------------
+
+S2 is the critical stage. The tag SRAM's data leave the macro after the clock edge and must become a hit vector and
+reach the hit register copy in the farthest way within the cycle.
+
+=============================================================  ========
+item                                                           ns
+=============================================================  ========
+period                                                         1.250
+setup uncertainty                                              -0.040
+tag SRAM clock to output, 0.218 ns with 10% derate             -0.240
+left for compare, hit vector and distribution                  0.970
+=============================================================  ========
+
+Of the 0.97 ns we expect the capture flop's setup and the 5% derate on the logic to take about 0.1 ns, the 61-bit
+compare and hit vector about 0.35 ns, and the distribution to the outermost way, about 200 um away on M6 with
+repeaters, about 0.3 ns. That leaves about 0.2 ns of margin before placement. The 64-bit parity trees are deeper
+than the compare, so they stay off this path. They run beside it into a central S3 register, and in S3 a way that
+matched with bad parity is dropped from the way select and from the hit vector, which gives the same result one
+stage later. The GSID half of the compare comes from the S1 register and fans out to all eight comparators, so it
+must be buffered as a tree centred on the tag block.
+
+S3 has the local AND with the hit register copy and the parity result, an OR chain of four links across about 160 um
+on each side of the spine, and the doubleword select into the response register. Because the parity result comes
+from the centre, S3 carries it out to the farthest way and the OR chain back, about 400 um of wire in all. This is
+the path to watch at the first placement. S1 has the segment lookup (a 36-bit compare over all entries, then a
+46-bit AND-OR select) into the GSID register, and in parallel the SRAM address from the request buffer to all 24
+macros. Both are shorter than S2. The figures above are estimates until the first placement replaces them.
+
+Clock tree
+----------
+
+``clk`` enters on the east edge and runs as a trunk along the strip. The SRAM clock pins hang on the same tree as
+the registers, so the macros see about the same insertion delay as the flops that feed and capture them. The flops
+and the clock tree use LVT cells. SLVT cells are allowed on the critical S1 to S3 paths, up to 35% of all cells.
+
+Final RTL drop
+==============
+
+The final RTL drop adds store-to-load forwarding. A load whose doubleword is fully covered by queued stores takes
+its bytes from the youngest matching entries instead of replaying, and a load that overlaps only partly still
+replays. The values that loads return do not change, only when they return. The forwarding is designed in from the
+start. S2 registers the forwarded bytes and a per-byte select, and S3 ends in a byte-wise 2:1 mux ahead of the
+response register. In the base design that mux is absent and its area is left free next to the response registers.
+
+The drop adds about 8% of logic (about 51,000 cells) and no pins. It waits for the proof of the ordering rules and
+may miss first silicon, so both revisions are delivered in the same outline, pin placement and targets. The final is
+built from a patch applied to a copy of the frozen RTL and has its own sign-off configuration, with the same limits
+and a table of what is frozen.
+
+Targets
+=======
+
+==============================  ==================================================  ======================
+target                          value                                               measured
+==============================  ==================================================  ======================
+core clock                      800 MHz at SS (0.63 V, 100 C), hold at SS and FF    (to be filled)
+maintenance clock               100 MHz, asynchronous to ``clk``                    (to be filled)
+scan shift                      100 MHz, both clocks                                (to be filled)
+uncertainty                     setup 40 ps, hold 8 ps                              set in the SDC
+on-chip variation               5%, 10% on the SRAMs                                set in the SDC
+port delays                     LSU 500 ps, L2 625 ps, maintenance 4.5 ns           (to be filled)
+load hit                        4 cycles pin to pin without contention              (to be filled)
+throughput                      access_rate_pct at least 99.5                       (to be filled)
+SLVT share                      at most 35% of cells                                (to be filled)
+utilization                     48% final, about 44% base                           (to be filled)
+outline                         strip of about 4:1, both revisions in one outline   (to be filled)
+pin sides                       LSU north, L2 south, the rest east                  (to be filled)
+signal layers                   M1 to M7                                            (to be filled)
+static IR drop                  3% per rail, 4 mW per data and 2 mW per tag SRAM    (to be filled)
+modes                           func and shift, full scan, clock gating             (to be filled)
+cells                           about 47,000 base, about 51,000 final               (to be filled)
+==============================  ==================================================  ======================
+
+Every target holds for both revisions, and none is relaxed for either.
