@@ -1,0 +1,250 @@
+================================
+Fantail-L1D floorplan and layout
+================================
+
+Fantail-L1D is laid out flat, as the one level ``fantail_l1d``, in a strip 430 um wide and 93 um tall. The 24 SRAMs
+stand in a single row across the strip. Four data ways lie west of a central spine and four east of it, and the
+spine holds the eight tag SRAMs with the S1 to S3 logic around them. The LSU port enters from the north edge, the L2
+port from the south edge, and clocks, resets, maintenance and scan from the east edge.
+
+The flow is OpenROAD-flow-scripts on the ASAP7 platform, with our own hooks in ``flow/`` for pins, macros, rows
+and taps, the power grid, scan and timing repair. ``tools/`` says which programs run it. This page describes the
+layout as built through detailed placement. Clock tree and routing come later.
+
+.. image:: layout.png
+
+The picture shows the placement density over the SRAMs (orange), with the spine in the middle.
+
+Outline
+=======
+
+The macro row sets the width and utilization sets the height, as the specification's floorplan section derives.
+We define utilization as the standard-cell area (taps left out) over the core area that the macros leave free.
+
+Each data way is two SRAMs of 16.72 um with a channel of 6.01 um between them. With corners on the site grid
+(0.054 um) the ways repeat every 39.474 um, so the eight ways take 315.8 um. We kept the first estimate of 430 um
+for the core width, which leaves a spine of 114.3 um. The tag block is 77.0 um wide, so the spine keeps 18.6 um of
+rows on either side of it.
+
+The first placement of the functional RTL used the first estimate of the height, 98.28 um, and gave 6,531 um² of
+cells after placement, a utilization of 38.6%. The final RTL is expected to add 8%, so
+
+   A = 1.08 x 6,531 = 7,053 um²
+
+   H = (25,361 + A / 0.48) / W = (25,361 + 14,694) / 430.056 = 93.14 um
+
+which rounds up to 345 rows of 0.27 um.
+
+==========================  ====================  ===============================================
+figure                      value                 note
+==========================  ====================  ===============================================
+core                        430.056 x 93.15 um    7964 sites by 345 rows
+die                         432.216 x 95.31 um    core plus 1.08 um (4 rows) on every side
+free core area              14,699 um²            core less 25,361 um² of SRAMs
+base cells after placement  6,548 um²             33,466 cells from synthesis, 39,996 placed
+base utilization            44.5%                 target about 44%
+final estimate              48.0%                 A = 7,053 um²
+aspect                      4.6 to 1
+==========================  ====================  ===============================================
+
+The outline is recomputed the same way when the RTL is frozen.
+
+Macros
+======
+
+``flow/floorplan.tcl`` finds the SRAMs by instance name and places them. Every corner lies on the site grid in x,
+and in y on a multiple of 2.16 um, which is both a whole number of rows and of M4 tracks, so that the SRAM pins
+(all on M4) land on tracks in either orientation. That grid puts the data row at y = 6.48 um, which leaves a band of
+5.40 um to the south and 3.75 um to the north. The south band gets the larger share because the L2 port brings
+490 pins against 287 from the LSU, and the refill buffer and store data sit there.
+
+============================  ===========  ====================================================
+SRAMs                         orientation  position
+============================  ===========  ====================================================
+``u_way_N.u_sram_even``       MY           west SRAM of each way, pins on its east edge
+``u_way_N.u_sram_odd``        R0           east SRAM of each way, pins on its west edge
+ways 0 to 3                                from the west core edge, way 0 outermost
+ways 4 to 7                                from the east core edge, way 7 outermost
+``u_tag_array.u_tag_0``, 1    MY           column 0 of the tag block, from x = 177.660 um
+``u_tag_array.u_tag_2``, 3    R0           column 1, across a channel of 5.04 um
+``u_tag_array.u_tag_4``, 5    MY           column 2, back to back with column 1
+``u_tag_array.u_tag_6``, 7    R0           column 3, across the second channel
+============================  ===========  ====================================================
+
+The two SRAMs of a way face each other across their channel, which holds that way's store merge, captured chunk
+and hit register. Neighbouring ways stand back to back, 0.02 um apart, with no pins between them. The tag block
+(25.92 to 69.12 um high) is centred in the spine, and each of its channels takes the comparators of four ways.
+
+Rows stop 1.0 um short of an SRAM at the sides and 1.08 um at the top and bottom. That is the only keep-out. We
+set the macro placer's own halo to zero, because it turns a halo into soft blockages that fill the channels, and a
+channel left empty sends the way's logic into the bands, 40 um away from the pins (see the run records). A 50%
+partial blockage over the channels did no better, since legalization treats it as a full one.
+
+Pins
+====
+
+``flow/pins.tcl`` places every port with ``place_pin``, in bit order, evenly over a stretch of its edge.
+
+=====  =====  ============================  =====  ===================================================
+edge   layer  stretch (um)                  pins   order, west to east or south to north
+=====  =====  ============================  =====  ===================================================
+north  M5     101.6 to 330.6                287    store data, byte enables, address, op, ID, valid,
+                                                   ready, response valid, ID, fault, load data
+south  M5     101.6 to 330.6                490    refill data, ID and valid, miss, invalidate,
+                                                   store valid, credit, address, byte enables, data
+east   M6     1.08 to 94.23                 96     scan in and out, scan enable, rst_n, clk, clk_mnt,
+                                                   rst_mnt_n, maintenance request, address, data,
+                                                   acknowledge, read data
+=====  =====  ============================  =====  ===================================================
+
+The north and south stretches are twice the spine's width, centred on it, which gives a pitch of 0.80 um for the
+LSU and 0.47 um for the L2. The east pins use M6 because the SRAM of way 7 stands flush with the east core edge and
+blocks M1 to M4 there.
+
+Power grid
+==========
+
+``flow/pdn.tcl`` builds one grid for VDD and VSS.
+
+=====  =========  ==========  =========  ==============================================
+layer  width      pitch       direction  use
+=====  =========  ==========  =========  ==============================================
+M1     0.018      0.54        across     rails on every row
+M2     0.018      0.54        across     rails on every row
+M5     0.12       5.4         up         straps over logic and SRAMs, vias to M2 and M4
+M6     0.288      5.4         across     straps
+M7     0.544      10.8        up         straps that are the block's supply pins
+=====  =========  ==========  =========  ==============================================
+
+The SRAMs bring VDD and VSS as M4 rails across their whole width, and the M5 straps that cross them pick them up
+through a macro grid that only adds the M4 to M5 vias. Between M6 and M7 the via cuts are set 78 nm apart,
+because the default arrays stand 34 nm apart and the kit's deck wants 45 nm between V6 cuts. The tile's grid lands
+on the M7 straps from M8. The static IR drop (3% per rail) is judged at sign-off and has not been measured yet.
+
+Rows and taps
+=============
+
+``flow/tapcell.tcl`` places ``TAPCELL_ASAP7_75t_L`` as end caps and every 25 um along the rows, staggered from row
+to row, so that every cell lies well inside 30 um of a tap along both its wells. The rows in the channels are
+about 4 um long and get an end tap at each end. The script then looks at every row, and gives a tap at its west end
+to any row that was left without one. With the current router none was, but a placer that skips short rows beside
+macros would otherwise leave the channels untapped. The early sign-off judges the taps and passes them.
+
+Scan
+====
+
+Synthesis maps every register to a rising-edge flop with only QN (``DFFHQNx1`` to ``x3``), and
+``flow/scan_swap.tcl`` replaces each one after the floorplan with its scan twin ``SDFHx1`` to ``x3`` of the same
+threshold voltage, under the same name and with the same D, CLK and QN nets. It stops if any other flop or a latch
+is left.
+
+``flow/scan_stitch.tcl`` stitches the chains after the first global placement, when every flop has a place.
+
+=====  ========  =====  ========================================================
+chain  clock     flops  cells
+=====  ========  =====  ========================================================
+0-6    clk       1,402  bands of the strip from south to north, 1,402 or 1,403
+                        flops each
+7      clk_mnt   82     the maintenance pin registers, handshake and read data
+=====  ========  =====  ========================================================
+
+Each chain of the core clock covers one band of the strip. It runs west along the upper half of its band and back
+east along the lower half, so both of its ends lie near the scan ports on the east edge. QN drives the next SI, so
+every stage inverts, and the scan shift test must allow for that. No chain changes clock, so no lockup latch is
+needed. A chain never ends on the first stage of a synchronizer. If it would, the last other flop of the chain moves
+to its end.
+
+The scan enable drives the clock gates and SRAM enables that it reaches in the RTL, and a buffer tree to the SE pin
+of every flop. The tree groups the pins by place, 24 to a ``BUFx4``, then 12 of those to a ``BUFx12f``, and so on
+until four or fewer are left, which hang on the port's input buffer. The repair after global placement resizes the
+tree and buffers its long top nets. The netlist after global placement, with the chains, was proven equal to the RTL
+with ``scan_en`` held low.
+
+Placement and repair
+====================
+
+Placement uses the stock settings of the flow at a target density of 0.60, timing and routability driven, with
+both corners (SS for setup and FF for hold) loaded. ``flow/repair.tcl`` repairs setup on the placement parasitics
+before legalization. The clock is ideal until the tree is built.
+
+The flow stops on any of these, so that continuous integration fails on them:
+
+* a constraint that names an object that the netlist lacks, when the SDC is first read,
+* an endpoint that no constraint times (an endpoint that only a ``set_max_delay`` reaches counts as timed),
+* a supply pin of any cell without its net,
+* a macro outside the core, off the site grid, not fixed, or overlapping another one.
+
+After global placement ``build/flow/place_global/`` holds the DEF, the netlist with scan chains (taps removed) and
+a timing summary. ``build/flow/floorplan/`` and ``build/flow/place/`` hold the same after the floorplan and after
+detailed placement. An input pin without a net (SE and SI before the chains are stitched) is not taken for an
+untimed endpoint.
+
+Layout check
+============
+
+``scripts/check_layout.py`` reads the placed DEF and ``flow/config.mk`` and holds them to the floorplan and scan
+targets. It fails on any item below, and also when a file is missing or a DEF section can't be read.
+
+==================  ===========================================================================
+item                passes when
+==================  ===========================================================================
+utilization         the standard-cell area over the free core area is from 40% to 50%
+macros/count        16 data and 8 tag SRAMs are found by name
+macros/row          16 data SRAMs in one row with bands of 3.5 to 9 um, each way MY then R0 with a
+                    channel of 5.5 to 7 um, ways 0 to 7 from west to east, 8 tag SRAMs in four
+                    columns MY, R0, MY, R0 with channels of 4.5 to 6 um between ways 3 and 4, every
+                    corner on the grids, fixed and inside the core
+keepouts/halo       no row within the halos of the settings
+keepouts/channels   all 12 SRAM channels (8 data, 4 tag) hold rows and no full blockage
+pins/sides          ``lsu_*`` north, ``l2_*`` south, every other signal east
+pins/supply         VDD and VSS pins on M7 only
+scan/flops          every flop is a scan flop
+scan/chains         8 chains from ``scan_in[i]`` to ``scan_out[i]`` through buffers or not,
+                    every scan flop on exactly one, one clock a chain, ``clk_mnt`` alone on one,
+                    no chain ending on a synchronizer's first stage
+routing/layers      signals routed from M2 to M7
+cells/slvt          at most 35% of the cells are SLVT
+==================  ===========================================================================
+
+It also prints the cell density of the bands, the spine and the channels, which the specification wants at about
+60% or less.
+
+Results
+=======
+
+The base RTL (33,466 cells from synthesis, 9,901 flops), at the SS corner with 5% OCV, 10% on the SRAMs, 40 ps of setup
+uncertainty and ideal clocks:
+
+=====================  ===============  =================
+figure                 after global     after detailed
+                       placement        placement
+=====================  ===============  =================
+worst setup slack      -144.8 ps        +129.9 ps
+total negative slack   -262.4 ns        0
+worst hold slack       -7.2 ps          -7.2 ps
+final overflow         0.099
+cell area              6,685 um²        6,548 um²
+utilization            45.5%            44.5%
+SLVT share             2.0%             6.1%
+=====================  ===============  =================
+
+After global placement the scan enable tree still drives its top nets across the strip unbuffered, and these paths
+(scan enable to SE, timed at the core clock in this flow) are all of the negative slack. The repair buffers them.
+After detailed placement the worst path runs from ``s3_addr`` to the victim choice of the miss entries.
+
+==================  =====  =====  =====  =====  =====  =====  ================
+region              band   band   spine  spine  spine  way    tag channels
+                    south  north  south  north  sides  chan.
+==================  =====  =====  =====  =====  =====  =====  ================
+density             43%    42%    51%    55%    51%    36%    34%
+==================  =====  =====  =====  =====  =====  =====  ================
+
+Global placement with scan stitching and the export take 1 min 6 s on 8 threads from a clean build, and detailed
+placement another 30 s. Each decisive run has a record in ``runs/``.
+
+Open items
+==========
+
+* The clock tree, routing, the IR drop and the global-route congestion map are not done yet.
+* Hold is not repaired before the clock tree is built.
+* The outline is recomputed once the RTL is frozen.

@@ -1,0 +1,7 @@
+# Hooks that the stock stage rules don't list as inputs
+
+FLOW_DIR := $(patsubst %/,%,$(dir $(DESIGN_CONFIG)))
+
+$(RESULTS_DIR)/2_1_floorplan.odb: $(FLOW_DIR)/scan_swap.tcl
+$(RESULTS_DIR)/3_3_place_gp.odb: $(FLOW_DIR)/scan_stitch.tcl
+$(RESULTS_DIR)/3_5_place_dp.odb: $(FLOW_DIR)/repair.tcl

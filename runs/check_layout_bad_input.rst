@@ -1,0 +1,26 @@
+Layout check and flow stops on bad inputs
+=========================================
+
+The layout check and the flow's own stops were each run once on an input that must fail.
+
+A copy of the placed DEF with ``u_way_2.u_sram_odd`` turned from N (R0) to FN (MY)::
+
+   FAIL macros/row: way 2 orientations FN and FN, expected FN (MY) and N (R0)
+   10 passed, 1 failed
+
+A missing DEF and a DEF cut off after 300 kB (no COMPONENTS section) both end in ``FAIL input`` with exit 1::
+
+   FAIL input: missing DEF build/flow_scratch/missing.def
+   FAIL input: DEF has no COMPONENTS section
+
+An SDC with ``set_false_path -from [get_pins no_such_cell/D]`` stops the flow as the constraints are first read::
+
+   [WARNING STA-0363] pin 'no_such_cell/D' not found.
+   constraints name objects that the netlist lacks
+
+A test netlist whose SDC gives the maintenance ports no delay stops the export after global placement::
+
+   [ERROR FLW-0751] 1668 unconstrained endpoints, such as mnt_ack
+
+The same checks pass on the current design. The stops for unconnected supply pins and illegal macros have not yet
+been shown failing on a bad input.

@@ -1,0 +1,9 @@
+run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utilization_pct,commit
+place_01_first full adders allowed,3_place,-0.154,-0.763,-0.000,0.099,,,,uncommitted
+place_01_first full adders barred,3_place,0.128,0.000,-0.008,0.099,,,,uncommitted
+place_02_channels partial blockages,3_place,-0.165,-4.797,-0.002,0.099,,6507,38.5,uncommitted
+place_02_channels no blockages,3_place,0.143,0.000,-0.000,0.099,,6531,38.6,uncommitted
+place_03_outline halo 1 um,3_place,0.133,0.000,-0.008,0.100,,6461,44.0,uncommitted
+place_03_outline no halo,3_place,0.077,0.000,-0.004,0.100,,6502,44.2,uncommitted
+place_03_outline latest,3_3_place_gp,-0.145,-262.420,-0.007,0.099,,6685,45.5,uncommitted
+place_03_outline latest,3_place,0.130,0.000,-0.007,0.099,,6548,44.5,uncommitted
