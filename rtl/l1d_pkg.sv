@@ -7,6 +7,14 @@ package l1d_pkg;
   localparam logic [1:0] OP_SEG_INSERT = 2'd2;
   localparam logic [1:0] OP_SEG_REMOVE = 2'd3;
 
+  // kinds of operation in S2 and S3
+  localparam logic [2:0] KIND_LOAD = 3'd0;
+  localparam logic [2:0] KIND_STORE = 3'd1;
+  localparam logic [2:0] KIND_SEG_INSERT = 3'd2;
+  localparam logic [2:0] KIND_SEG_REMOVE = 3'd3;
+  localparam logic [2:0] KIND_INVALIDATE = 3'd4;
+  localparam logic [2:0] KIND_FILL = 3'd5;
+
   // response faults
   localparam logic [1:0] FAULT_NONE = 2'd0;
   localparam logic [1:0] FAULT_SEG_MISS = 2'd1;
@@ -14,26 +22,16 @@ package l1d_pkg;
   localparam logic [1:0] FAULT_GSID_CONFLICT = 2'd3;
 
   // address fields
-  localparam int EA_WIDTH = 64;
   localparam int SEGMENT_WIDTH = 36;
-  localparam int OFFSET_WIDTH = 28;
   localparam int GSID_WIDTH = 46;
-  localparam int GVA_WIDTH = 74;
-  localparam int TAG_WIDTH = 61;
-  localparam int LINE_ADDR_WIDTH = 68;
-  localparam int CHUNK_ADDR_WIDTH = 70;
 
   // array geometry
   localparam int WAYS = 8;
-  localparam int SETS = 128;
-  localparam int SET_WIDTH = 7;
-  localparam int CHUNK_BITS = 128;
-  localparam int CHUNK_BYTES = 16;
-  localparam int TAG_WORD_BITS = 64;
 
   // queue and miss resources
   localparam int STORE_QUEUE_ENTRIES = 8;
   localparam int MISS_ENTRIES = 4;
   localparam int STORE_CREDITS = 4;
+  localparam int REQUEST_ENTRIES = 4;
 
 endpackage
