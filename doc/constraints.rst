@@ -1,0 +1,93 @@
+Clocks and constraints
+======================
+
+The block has two clocks from the east edge, ``clk`` for the core domain and ``clk_mnt`` for the
+maintenance port, and they have no phase relation. The constraints are written per mode in
+``constraints/``: ``fantail_l1d_func.sdc`` and ``fantail_l1d_shift.sdc`` define the clocks and what the
+mode holds, and both source ``fantail_l1d_interface.sdc`` for the drivers, variation, port delays and
+crossings. All numbers are in ps and fF, the units of the kit's Liberty files.
+
+Clocks
+------
+
+=============  ===========  ============  =============  ============
+Clock (port)   ``func``     ``shift``     Setup margin   Hold margin
+=============  ===========  ============  =============  ============
+``clk``        1250 ps      10000 ps      40 ps          8 ps
+``clk_mnt``    10000 ps     10000 ps      40 ps          8 ps
+=============  ===========  ============  =============  ============
+
+The margins are set as clock uncertainty. Variation is 5% early and late on every cell and net. The SRAMs
+(``fakeram_256x128`` and ``fakeram7_128x64``) have a typical view only, so their cells take 10%.
+
+Port budgets
+------------
+
+Every port is registered inside the block, and the budget is the time that the outside takes. It counts
+from the mean clock arrival at the block's registers, not from the clock pin. Before the clock tree is
+built the port delays name the ideal clock. Once it is built, the flow sources the SDC again, and each
+delay then takes as its reference the register clock pin closest to the mean arrival at every corner.
+For example, an LSU input leaves 1250 - 500 - 40 = 710 ps, less the register's setup time, for the pin's
+buffer and the wire to the register, whatever the insertion delay of the tree.
+
+================================  ==========  ==================  ==================
+Ports                             Clock       Input (max, min)    Output (max, min)
+================================  ==========  ==================  ==================
+``lsu_*``                         clk         500, 0              500, 0
+``l2_*``                          clk         625, 0              625, 0
+``mnt_*``                         clk_mnt     4500, 0             4500, 0
+``scan_en``, ``scan_in[6:0]``     clk         500, 0
+``scan_out[6:0]``                 clk                             500, 0
+``scan_in[7]``, ``scan_out[7]``   clk_mnt     500, 0              500, 0
+``rst_n``                         clk         0 (bounded below)
+``rst_mnt_n``                     clk_mnt     0 (bounded below)
+================================  ==========  ==================  ==================
+
+The reset pins are asynchronous. Their zero input delay only names the clock of the synchronizer that
+they feed, so that the timer counts the bounded path to it as constrained. Chain 7 holds the ``clk_mnt`` registers, so its scan ports are timed on that clock. The same delays apply
+in both modes, which in shift leaves the tester most of the 10 ns cycle. The specification gives no driver
+or load, so every input, the clocks included, is driven by a ``BUFx2_ASAP7_75t_L``, and every output
+drives 4 fF, about one buffer input and 15 um of wire.
+
+Exceptions
+----------
+
+The two domains meet only in the maintenance unit and at the reset pins. Each crossing keeps an upper
+bound (``set_max_delay -ignore_clock_latency``), and only its hold check is dropped, because a hold check
+between unrelated clocks means nothing. No clock groups or full false paths are used, so every path of the
+block stays timed. Every bound is one ``clk`` period (1250 ps).
+
+=============================================  ==========================================  ==============================================
+From                                           To                                          Reason for the bound
+=============================================  ==========================================  ==============================================
+``rst_n``                                      ``u_reset_sync_core.first_stage`` (clk)     keeps the raw reset's wire within one cycle
+``rst_mnt_n``                                  ``u_reset_sync_mnt.first_stage`` (clk_mnt)  the same for the maintenance reset
+``u_maint.request`` (clk_mnt)                  ``u_maint.u_request_sync.first_stage``      keeps the request's wire to the synchronizer short
+``u_maint.write_held``, ``address_held``,      any ``clk`` register                        held data must settle before it is used
+``write_data_held`` (clk_mnt)
+``u_maint.ack`` (clk)                          ``u_maint.u_ack_sync.first_stage``          keeps the acknowledge's wire short
+``u_maint.read_data_held`` (clk)               any ``clk_mnt`` register                    held data must settle before it is used
+=============================================  ==========================================  ==============================================
+
+The held words need the bound for their function. The request register and the held write enable,
+address and data load on the same ``clk_mnt`` edge. The synchronizer's first stage samples the request at
+the earliest at that moment, its second stage rises one ``clk`` cycle later, and the access is performed
+at the next ``clk`` edge. A held word that arrives within one ``clk`` period has therefore settled one
+cycle before it is used. On the way back the read data is loaded no later than the acknowledge, and
+``mnt_rdata`` takes it a ``clk_mnt`` cycle after the synchronized acknowledge rises, which leaves far more
+than 1250 ps.
+
+Modes
+-----
+
+In ``func`` both clocks run at speed and ``scan_en`` is low. Sign-off holds it low by case analysis. The
+layout flow reads the same file without that line (it is active only under sign-off), so that the
+shift paths through the scan inputs of the flops are timed and get hold repair in the one flow run.
+
+In ``shift`` both clocks run at 10 ns and ``scan_en`` is held high. This selects the scan input of every
+flop, opens every clock gate and holds the SRAM chip enables low, so the timed paths are the chains
+themselves, from ``scan_in`` through the flops to ``scan_out``. The functional paths into the port
+registers and the crossings end at the unselected flop inputs, so their exceptions match paths in
+``func`` only. The reset pins reach the first stage of their synchronizer through the same unselected
+input. Sign-off searches crossings in ``func`` only, because ``shift`` does nothing but shift the chains,
+so the reset crossing is declared for ``func`` alone.
