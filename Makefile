@@ -8,3 +8,8 @@ TOP := fantail_l1d
 all: place
 
 include $(wildcard tools/*.mk murphi/*.mk)
+
+# The checks of every landing (.ci/run calls this)
+.PHONY: ci
+ci:
+	bash scripts/ci.sh
