@@ -5,6 +5,9 @@ Fantail-L1D design review
 The plan was reviewed against the requirements by reviewers who had no part in it. They worked concrete cases
 through it step by step, recomputed its budgets and reported only faults they could show. The plan was fixed
 before design work started, and a second review of the fixed plan found three more cases, entered as R12 to R14.
+The specification changed the architecture in a few places (one request buffer for skid and replay, parity checked
+one stage after the compare, one waiting load for each miss entry), so it was reviewed again in the same way by one
+reviewer who had only the requirements and the specification. That review found R15 to R19.
 Severity is high where a function or a target breaks, medium where a redesign or a missed closure is likely, and
 low where a rule of the PDK or the flow is broken without a functional effect.
 
@@ -116,3 +119,43 @@ low where a rule of the PDK or the flow is broken without a functional effect.
      - The master drops ``mnt_req`` during ``rst_mnt_n``. After the reset the block accepts a request only once it
        has sampled ``mnt_req`` low.
      - ``test=reset_mnt``
+   * - R15
+     - A store hits chunk C and the L2 holds its credit back. Loads follow one per cycle, and the third overlaps
+       the store. The merge write takes the arrays in cycle 4, the overlapping load replays in cycle 7, and if
+       ready counted only the requests still to issue, the request taken in cycle 7 would be a fifth request for
+       four buffer entries. The loads behind the replayed one then miss the 4-cycle latency that the interface
+       promised.
+     - high
+     - No change to the design: ready counts the request that S1 reads in the cycle as waiting, so ready falls
+       in cycle 5 and at most three entries are held when a replay can start. The latency rule now excludes a
+       request accepted while an earlier one still waits for the arrays.
+     - ``test=store_chunk`` (this trace, every response checked), the request-buffer assertion of the RTL
+   * - R16
+     - Sequential 8-byte loads through a line that is not cached. The first misses, the second finds the open miss
+       and replays, and the port stays closed until the last beat, so each line costs about *T* + 16 cycles
+       for 8 loads, with *T* the L2's latency.
+     - medium
+     - None in the base. Answering several loads from one beat needs a response cycle for each, and the refill port
+       has no flow control, so the refill buffer could not be bounded. The cost is stated in the specification,
+       section Throughput, and the throughput target is measured on the workload it describes.
+     - ``test=workload`` (hit-dominated traffic), ``test=refill_race`` (replay on an open miss)
+   * - R17
+     - The outline is sized at 48% after placement, but the clock tree and the hold buffers at the SRAM inputs
+       add roughly 150 to 400 um² later, so the routed final lands at about 49 to 50%.
+     - medium
+     - The 48% is defined on the routed final. The outline is recomputed at RTL freeze from the routed base, scaled
+       by 1.08 for the final's logic.
+     - the layout check (utilization) on the routed base at RTL freeze
+   * - R18
+     - The block reads 2.6% of IR drop from its M7 pins and the tile's grid 1.0% above them. The block passes a 3%
+       limit of its own while the supply sees 3.6%.
+     - low
+     - The 3% is split as 2% for the block from its M7 pins and 1% for the tile's grid. The block's sign-off
+       configuration holds its drop to 2%.
+     - sign-off ``ir`` and its goal on ``ir_drop_pct``
+   * - R19
+     - Way 7's east SRAM reaches the east edge, and its obstruction covers M1 to M4 over 84 um, so east pins on M4
+       fit only in the two narrow bands.
+     - low
+     - The east pins are placed on M6, above the macro.
+     - the layout check (pin sides and layers)

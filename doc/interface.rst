@@ -164,8 +164,10 @@ Latency
 -------
 
 A load that hits is answered exactly 4 cycles after it is accepted (accepted in cycle 0, ``lsu_rsp_valid`` high in
-cycle 4). This holds whenever the load is not replayed and no array operation of higher priority (a store-hit merge
-write, a refill beat or an invalidation) takes the arrays in the cycle after it is accepted. In particular, a stream
+cycle 4). This holds whenever the load is not replayed, no earlier request is still waiting for the arrays when it
+is accepted, and no array operation of higher priority (a store-hit merge write, a refill beat or an invalidation)
+takes the arrays in the cycle after it is accepted. A request waiting behind a replayed one is answered after it,
+later than 4 cycles. In particular, a stream
 of load hits, one per cycle, with no stores, refills or invalidations in flight, is answered one per cycle, each 4
 cycles after its acceptance. Stores, and loads or stores that fault, are answered under the same conditions with the
 same latency. A store is answered when it enters the store queue, before the L2 has performed it.
@@ -490,8 +492,20 @@ Two misses on one set
 
 Each miss takes its own victim way at allocation: an invalid way if there is one, otherwise the pseudo-LRU way, and
 never the victim of another open miss in that set. Up to all four miss entries can be open on one set, since eight
-ways leave room for four victims. Refills of different lines may come in any order. Which way is chosen is not
-visible at the ports except through which lines stay, and the testbench must not depend on it beyond these rules.
+ways leave room for four victims. Refills of different lines may come in any order.
+
+The choice is exact, so that a test can predict which line leaves. Among the invalid ways that no other open miss
+of the set has taken, the lowest-numbered one is the victim. With none, the pseudo-LRU way is the victim, unless
+another open miss of the set has taken it, in which case the lowest-numbered way not taken is. Validity is that of
+the tag words read by the missing load in S2.
+
+The pseudo-LRU state is a tree of seven bits for each set, all cleared by the tag sweep after reset. Bit 0 chooses
+a half, bit 1 (lower half) or bit 2 (upper half) a pair, and bits 3 to 6 a way within pair 0 to 3, and a set bit
+points at the upper side. So the pseudo-LRU way of a set with bits b is {b0, p, b[3 + 2*b0 + p]} with p = b2 when
+b0 is set and b1 otherwise. A load that hits, a store that hits and the install of a line (its last beat) touch
+way w = {w2, w1, w0} of the set: bit 0 becomes not w2, bit 1 + w2 becomes not w1, and bit 3 + {w2, w1} becomes
+not w0, so the touched way is the one pointed away from. A load or store that faults, misses or is replayed, and a
+no-install refill, leave the bits alone.
 
 Maintenance access during traffic
 ---------------------------------

@@ -303,6 +303,14 @@ of at least 99.5 in the sustained workload of the testbench (``test=workload``),
 bytes x loads answered x 0.8 GHz / *N*. Invalidations and segment operations take array cycles too, but the workload
 sends none.
 
+A second load or store to a line whose miss is still open costs more. A load never joins an open miss, so it is
+replayed, and the port with it, until the refill's last beat has been written. A stream of 8-byte loads through
+lines that all miss therefore takes about *T* + 16 cycles for each line, with *T* the L2's latency from the miss
+request to the first beat, against the 8 cycles of a design that lets such loads wait on the miss. We accept this in
+the base because answering several loads from one beat needs a response cycle for each, and the refill port has no
+flow control, so the refill buffer could not be bounded. The throughput target is met for the traffic that the
+workload describes (mostly hits, some misses to distinct lines), and the design review lists the case.
+
 Resets and modes
 ================
 
@@ -371,8 +379,8 @@ um in all, and the eight ways take 315 um. The central spine is about 115 um wid
 
    W = 315 + 115 = about 430 um.
 
-The height then follows from the cell area. With *A* the final standard-cell area after placement and the 24 macros
-taking 25,361 um²,
+The height then follows from the cell area. With *A* the final standard-cell area after routing (the clock tree and
+hold repair included) and the 24 macros taking 25,361 um²,
 
    H = (25,361 + *A* / 0.48) / W.
 
@@ -433,7 +441,9 @@ east    clocks, resets, ``mnt_*``, ``scan_*``               96
 ======  ==================================================  =====
 
 The LSU and L2 pins are each spread over about twice the spine's width (about 230 um), centred on it and ordered by
-bit. On the south edge that is a pitch of about 0.47 um, or about ten M5 tracks for each pin. Wide buses (refill and
+bit. On the south edge that is a pitch of about 0.47 um, or about ten M5 tracks for each pin. Way 7's east SRAM
+ends at the east edge, and its obstruction covers M1 to M4 over its full height, so the east pins are placed on M6
+above it. Wide buses (refill and
 store data out to the ways, way-select results back) run east and west on M6 over the macros, whose obstructions end
 at M4.
 
@@ -444,8 +454,10 @@ The grid uses the M1 and M2 rails under the cells, M5 straps over logic and macr
 block's supply pins and where the tile's grid lands from M8. The M5 straps run over every SRAM column and pick up
 the SRAMs' M4 supply pins directly, so no macro current flows through the cell rails.
 
-The static IR drop must stay within 3% of the supply on each supply net, counted from the M7 pins. The tile's grid
-above M7 takes its own share, because the drops of the two levels add. The analysis takes 4 mW for each data SRAM
+The requirements allow a static IR drop of 3% of the supply on each rail, and the drops of the block and of the
+tile's grid above it add. We split the 3% as 2% for the block, counted from its M7 pins, and 1% for the tile's grid
+from the bumps down to M7. The block's sign-off configuration holds it to the 2% share, which is tighter than the
+limit it inherits. The analysis takes 4 mW for each data SRAM
 and 2 mW for each tag SRAM, 80 mW for the 24 macros, and the cell power from the activity of the workload run.
 
 Clocks

@@ -7,3 +7,6 @@ place_03_outline halo 1 um,3_place,0.133,0.000,-0.008,0.100,,6461,44.0,uncommitt
 place_03_outline no halo,3_place,0.077,0.000,-0.004,0.100,,6502,44.2,uncommitted
 place_03_outline latest,3_3_place_gp,-0.145,-262.420,-0.007,0.099,,6685,45.5,uncommitted
 place_03_outline latest,3_place,0.130,0.000,-0.007,0.099,,6548,44.5,uncommitted
+place_04_outline_seg40 old outline,3_place,0.143,0.000,-0.010,,,7173,48.8,uncommitted
+place_04_outline_seg40 98.01 um,3_3_place_gp,-0.059,,0.003,,,7078,42.2,uncommitted
+place_04_outline_seg40 98.01 um,3_place,0.112,0.000,0.006,,,7013,41.8,uncommitted

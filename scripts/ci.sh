@@ -25,6 +25,7 @@ step() {
 # function: design rules, the bench on the RTL, mutants and coverage
 step function signoff run signoff/fantail_l1d.toml --only lock,design,bench,mutants,coverage \
   --out build/signoff/ci_function -j 8
+step four_state make fourstate
 
 # layout through global placement, with its own stops on unconstrained endpoints, unmatched constraints,
 # illegal macros and unconnected supplies
