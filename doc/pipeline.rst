@@ -33,25 +33,24 @@ a replay, or the request arriving on the pins), so the segment compare and the S
 The S2 path is the critical one. The tag SRAMs are read at the end of S1, and in S2 each way compares its 61-bit
 tag with the registered GVA tag ``{GSID, EA[27:13]}`` and ANDs the result with the valid bit. The hit bit then
 goes straight to the hit register copy inside its data way and to the central S3 register, with no other logic
-after it. The 64-bit parity trees are deeper than the compare, so they run beside it into a central S3 register
-instead of into the hit. In S3 a way that matched with bad parity is dropped, both from the way select (each way
-ANDs its hit copy with its parity result) and from the hit vector that the control uses. A word with bad parity
-therefore reads as an invalid way, as the specification requires, one stage later. Everything that depends on
-the hit vector (PLRU, victim, merge way, replay) works from the S3 registers.
+after it. The 64-bit parity trees are deeper than the compare, so we let them run beside it into a central S3
+register instead of into the hit. In S3 a way that matched with bad parity is dropped, both from the way select
+(each way ANDs its hit copy with its parity result) and from the hit vector that the control uses. A word with bad
+parity therefore reads as an invalid way, as the specification requires, one stage later. Everything that depends
+on the hit vector (PLRU, victim, merge way, replay) works from the S3 registers.
 
 In S3 each data way ANDs its captured 128-bit chunk with its own hit copy (and its parity result) and ORs the
 result into a chain. The west chain runs from way 0 to way 3 and the east chain from way 7 to way 4, and the two
-meet at the spine, where EA[3] picks the doubleword for the response. The same 128-bit result is the merged chunk of a store hit. The
-response data mux is built from the registered kind and hit vector only, which leaves room for the byte-wise
-forwarding mux of the final RTL drop just ahead of the response register.
+meet at the spine, where EA[3] picks the doubleword for the response. The same 128-bit result is the merged chunk
+of a store hit. The response data mux is built from the registered kind and hit vector only, which leaves room for
+the byte-wise forwarding mux of the final RTL drop just ahead of the response register.
 
 Request buffer
 ==============
 
-Every accepted request is written into one of four entries and stays there until it completes in S3. Three
-pointers walk the entries: the tail (next write), the dispatch pointer (next request to look up) and the head
-(oldest request). Because requests leave S3 in the order they were dispatched, the request in S3 is always the
-head.
+We keep every accepted request in one of four entries until it completes in S3. Three pointers walk the entries:
+the tail (next write), the dispatch pointer (next request to look up) and the head (oldest request). Because
+requests leave S3 in the order they were dispatched, the request in S3 is always the head.
 
 The buffer does the job of both the skid buffer and the replay buffer.
 
@@ -259,7 +258,7 @@ and the fault record. The SRAM chip enables are forced low while ``scan_en`` is 
 Decisions
 =========
 
-These points were left open by the architecture and the interface decisions and were settled in the RTL.
+The architecture and the interface decisions left these points open, and we settled them in the RTL.
 
 * One four-entry request buffer serves as skid buffer and replay buffer. Ready is set when at most one request
   will wait for dispatch, which holds the load-hit latency at 4 cycles after a stall.

@@ -99,11 +99,12 @@ west and ways 7 to 4 from the east, which meet at the spine, where EA[3] picks t
 same 128-bit result is the old chunk that a store hit merges into.
 
 Every accepted request is written into a four-entry request buffer and stays there until it completes in S3. S1
-reads the entry at the issue pointer directly, so there is no separate S1 register. A request that can't get the
-arrays in its S1 cycle waits in the buffer. ``lsu_req_ready`` comes from a register and is set only when at most one
-request will be waiting for issue, so the request that arrives while ready falls always has a place. The same buffer
-serves the replays (see Replay). After a stall the buffer empties at once, and the next load hit again answers in 4
-cycles.
+reads the entry at the dispatch pointer, and a small S1 register holds the two fields on its timing paths (the
+segment number and the array index), loaded with the entry that will be dispatched next. A request that can't get
+the arrays in its S1 cycle waits in the buffer. ``lsu_req_ready`` comes from a register and is set only when at most
+one request, counting the one that S1 reads in the cycle, will be waiting for dispatch, so the request that arrives
+while ready falls always has a place and a replay never finds the buffer full. The same buffer serves the replays
+(see Replay). A request accepted while an earlier one still waits answers later than 4 cycles.
 
 Units
 =====
@@ -136,9 +137,9 @@ with a 36-bit and a 46-bit comparator and its share of the GSID select. A trial 
 about 8,400 cells for 32 entries, or about 260 cells an entry, so the accepted range moves the block by about 2,100
 cells either way. The first synthesis sets it to the value that brings the base nearest 47,000 cells.
 
-.. note::
-
-   Set at the first synthesis: ``SEG_ENTRIES`` = (to be filled), giving (to be filled) cells for the base.
+The first synthesis gave 31,808 cells at 24 entries, 33,624 at 32 and 35,597 at 40, about 237 cells an entry,
+so ``SEG_ENTRIES`` is 40, the nearest to 47,000 that the accepted range allows. The base is about 11,000 cells below
+the requirements' estimate. We add nothing to reach a size, so the count stands as measured.
 
 Segment inserts and removes travel down the pipeline as LSU operations. An insert compares its segment number and
 its GSID with every resident entry in S1 and writes an entry there. Because it drains the pipeline first and lets
@@ -170,12 +171,12 @@ read is simply wasted.
 Replay
 ======
 
-A load or store that can't complete in S3 is replayed. The load or store in S2 is squashed, and the issue pointer of
-the request buffer moves back to the oldest entry, so the replayed request and everything after it issue again in
-order. Nothing is copied. ``lsu_req_ready`` stays low while the replay is being issued again.
+A load or store that can't complete in S3 is replayed. The load or store in S2 is squashed, and the dispatch pointer of
+the request buffer moves back to the oldest entry, so the replayed request and everything after it are dispatched
+again in order. Nothing is copied. ``lsu_req_ready`` stays low while the replay is being dispatched again.
 
 =============================================  ==================  =========================================
-cause                                          requests            issued again when
+cause                                          requests            dispatched again when
 =============================================  ==================  =========================================
 tag write on its set during S2 or S3           loads and stores    at once
 overlap with a queued store, the S3 store or   loads               one of the overlapping stores has left
@@ -390,11 +391,11 @@ the same outline. The data SRAMs are 84 um tall, so the height beyond 84 um goes
 about 7 um each at this estimate. The south band gets the larger share, because the L2 port brings 490 pins against
 287 from the LSU, and the refill buffer and store data sit there.
 
-.. note::
-
-   Set by the first synthesis and placement, and recomputed before the outline is frozen: base cell count (to be
-   filled), base cell area after placement (to be filled), *A* = 1.08 x that area (to be filled), outline W x H =
-   (to be filled), utilization of the base (to be filled).
+The first placement at 40 segment entries replaced these estimates. The base placed at 7,173 um² of cells. With
+300 um² more for the clock tree and the hold buffers at the SRAM inputs, and 8% more logic for the final, *A* =
+1.08 x 7,473 = 8,070 um², so H = (25,361 + 16,813) / 430.056 = 98.07 um, which we round to 363 rows of 0.27 um,
+98.01 um. The core is therefore 430.056 x 98.01 um (4.4 to 1) with 16,789 um² free, and the base placed in it at
+41.8%. The outline is computed once more from the routed base when the RTL is frozen.
 
 The cell figure of 94,000 in the sign-off limits is a setting of that check and not this specification's size, which
 remains about 47,000 cells for the base.
@@ -562,25 +563,27 @@ and a table of what is frozen.
 Targets
 =======
 
-==============================  ==================================================  ======================
-target                          value                                               measured
-==============================  ==================================================  ======================
-core clock                      800 MHz at SS (0.63 V, 100 C), hold at SS and FF    (to be filled)
-maintenance clock               100 MHz, asynchronous to ``clk``                    (to be filled)
-scan shift                      100 MHz, both clocks                                (to be filled)
-uncertainty                     setup 40 ps, hold 8 ps                              set in the SDC
-on-chip variation               5%, 10% on the SRAMs                                set in the SDC
-port delays                     LSU 500 ps, L2 625 ps, maintenance 4.5 ns           (to be filled)
-load hit                        4 cycles pin to pin without contention              (to be filled)
-throughput                      access_rate_pct at least 99.5                       (to be filled)
-SLVT share                      at most 35% of cells                                (to be filled)
-utilization                     48% final, about 44% base                           (to be filled)
-outline                         strip of about 4:1, both revisions in one outline   (to be filled)
-pin sides                       LSU north, L2 south, the rest east                  (to be filled)
-signal layers                   M1 to M7                                            (to be filled)
-static IR drop                  3% per rail, 4 mW per data and 2 mW per tag SRAM    (to be filled)
-modes                           func and shift, full scan, clock gating             (to be filled)
-cells                           about 47,000 base, about 51,000 final               (to be filled)
-==============================  ==================================================  ======================
+==============================  ==================================================  ==================================
+target                          value                                               checked by
+==============================  ==================================================  ==================================
+core clock                      800 MHz at SS (0.63 V, 100 C), hold at SS and FF    sign-off ``slack``
+maintenance clock               100 MHz, asynchronous to ``clk``                    sign-off ``slack``, ``crossings``
+scan shift                      100 MHz, both clocks                                sign-off ``slack`` in ``shift``
+uncertainty                     setup 40 ps, hold 8 ps                              sign-off ``sdc``
+on-chip variation               5%, 10% on the SRAMs                                sign-off ``sdc``
+port delays                     LSU 500 ps, L2 625 ps, maintenance 4.5 ns           sign-off ``sdc``, ``slack``
+load hit                        4 cycles pin to pin without contention              ``test=basic``
+throughput                      access_rate_pct at least 99.5                       ``test=workload``, sign-off goal
+SLVT share                      at most 35% of cells                                layout check
+utilization                     48% final, about 44% base                           layout check
+outline                         strip of about 4:1, both revisions in one outline   layout check, sign-off ``frozen``
+pin sides                       LSU north, L2 south, the rest east                  layout check
+signal layers                   M1 to M7                                            sign-off ``routing``
+static IR drop                  3% per rail (2% for the block)                      sign-off ``ir`` and its goal
+modes                           func and shift, full scan, clock gating             scan shift simulation, sign-off
+cells                           about 47,000 base, about 51,000 final               synthesis counts
+==============================  ==================================================  ==================================
+
+The measured figures, with the run that gave each, are kept in the README and in the run records.
 
 Every target holds for both revisions, and none is relaxed for either.
