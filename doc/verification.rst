@@ -1,0 +1,263 @@
+==========================
+Fantail-L1D verification
+==========================
+
+The block is verified by one self-checking testbench, ``tb/fantail_l1d_tb.sv`` (top module ``fantail_l1d_tb``),
+against a reference model of the port behaviour in ``model/l1d_ref_pkg.sv``. Both were written from the interface
+description and the specification, not from the RTL. The testbench plays the LSU, the L2 slice and the
+maintenance master, checks every response, every transfer on the L2 port and every maintenance access, and has
+twelve runs. Each run ends with the line ``BENCH PASS`` or ``BENCH FAIL``. The sign-off runs them in Verilator from
+the project's root, once per entry of the ``bench`` plusargs in ``design.json``, with ``+period_ns=1.25`` added.
+
+The testbench
+=============
+
+``clk`` runs at the period given by ``+period_ns`` and ``clk_mnt`` at 10 ns, starting at 3.7 ns so that the two
+clocks never share an edge. Both resets are held low for the first 60 ns. ``+seed=N`` seeds ``$urandom``, so a run
+repeats exactly for a given seed and RTL.
+
+Everything in the ``clk`` domain happens in one process at the rising edge, in a fixed order: store-through
+writes, miss requests, credits and refill beats sent in the last cycle, responses, accepted requests, invalidation
+acknowledges, invalidation transfers, and then the next values of the inputs. Loads accepted in the cycle of an
+acknowledge are therefore handled before it, which is how the specification reads "after the acknowledge". The
+maintenance master runs at the rising edge of ``clk_mnt``. The test steps run at the falling edge of ``clk`` and
+only queue requests or change the settings of the L2 slice, so they never race the checks.
+
+=====================  =============================================================================================
+part                   what it does
+=====================  =============================================================================================
+LSU driver             Offers queued requests, or requests from the random or workload generator, with a free ID
+                       picked at random. It holds an offer until it is taken.
+L2 slice               Takes miss requests (``l2_miss_ready`` random when asked), reads the line when it takes the
+                       miss or, in the random runs, again when the refill starts, and sends four beats in chunk
+                       order, one refill at a time, with settable delays and gaps. It can hold a refill before any
+                       beat. It performs each store-through write at once and returns the credits in order after a
+                       settable delay, or holds them. It makes other agents' writes, each followed by an
+                       invalidation of the line, and plain invalidations. It resets with ``rst_n``.
+maintenance master     Four-phase accesses: request with address, data and write enable held, wait for the
+                       acknowledge, drop the request, wait for the acknowledge to fall. It drops ``mnt_req`` at
+                       ``rst_mnt_n`` unless a run asks it to hold the request through the reset.
+reference model        Segment buffer, memory as the L2 holds it with every write in order, our own stores and
+                       the credit view, and the allowed outcome of each response.
+register view          The maintenance registers as the testbench can know them: exact values, or a range for a
+                       counter whose events it cannot see one by one.
+=====================  =============================================================================================
+
+The reference model
+===================
+
+The segment buffer model is exact. It keeps the entries by number, fills the lowest free entry and replaces at the
+round-robin pointer when all ``SEG_ENTRIES`` are in use, so every fault code of every load, store, insert and
+remove is predicted. ``SEG_ENTRIES`` is taken from ``CONFIG`` at the start of every run.
+
+The memory model holds the L2's contents as an initial value (a fixed hash of the chunk address) followed by
+every write the L2 performed, in order: our stores when the L2 slice sees ``l2_st_valid``, and other agents'
+writes when the testbench makes them. For each byte of a load the model allows the version current at the load's
+floor and every later version up to the first write of a store that the LSU sent after the load. The floor is the
+latest of these:
+
+* the write of the youngest older store of our own to that byte,
+* the moment the L2 sent an invalidation of the line that was acknowledged before the load was accepted,
+* the last core reset (the cache is empty after it),
+* the versions that older loads of the same byte have already returned.
+
+When the youngest older store to a byte has not yet reached the L2, only that store's byte is allowed. This holds
+for the replay of the base design and for the forwarding of the final drop alike. For example, a load accepted
+while another agent's write to its line waits for its acknowledge may return either the old or the new byte, but
+a load accepted in the cycle after that acknowledge must return the new one, and once a load has returned the new
+byte no younger load may return the old one.
+
+Checks
+======
+
+======================================  =============================================================================
+check                                   rule
+======================================  =============================================================================
+response                                ID outstanding, answered once, fault and data as the model allows, data 0
+                                        for every response that is not a load hit or miss, no response younger
+                                        than an outstanding segment operation
+load hit latency                        4 cycles from acceptance to ``lsu_rsp_valid`` for the requests that
+                                        ``test=basic`` marks (hits, stores and faults with nothing in flight), and
+                                        for hits while unrelated stores wait for credits
+store-through writes                    in program order, the oldest queued store each time, matching address, byte
+                                        enables and enabled bytes, never more than 4 without a credit, never on a
+                                        line between its miss request and the last beat of its refill
+miss requests                           ID not open, no second open miss on a line, held stable until taken, needed
+                                        by an outstanding load, not sent while an older store to the line waits for
+                                        its credit or while a store to the line is written and not credited
+invalidations                           one acknowledge per accepted invalidation, in order, none unasked
+reset, core domain                      control outputs low from the third edge after ``rst_n`` is asserted until
+                                        128 edges after it is released, ``lsu_req_ready`` and ``l2_inv_ready`` up
+                                        within 140 edges of the release, no output unknown once reset has acted
+reset, maintenance domain               ``mnt_ack`` low from the third ``clk_mnt`` edge of ``rst_mnt_n``, never
+                                        raised for an abandoned request
+maintenance handshake                   ``mnt_ack`` rises only for a raised request, within 10 ``clk_mnt`` cycles
+                                        (or 10 after the end of a core reset), falls within 10 after the request
+                                        falls, and ``mnt_rdata`` stays steady while it is high
+registers                               ``CONFIG``, ``MODE`` and unlisted addresses exact, the fault log exact
+                                        whenever no fault overlaps the read, counters within the range of events
+                                        between the rise of ``mnt_req`` and the rise of ``mnt_ack``
+victim choice                           no line evicted while a way is free, exactly one per refill into a full
+                                        set, and never one of the three lines used last
+watchdogs                               a response within 6,000 cycles of acceptance, a run within 120,000 cycles,
+                                        every wait of a test step bounded
+======================================  =============================================================================
+
+The testbench reads a few rules of the specification in a particular way, and each reading is what a user of the
+block would expect:
+
+* A load accepted in the cycle in which ``l2_inv_ack`` pulses does not count as after the acknowledge.
+* Responses in the first three edges after ``rst_n`` is asserted are still judged. The requests outstanding then
+  are dropped without a response.
+* A miss request must go out while stores to other lines wait for credits (``test=ordering`` waits 40 cycles for
+  it), and a refill that no store, invalidation or ``MODE`` bit 1 marked must be installed.
+* A refill counts as a use of its line for the pseudo-LRU. The victim check holds for any tree pseudo-LRU and any
+  placement of lines in ways. The touch orders are chosen so that a broken tree update shows if line *i* of a set
+  sits in way *i*, but no check depends on that placement.
+* A request raised in the first ``clk_mnt`` cycle after ``rst_mnt_n`` is released, with ``mnt_req`` low through
+  the reset, is performed.
+
+Runs
+====
+
+======================================  ======  ===============================================================
+run                                     cycles  what it covers
+======================================  ======  ===============================================================
+``test=basic``                           1,700  every op and fault code, misses answered from each beat, four
+                                                misses on one set with a slow L2, isolated hits and a stream of
+                                                32 hits timed at 4 cycles, store hit read back, a store miss
+                                                that allocates nothing, remove, shared mappings
+``test=store_chunk``                     3,500  two to four stores to one chunk on consecutive cycles with four
+                                                byte-mask styles, then a load in each of the next three cycles,
+                                                with fast and slow credits, one chunk number in two ways,
+                                                stores and loads interleaved, stores to a line that is not
+                                                cached
+``test=refill_race``                    40,600  stores and loads to the victim line and to the new line in each
+                                                cycle from 4 before to 4 after beat 0 and beat 3, with gaps of 0
+                                                and 2 between beats, two misses on one set, four open misses on
+                                                one set with a fifth waiting, victim choice in every set
+``test=ordering``                        5,100  credits used up with loads and stores interleaved on one line,
+                                                random sequences on one line, store queue full, a full queue
+                                                that must not hold unrelated hits or misses, credits back to
+                                                back, a load after an acknowledge while an old miss is open,
+                                                not-installed refills under a hit in every cycle
+``test=invalidate``                      6,000  invalidations that hit, miss, match a sent or unsent miss, come
+                                                between refill beats, meet loads and stores at offsets -4 to +4,
+                                                meet a store waiting for credit, come back to back, random
+                                                traffic with frequent writes of other agents
+``test=segments``                        3,500  every entry filled with a load and a store right after each
+                                                insert, a conflict with every entry, duplicates, replacement
+                                                wrapping the pointer, removes, shared and non-shared GSIDs in
+                                                every entry, remapping
+``test=maint``                          19,400  every register, unlisted and read-only addresses, counting of
+                                                known events, counters disabled, carries from 0xFFFFFFFE and
+                                                wrap, fault log fields and clear, 30 accesses during traffic
+``test=reset_core``                     15,500  ``rst_n`` alone four times in mid-traffic with noise on the
+                                                ignored inputs, a store hit lost in the queue, requests waiting
+                                                for the first cycle of ready, ``rst_n`` at 12 phases of a
+                                                maintenance read and of a write
+``test=reset_mnt``                       8,900  ``rst_mnt_n`` alone at 11 phases of a read and a write, core
+                                                traffic during the reset, an access in the first cycle after it,
+                                                a request held through it
+``test=random +seed=1``                 21,200  random loads, stores, faults and segment operations over three
+                                                sets of ten lines and four GSIDs, random L2 timing, other
+                                                agents' writes, maintenance reads, credits held at times
+``test=random +seed=2 +alloc_off=1``    22,300  the same with ``MODE`` bit 1 set and cleared every third step
+``test=workload``                        9,600  sustained workload (see Throughput)
+======================================  ======  ===============================================================
+
+All twelve take about 5 seconds of simulation in Verilator on the RTL.
+
+Throughput
+==========
+
+The workload first loads a working set of 256 lines (sets 0 to 63, four lines each), so that every later access
+to it hits and nothing evicts it. The LSU then offers a request in every cycle: 30% stores to the working set,
+68.5% loads of it, and 1.5% loads of new lines in sets 64 to 127, which miss. A load is never sent while a store to
+its doubleword is queued. After 200 cycles the testbench counts over a window of *N* = 6,000 cycles the requests
+accepted (*A*), the refill beats it sent (*R*) and the stores answered (*M*, all of them hits, since they go to the
+working set), and prints
+
+   ``FIGURE access_rate_pct`` = 100 x *A* / (*N* - *R* - *M*)
+
+   ``FIGURE load_gbps`` = 8 bytes x loads answered in the window x 0.8 GHz / *N*
+
+A miss request for a line of the working set after warm-up fails the run, and at the end ``STORE_HITS`` must equal
+``STORES``, so the block's own count agrees that every store hit.
+
+==================  ========
+figure              result
+==================  ========
+access_rate_pct     99.98
+load_gbps           3.199
+==================  ========
+
+In the run shown, 4,363 requests were accepted in 6,000 cycles with 272 refill beats and 1,364 store hits.
+
+Review cases and protocol-model counterexamples
+===============================================
+
+=========================================================  ============================================================
+case                                                       where it is covered
+=========================================================  ============================================================
+R1, stores to one chunk on consecutive cycles              ``test=store_chunk``
+R2, miss and queued stores on one line                     ``test=ordering``, first and second parts
+R3, tag writes racing stores in S2 and S3                  ``test=refill_race``, requests around beats 0 and 3
+R4, refill answer against a hit                            ``test=ordering``, not-installed refills under hits, and
+                                                           the exactly-once check in every run
+R5, lines left valid by a core reset                       ``test=reset_core``, the lost store hit
+R6, maintenance access across a reset                      ``test=reset_core`` and ``test=reset_mnt``, every phase
+R12, load after an acknowledge joins an open miss          ``test=ordering``, sent and unsent misses
+R13, credits without ID                                    ``test=ordering``, where the L2 slice checks that each
+                                                           credit completes its oldest written store
+R14, request held through a ``clk_mnt`` reset              ``test=reset_mnt``, last phase
+murphi_miss_waits_older_store                              ``test=ordering``, older store to another chunk
+murphi_younger_store_marks_waiting_miss                    ``test=ordering``, younger store on an unsent miss
+murphi_miss_store_no_deadlock                              ``test=ordering``, same part
+murphi_inv_during_refill                                   ``test=invalidate``, invalidation before beats 1 to 3
+murphi_store_chunk_bypass                                  ``test=store_chunk``, byte 8 then byte 0
+murphi_load_behind_store                                   ``test=store_chunk``
+murphi_store_victim_beat0                                  ``test=refill_race``
+murphi_load_install_race                                   ``test=refill_race``, loads only, with no second miss
+murphi_answer_vs_hit                                       ``test=ordering``, not-installed refills under hits
+=========================================================  ============================================================
+
+Limits
+======
+
+* The fault count of ``FAULT_STATUS`` is not driven to its saturation at 0xFFFF, which would take 65,535 faulting
+  requests.
+* A tag word with bad parity cannot be made from the ports once the sweep has run, so ``PARITY_ERRORS`` is only
+  written, read and checked to stay still.
+* The exact victim way, the exact ``REPLAYS`` count and the moment a maintenance access is performed inside its
+  window are not specified, and are checked only within the rules above.
+* A ``FAULT_STATUS`` read during traffic is checked only when no fault is answered between the rise of
+  ``mnt_req`` and the rise of ``mnt_ack``.
+* Scan shift is not simulated here (the scan shift simulation covers it).
+
+Mutants and the four-state run
+==============================
+
+The sign-off draws mutants of the RTL and reruns the testbench on each. On the current RTL the runs catch 26 of
+30 mutants over all modules and 17 of 20 in control logic, which meets both bars. The first draw caught 21 of 30,
+and most survivors were in the pseudo-LRU, where each mutant changes the tree of a single set. The victim check
+was then made to run in every set, and the checks of a full store queue and of counter carries were added. Of the
+survivors that remain, some change only what the interface leaves free (``mnt_rdata`` after a write, the moment a
+read is taken inside its window, the address register while the master holds it steady), one changes only the
+timing of a replay, one needs 16,384 faults, and one breaks the refill update of a single set in a way that the
+victim check happens not to see.
+
+The testbench also runs in the four-state simulator named in ``tools/``, with the same file list. There every run
+prints ``BENCH PASS``, and no control output is unknown once reset has acted.
+
+Running
+=======
+
+Build from the project's root with Verilator::
+
+   verilator --binary --timing -Wno-fatal --x-initial unique --x-assign unique --top-module fantail_l1d_tb \
+     rtl/l1d_pkg.sv rtl/*.sv tb/sram/*.sv tb/cells/*.sv model/l1d_ref_pkg.sv tb/fantail_l1d_tb.sv \
+     --Mdir build/tb/obj -o tb_sim
+   build/tb/obj/tb_sim +test=ordering +period_ns=1.25
+
+A failing check prints a line with ``ERROR``, the simulation time and the cycle. After 25 errors the run stops.
