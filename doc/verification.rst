@@ -235,17 +235,21 @@ Limits
   ``mnt_req`` and the rise of ``mnt_ack``.
 * Scan shift is not simulated here (the scan shift simulation covers it).
 
-Mutants and the four-state run
-==============================
+Mutants, netlists and the four-state run
+========================================
 
-The sign-off draws mutants of the RTL and reruns the testbench on each. On the current RTL the runs catch 26 of
-30 mutants over all modules and 17 of 20 in control logic, which meets both bars. The first draw caught 21 of 30,
-and most survivors were in the pseudo-LRU, where each mutant changes the tree of a single set. The victim check
-was then made to run in every set, and the checks of a full store queue and of counter carries were added. Of the
-survivors that remain, some change only what the interface leaves free (``mnt_rdata`` after a write, the moment a
-read is taken inside its window, the address register while the master holds it steady), one changes only the
-timing of a replay, one needs 16,384 faults, and one breaks the refill update of a single set in a way that the
-victim check happens not to see.
+The sign-off draws mutants of the RTL and reruns the testbench on each. On the current RTL the runs catch 27 of
+30 mutants over all modules and 17 of 20 in control logic, which meets both bars, and reach 100% of the RTL's
+lines and branches. The first draw caught 21 of 30. Most survivors were in the pseudo-LRU, where each mutant
+changes the tree of a single set, so the victim check was made to run in every set, and the checks of a full store
+queue, of counter carries and of the shared flag of every segment entry were added. Of the survivors that remain,
+some change only what the interface leaves free (``mnt_rdata`` after a write, the moment a read is taken inside
+its window, the address register while the master holds it steady), one changes only the timing of a replay, one
+needs 16,384 faults, and one breaks the refill update of a single set in a way that the victim check happens not
+to see.
+
+All twelve runs also pass on the synthesized and on the final netlist, each from three random starts and from all
+ones (96 runs).
 
 The testbench also runs in the four-state simulator named in ``tools/``, with the same file list. There every run
 prints ``BENCH PASS``, and no control output is unknown once reset has acted.

@@ -345,7 +345,7 @@ module fantail_l1d_tb;
     end
   endfunction
 
-  // Helpers
+  // Small functions
 
   function automatic logic [63:0] make_ea(logic [35:0] segment, int set, int tag, int chunk = 0, int dw = 0);
     return {segment, 15'(tag), 7'(set), 2'(chunk), 1'(dw), 3'd0};
@@ -1138,25 +1138,25 @@ module fantail_l1d_tb;
     repeat (count) @(negedge clk);
   endtask
 
-  task automatic issue(logic [1:0] op, logic [63:0] addr, logic [127:0] wdata = '0, logic [15:0] be = '0,
+  task automatic offer(logic [1:0] op, logic [63:0] addr, logic [127:0] wdata = '0, logic [15:0] be = '0,
                        bit prompt = 0);
     command_queue.push_back('{op: op, addr: addr, wdata: wdata, be: be, prompt: prompt});
   endtask
 
   task automatic load(logic [63:0] addr, bit prompt = 0);
-    issue(OP_LOAD, addr, '0, '0, prompt);
+    offer(OP_LOAD, addr, '0, '0, prompt);
   endtask
 
   task automatic store(logic [63:0] addr, logic [127:0] data, logic [15:0] be, bit prompt = 0);
-    issue(OP_STORE, addr, data, be, prompt);
+    offer(OP_STORE, addr, data, be, prompt);
   endtask
 
   task automatic insert_segment(logic [35:0] segment, logic [45:0] gsid, bit shared);
-    issue(OP_INSERT, {segment, 28'h0}, {81'd0, shared, gsid});
+    offer(OP_INSERT, {segment, 28'h0}, {81'd0, shared, gsid});
   endtask
 
   task automatic remove_segment(logic [35:0] segment);
-    issue(OP_REMOVE, {segment, 28'h0});
+    offer(OP_REMOVE, {segment, 28'h0});
   endtask
 
   function automatic bit idle();
@@ -1473,7 +1473,7 @@ module fantail_l1d_tb;
   // A full set, a miss with its refill held, and a burst of requests around one refill beat
   task automatic refill_scenario(int set, int victim, int beat, int pattern, int gap);
     int from;
-    int lead;
+    int head_start;
     line_addr_t fresh;
     fresh = make_line(GSID_A, set, 8);
     fill_set(set);
@@ -1484,14 +1484,14 @@ module fantail_l1d_tb;
     wait_miss(fresh, from);
 
     // request i is accepted about i - 4 cycles from the chosen beat
-    lead = beat * (1 + gap) - 4;
-    if (lead < 0) begin
+    head_start = beat * (1 + gap) - 4;
+    if (head_start < 0) begin
       refill_burst(set, victim, pattern);
-      cycles(-lead);
+      cycles(-head_start);
       refill_hold = 0;
     end else begin
       refill_hold = 0;
-      cycles(lead);
+      cycles(head_start);
       refill_burst(set, victim, pattern);
     end
     settle();
@@ -2422,7 +2422,7 @@ module fantail_l1d_tb;
           if (readback !== 32'd0) fail($sformatf("LOADS is %h after a reset, expected 0", readback));
         end else begin
           if (phase == 0 && readback !== written)
-            fail($sformatf("write issued during reset left %h, expected %h", readback, written));
+            fail($sformatf("write requested during reset left %h, expected %h", readback, written));
           if (acked_before && readback !== 32'd0)
             fail($sformatf("write acknowledged before the reset left %h, expected 0", readback));
           if (readback !== written && readback !== 32'd0)
