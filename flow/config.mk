@@ -52,9 +52,19 @@ export PLACE_DENSITY         = 0.60
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL  = $(FLOW_DIR)/repair.tcl
 
+# Clock tree
+# The tree step leaves timing repair to post_cts.tcl, which first reads the port delays against the built tree.
+# The SDC goes under a name of its own, because the flow drops SDC_FILE after synthesis.
+export PRE_CTS_TCL            = $(FLOW_DIR)/cts.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CLOCK_TREE_SDC         = $(PROJECT_DIR)/constraints/fantail_l1d_func.sdc
+export HOLD_SLACK_MARGIN      = 15
+
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 
 # Run
 export NUM_CORES           = 8

@@ -27,6 +27,11 @@ CHAIN_COUNT = 8
 ROUTING_LAYERS = ("M2", "M7")
 
 
+# Taps, fillers and decaps count neither as logic nor towards the SLVT share.
+def is_logic_cell(lef_class):
+    return lef_class.startswith("CORE") and "WELLTAP" not in lef_class and "SPACER" not in lef_class
+
+
 class CheckError(Exception):
     pass
 
@@ -338,7 +343,7 @@ def report_regions(design, masters, core, macros):
         "tag channels": [box for box in channel_boxes(macros) if box[3] - box[1] < 50],
     }
     cells = [(c["x"], c["y"], masters[c["master"]]["size"]) for c in design["components"].values()
-             if masters[c["master"]]["class"].startswith("CORE") and "WELLTAP" not in masters[c["master"]]["class"]]
+             if is_logic_cell(masters[c["master"]]["class"])]
     for name, boxes in regions.items():
         area = sum((x1 - x0) * (y1 - y0) for x0, y0, x1, y1 in boxes)
         used = 0.0
@@ -499,8 +504,7 @@ def main():
                 raise CheckError(f"{name} is a {component['master']}, which no LEF defines")
 
         # Utilization
-        cells = [c for c in design["components"].values() if masters[c["master"]]["class"].startswith("CORE")
-                 and "WELLTAP" not in masters[c["master"]]["class"]]
+        cells = [c for c in design["components"].values() if is_logic_cell(masters[c["master"]]["class"])]
         macros = [c for c in design["components"].values() if masters[c["master"]]["class"].startswith("BLOCK")]
         cell_area = sum(masters[c["master"]]["size"][0] * masters[c["master"]]["size"][1] for c in cells)
         macro_area = sum(masters[c["master"]]["size"][0] * masters[c["master"]]["size"][1] for c in macros)
