@@ -14,19 +14,29 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_BUILD) -f $(FLOW_HOME)/Makefile -f
   DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(FLOW_BUILD) \
   OPENROAD_EXE=/usr/local/bin/laypnr NUM_CORES=$(FLOW_THREADS) \
   SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) SDC_FILE=$(abspath $(SYNTH_SDC)) \
+  CTS_ARGS='$(FLOW_CTS_ARGS)' POST_DETAIL_ROUTE_TCL=$(ROOT)/tools/route_repair.tcl \
   -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-.PHONY: floorplan place_global place image layout_check
+# laypnr's tree builder trades skew for setup slack unless -max_skew bounds it, and the port registers must stay
+# close to the mean clock arrival at sign-off. CTS_ARGS replaces the stock options, so they are repeated here. The
+# cells come from flow/cts.tcl.
+FLOW_CTS_ARGS ?= -sink_clustering_enable -repair_clock_nets -max_skew 30
 
+# After detailed routing, route_repair.tcl repairs timing on extracted parasitics with laypnr's own command.
+
+.PHONY: floorplan place_global place image layout_check cts global_route route final
+.PHONY: final_check clock_report scan_shift
+
+# A copy only when the content differs keeps the layout stages when synthesis only rewrote the same netlist.
 $(FLOW_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST)
 	mkdir -p $(FLOW_RESULTS)
-	cp $< $@
+	cmp -s $< $@ || cp $< $@
 
 # The SDC may source its neighbours from its own folder, so they come along.
 $(FLOW_RESULTS)/1_2_yosys.sdc: $(SYNTH_SDC)
 	mkdir -p $(FLOW_RESULTS)
-	cp $(dir $<)*.sdc $(FLOW_RESULTS)/
-	cp $< $@
+	for file in $(dir $<)*.sdc; do cmp -s $$file $(FLOW_RESULTS)/$$(basename $$file) || cp $$file $(FLOW_RESULTS)/; done
+	cmp -s $< $@ || cp $< $@
 
 # A constraint that matches nothing is only a warning of the timer's (STA-0363 and kin, "not found" or "does
 # nothing"); here it stops the flow, since a silent exception would leave a path untimed or over-timed.
@@ -58,3 +68,46 @@ layout_check:
 image:
 	LAYOUT_DEF=$(FLOW_BUILD)/place/fantail_l1d.def QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_splash -no_init $(ROOT)/scripts/layout_image.tcl
+
+# Stages after placement. Each saves its database in the flow's results and its DEF, netlist and timing in
+# build/flow/STAGE/. The stock rules rebuild a stage only when an earlier one or its hooks changed.
+FLOW_EXPORT = $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/export_stage.tcl
+
+cts: $(FLOW_RESULTS)/1_synth.odb
+	$(ORFS) $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc
+	$(FLOW_EXPORT) RUN_LOG_NAME_STEM=4_export EXPORT_STAGE=4_cts EXPORT_PARASITICS=placement \
+	  EXPORT_DIR=$(FLOW_BUILD)/cts
+
+global_route: $(FLOW_RESULTS)/1_synth.odb
+	$(ORFS) $(FLOW_RESULTS)/5_1_grt.odb
+	$(FLOW_EXPORT) RUN_LOG_NAME_STEM=5_1_export EXPORT_STAGE=5_1_grt EXPORT_PARASITICS=global_routing \
+	  EXPORT_DIR=$(FLOW_BUILD)/global_route
+
+route: $(FLOW_RESULTS)/1_synth.odb
+	$(ORFS) $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc
+	$(FLOW_EXPORT) RUN_LOG_NAME_STEM=5_export EXPORT_STAGE=5_route EXPORT_PARASITICS=extraction \
+	  EXPORT_DIR=$(FLOW_BUILD)/route
+
+# Filler cells, the final database, DEF and netlist, and the GDS merged by KLayout. The files that sign-off reads
+# are the flow's own, copied after the timing export so that they are not overwritten.
+final: $(FLOW_RESULTS)/1_synth.odb
+	$(ORFS) finish
+	$(FLOW_EXPORT) RUN_LOG_NAME_STEM=6_export EXPORT_STAGE=6_final EXPORT_PARASITICS=extraction \
+	  EXPORT_DIR=$(FLOW_BUILD)/final
+	cp $(FLOW_RESULTS)/6_final.def $(FLOW_BUILD)/final/fantail_l1d.def
+	cp $(FLOW_RESULTS)/6_final.v $(FLOW_BUILD)/final/fantail_l1d.v
+	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_BUILD)/final/fantail_l1d.gds
+
+# Own checks of the routed design: floorplan and scan targets, clock skew at both corners, scan shift in the
+# simulator
+final_check:
+	python3 $(ROOT)/scripts/check_layout.py --def $(FLOW_BUILD)/final/fantail_l1d.def
+
+clock_report:
+	CLOCK_REPORT_DEF=$(FLOW_BUILD)/final/fantail_l1d.def \
+	  openroad -exit -no_splash -no_init -threads 4 $(ROOT)/scripts/clock_report.tcl \
+	  > $(FLOW_BUILD)/final/clock_report.log 2>&1 || { tail -3 $(FLOW_BUILD)/final/clock_report.log; exit 1; }
+	sed -n '/^corner /,$$p' $(FLOW_BUILD)/final/clock_report.log
+
+scan_shift:
+	bash $(ROOT)/tools/scan_shift.sh --netlist $(FLOW_BUILD)/final/fantail_l1d.v --out $(BUILD)/scan_shift

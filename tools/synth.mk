@@ -10,7 +10,19 @@ SEG_ENTRIES ?=
 .PHONY: synth
 synth: $(SYNTH_DIR)/$(TOP).v
 
-$(SYNTH_DIR)/$(TOP).v: tools/synth.tcl design.json $(SYNTH_SOURCES) $(SYNTH_CONSTRAINTS)
+# The stamp changes only when the inputs' content does, so a fresh checkout with new file dates reuses a netlist
+# that a later session finds in build/.
+SYNTH_INPUTS := tools/synth.tcl design.json $(SYNTH_SOURCES) $(SYNTH_CONSTRAINTS)
+
+$(SYNTH_DIR)/inputs.sha256: FORCE
+	mkdir -p $(@D)
+	{ sha256sum $(SYNTH_INPUTS); echo "SEG_ENTRIES=$(SEG_ENTRIES)"; } > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: FORCE
+FORCE:
+
+$(SYNTH_DIR)/$(TOP).v: $(SYNTH_DIR)/inputs.sha256
 	mkdir -p $(SYNTH_DIR)
 	gatesyn tools/synth.tcl $(SYNTH_DIR) "$(SEG_ENTRIES)" $(SYNTH_SOURCES) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
