@@ -16,8 +16,8 @@ space := $(eval) $(eval)
 EQCHECK_QUOTED_LIBS = $(subst $(space),$(comma)$(space),$(foreach lib,$(EQCHECK_LIBS),'$(lib)'))
 
 # The reference and a copy of the netlist both lose the scan outputs, and scan_en is held low in the job.
-.PHONY: eqcheck
-eqcheck: $(NETLIST) $(BUILD)/synth/$(TOP).v
+.PHONY: equivalence
+equivalence: $(NETLIST) $(BUILD)/synth/$(TOP).v
 	test -n "$(EQCHECK_DIR)"
 	rm -rf $(EQCHECK_DIR)
 	mkdir -p $(EQCHECK_DIR)/in
