@@ -9,7 +9,7 @@ port from the south edge, and clocks, resets, maintenance and scan from the east
 
 The flow is OpenROAD-flow-scripts on the ASAP7 platform, with our own hooks in ``flow/`` for pins, macros, rows
 and taps, the power grid, scan and timing repair. ``tools/`` says which programs run it. This page describes the
-layout as built through detailed placement. Clock tree and routing come later.
+layout as built through routing, the GDS and the first sign-off run.
 
 .. image:: layout.png
 
@@ -242,9 +242,69 @@ density             43%    42%    51%    55%    51%    36%    34%
 Global placement with scan stitching and the export take 1 min 6 s on 8 threads from a clean build, and detailed
 placement another 30 s. Each decisive run has a record in ``runs/``.
 
+Clock tree
+==========
+
+The tree is built from ``flow/cts.tcl`` and ``flow/post_cts.tcl``. Both clocks get a tree of LVT buffers (BUFx4,
+BUFx8 and BUFx12f), with clock wires estimated on M5 (19 ohm/um) rather than the platform's 51 ohm/um. The SRAM
+clock pins stay on the clock net, and the tree builder balances them with the registers. Each pin loads 25 fF, so
+hanging it on a register leaf after the tree clocked it late (see ``runs/route_01_sram_clock.rst``).
+
+After the tree, ``post_cts.tcl`` does three things before any repair. It regroups each scan chain so that flops on
+one leaf net follow each other, keeping the chain's flops and both of its ends. This took the hold buffers at the
+tree from 10,112 to about 5,200. It gives every scan output a buffer of its own. It then sets
+``::clock_tree_built``, reads the functional SDC again so that port delays count from the mean register arrival,
+and repairs setup at SS and hold at FF with both corners loaded and a hold margin of 15 ps.
+
+Routing
+=======
+
+Signals route on M2 to M7 and clocks on M4 to M7. Global routing keeps a reserve of 25% on M2, M3, M5 and M7,
+20% on M4 and 10% on M6 (``flow/global_route.tcl``). M6 is the only horizontal layer over the SRAM row, and with the
+stock reserve the horizontal layers overflowed by 2,040 tracks. The flow repairs timing again on global-route
+parasitics. After detailed routing the repair runs once more on extracted wires and routes the changed nets
+again (``tools/route_repair.tcl``). ASAP7 has no antenna rules, so the antenna repair finds nothing.
+
+Finishing and checks
+====================
+
+Every row is filled with filler cells. The platform has no metal fill rules, so ``USE_FILL`` stays off. ``make
+final`` writes ``build/flow/final/`` with the DEF, the netlist and the GDS that sign-off reads. Each stage from
+``make cts`` on saves its DEF, netlist and timing (extracted wires go to the timer through a SPEF) in
+``build/flow/STAGE/``.
+
+================  ================================================================================
+target            check
+================  ================================================================================
+``final_check``   ``scripts/check_layout.py`` on the final DEF (taps, fillers and decaps left out)
+``clock_report``  ``scripts/clock_report.tcl``: port registers and SRAM clock pins within 62.5 ps
+                  (5% of the period) of the mean register arrival, at SS and FF
+``scan_shift``    ``tools/scan_shift.sh``: traces the 8 chains, then shifts 200 random bits through
+                  each in the simulator at 100 MHz and checks them, inverted once per inverting stage
+================  ================================================================================
+
+Each check fails on a missing file, an unread report or a crash. The scan shift failed as it should on a netlist
+with one SE pin tied low, and the clock report on the first tree, whose SRAM clocks were late.
+
+=========================  =====================  =====================
+figure                     first sign-off run     rebuilt (flow only)
+=========================  =====================  =====================
+worst setup, SS            +141.5 ps              +139.1 ps
+worst hold, FF             +10.6 ps               +13.5 ps
+global-route overflow      20 tracks over         8 tracks over
+                           the reserve            the reserve
+router markers             16 (4 counted)         16
+IR drop                    0.75%                  not run
+utilization                46.1%                  47.1%
+SLVT share                 3.0%                   3.7%
+=========================  =====================  =====================
+
 Open items
 ==========
 
-* The clock tree, routing, the IR drop and the global-route congestion map are not done yet.
-* Hold is not repaired before the clock tree is built.
+* Sign-off has not been run on the rebuilt layout. The open items of the first run are in ``signoff/pending``.
+* The floorplan needs a gap of about 0.1 um between back-to-back SRAMs and of 2.16 um between the stacked tag
+  SRAMs. A trial with both ended with no router marker.
+* The routed base takes 47.1% of the free area against a target of 44%, which leaves too little for the final RTL.
+* The clock report was not run on the rebuilt layout.
 * The outline is recomputed once the RTL is frozen.

@@ -10,3 +10,9 @@ place_03_outline latest,3_place,0.130,0.000,-0.007,0.099,,6548,44.5,uncommitted
 place_04_outline_seg40 old outline,3_place,0.143,0.000,-0.010,,,7173,48.8,uncommitted
 place_04_outline_seg40 98.01 um,3_3_place_gp,-0.059,,0.003,,,7078,42.2,uncommitted
 place_04_outline_seg40 98.01 um,3_place,0.112,0.000,0.006,,,7013,41.8,uncommitted
+signoff_01_first_whole,6_final,0.141,0.000,0.011,20,4,7735,46.1,362072e
+cts_01_scan_order first tree,4_cts,0.126,0.000,0.008,,,8030,,uncommitted
+cts_01_scan_order chains regrouped,4_cts,0.085,0.000,0.015,,,7518,,uncommitted
+grt_01_layers 25% reserve,5_1_grt,0.105,0.000,0.015,2040,,,,uncommitted
+grt_01_layers M4 20% M6 10%,5_1_grt,0.122,0.000,0.015,20,16,,,uncommitted
+route_01_sram_clock rerouted final,6_final,0.139,0.000,0.014,8,16,7910,47.1,uncommitted

@@ -31,7 +31,7 @@ step four_state make fourstate
 # illegal macros and unconnected supplies
 step placement make place_global
 step layout_check make layout_check
-step equivalence make eqcheck
+step equivalence make equivalence
 step early make early
 
 if [ ${#failures[@]} -gt 0 ]; then
