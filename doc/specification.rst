@@ -395,7 +395,14 @@ The first placement at 40 segment entries replaced these estimates. The base pla
 300 um² more for the clock tree and the hold buffers at the SRAM inputs, and 8% more logic for the final, *A* =
 1.08 x 7,473 = 8,070 um², so H = (25,361 + 16,813) / 430.056 = 98.07 um, which we round to 363 rows of 0.27 um,
 98.01 um. The core is therefore 430.056 x 98.01 um (4.4 to 1) with 16,789 um² free, and the base placed in it at
-41.8%. The outline is computed once more from the routed base when the RTL is frozen.
+41.8%.
+
+At RTL freeze the outline was computed once more, from the routed base. It had 7,910 um² of cells with the clock
+tree, the hold buffers and the repairs (47.1% in the 98.01 um outline). With 8% more for the final, *A* = 1.08 x
+7,910 = 8,543 um², so H = (25,361 + 17,798) / 430.056 = 100.36 um, which we round up to 372 rows, 100.44 um. The
+frozen core is 430.056 x 100.44 um and the die 432.216 x 102.60 um (4.2 to 1), with 17,834 um² free. The routed
+base should then fill about 44.4% and the final about 47.9%. Both revisions use this outline and the pin order in
+``flow/pin_order.txt``.
 
 The cell figure of 94,000 in the sign-off limits is a setting of that check and not this specification's size, which
 remains about 47,000 cells for the base.
@@ -410,7 +417,11 @@ across the channel, so the west SRAM is placed MY and the east one R0, and the c
 
 The spine holds the tag SRAMs as one block of four columns of two. The columns face each other in pairs across two
 channels of about 5 um, which hold the comparators and parity trees. The block is 4 x 16.72 + 2 x 5 = 77 um wide and
-2 x 21.6 = 43 um tall, centred in the spine.
+2 x 21.6 + 2.16 = 45.4 um tall, centred in the spine.
+
+No two SRAMs abut. Back-to-back SRAMs stand at least 0.1 um apart and the two SRAMs of a tag column 2.16 um (one
+step of the macro grid), because in the first routed layout the M4 wires that reached pins next to an abutted seam
+broke the M4 spacing rule.
 
 Regions
 -------

@@ -29,13 +29,14 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* \
   DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx*
 
 # Floorplan
-# Core 430.056 x 98.01 um (7964 sites by 363 rows), 1.08 um inside the die on every side. The height comes from
-# the placed base at 40 segment entries (7,173 um2), 300 um2 more for the clock tree and hold repair, and 8%
-# more logic for the final RTL at 48% (the specification, section Outline).
-export DIE_AREA  = 0 0 432.216 100.17
-export CORE_AREA = 1.08 1.08 431.136 99.09
+# Core 430.056 x 100.44 um (7964 sites by 372 rows), 1.08 um inside the die on every side. The height is sized
+# for the final RTL at 48% of the free area: the routed base (7,910 um2) and 8% more logic, with the macros'
+# 25,361 um2 (the specification, section Outline). The base then takes about 44%.
+export DIE_AREA  = 0 0 432.216 102.60
+export CORE_AREA = 1.08 1.08 431.136 101.52
 
 export FOOTPRINT_TCL       = $(FLOW_DIR)/pins.tcl
+export PIN_ORDER_FILE      = $(FLOW_DIR)/pin_order.txt
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
 export TAPCELL_TCL         = $(FLOW_DIR)/tapcell.tcl

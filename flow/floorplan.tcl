@@ -53,12 +53,19 @@ set tag_height [[[ord::get_db] findMaster fakeram7_128x64] getHeight]
 set way_channel [expr {round(6.0 * $dbu)}]
 set tag_channel [expr {round(5.0 * $dbu)}]
 
+# SRAMs never abut. Back to back, their M4 pin shapes come closer than the M4 spacing rule across the seam, so
+# neighbours stand one site apart. Stacked tag SRAMs get one step of the y grid between them, which gives the
+# wires that reach the pins next to the seam their own tracks.
+set back_gap [expr {round(0.1 * $dbu)}]
+set stack_gap $y_grid
+
 # Data row
-# The row is centred in the core height, to the nearest step of that grid. Each way is a pair of SRAMs whose
-# pin edges face each other across a channel that holds the way's logic, so the west SRAM is mirrored. Ways 0
-# to 3 fill the core from its west edge and ways 4 to 7 from its east edge. Neighbouring ways stand back to
-# back.
-set row_y [snap_down [expr {($core_y0 + $core_y1 - $data_height + $y_grid) / 2}] 0 $y_grid]
+# The row is centred in the core height and then rounded up to that grid, so the south band is the wider one. It
+# takes the L2 port, the refill buffer and the store data, and its horizontal tracks were the first to run
+# short in global routing. Each way is a pair of SRAMs whose pin edges face each other across a channel that
+# holds the way's logic, so the west SRAM is mirrored. Ways 0 to 3 fill the core from its west edge and ways 4
+# to 7 from its east edge. Neighbouring ways stand back to back.
+set row_y [snap_up [expr {($core_y0 + $core_y1 - $data_height) / 2}] 0 $y_grid]
 
 set x $core_x0
 for {set way 0} {$way < 4} {incr way} {
@@ -66,7 +73,7 @@ for {set way 0} {$way < 4} {incr way} {
   set east_x [snap_up [expr {$west_x + $data_width + $way_channel}] $core_x0 $site_width]
   place [find_macro "^u_way_${way}\[./\]u_sram_even\[./\]"] $west_x $row_y MY
   place [find_macro "^u_way_${way}\[./\]u_sram_odd\[./\]"] $east_x $row_y R0
-  set x [snap_up [expr {$east_x + $data_width}] $core_x0 $site_width]
+  set x [snap_up [expr {$east_x + $data_width + $back_gap}] $core_x0 $site_width]
 }
 set spine_x0 $x
 
@@ -76,26 +83,26 @@ for {set way 7} {$way >= 4} {incr way -1} {
   set west_x [snap_down [expr {$east_x - $way_channel - $data_width}] $core_x0 $site_width]
   place [find_macro "^u_way_${way}\[./\]u_sram_even\[./\]"] $west_x $row_y MY
   place [find_macro "^u_way_${way}\[./\]u_sram_odd\[./\]"] $east_x $row_y R0
-  set x [snap_down [expr {$west_x - $data_width}] $core_x0 $site_width]
+  set x [snap_down [expr {$west_x - $back_gap - $data_width}] $core_x0 $site_width]
 }
 set spine_x1 $west_x
 
 # Tag block
 # Four columns of two SRAMs in the middle of the spine. Columns 0 and 1 face each other across the west
 # channel and hold the tags of ways 0 to 3, columns 2 and 3 the east channel and ways 4 to 7.
-set block_width [expr {4 * $tag_width + 2 * $tag_channel}]
+set block_width [expr {4 * $tag_width + 2 * $tag_channel + $back_gap}]
 set block_x [snap_down [expr {($spine_x0 + $spine_x1 - $block_width) / 2}] $core_x0 $site_width]
-set block_y [snap_down [expr {($core_y0 + $core_y1 + $y_grid) / 2 - $tag_height}] 0 $y_grid]
+set block_y [snap_down [expr {($core_y0 + $core_y1 + $y_grid - $stack_gap) / 2 - $tag_height}] 0 $y_grid]
 
 set column_x [list $block_x]
 lappend column_x [snap_up [expr {[lindex $column_x 0] + $tag_width + $tag_channel}] $core_x0 $site_width]
-lappend column_x [snap_up [expr {[lindex $column_x 1] + $tag_width}] $core_x0 $site_width]
+lappend column_x [snap_up [expr {[lindex $column_x 1] + $tag_width + $back_gap}] $core_x0 $site_width]
 lappend column_x [snap_up [expr {[lindex $column_x 2] + $tag_width + $tag_channel}] $core_x0 $site_width]
 set column_orientation {MY R0 MY R0}
 
 for {set tag 0} {$tag < 8} {incr tag} {
   set column [expr {$tag / 2}]
-  set y [expr {$block_y + ($tag % 2) * $tag_height}]
+  set y [expr {$block_y + ($tag % 2) * ($tag_height + $stack_gap)}]
   place [find_macro "^u_tag_array\[./\]u_tag_${tag}\[./\]"] [lindex $column_x $column] $y \
     [lindex $column_orientation $column]
 }

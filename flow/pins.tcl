@@ -62,29 +62,39 @@ set centre_x [expr {($core_x0 + $core_x1) / 2.0}]
 set span_x0 [expr {$centre_x - $spine_width}]
 set span_x1 [expr {$centre_x + $spine_width}]
 
-# LSU port
-# Store data and byte enables sit west, the address and control in the middle and the load data east.
-set lsu_count [place_edge north M5 $span_x0 $span_x1 {
-  lsu_req_wdata lsu_req_be
-  lsu_req_addr lsu_req_op lsu_req_id lsu_req_valid lsu_req_ready
-  lsu_rsp_valid lsu_rsp_id lsu_rsp_fault lsu_rsp_data
-}]
+# Pin order
+# Each line of the file gives an edge, a layer and a port. The east ports go on M6, above the obstructions of
+# the SRAM that stands flush with the east core edge.
+set groups [dict create]
+set order_file [open $::env(PIN_ORDER_FILE)]
+foreach line [split [read $order_file] "\n"] {
+  if {[regexp {^\s*(#|$)} $line]} {
+    continue
+  }
+  if {[llength $line] != 3 || [lindex $line 0] ni {north south east}} {
+    utl::error FLW 704 "pins.tcl: cannot read the pin order line '$line'"
+  }
+  lassign $line edge layer port
+  if {[llength [dict keys $groups "$edge *"]] > 0 && ![dict exists $groups "$edge $layer"]} {
+    utl::error FLW 705 "pins.tcl: the $edge edge is given two layers"
+  }
+  dict lappend groups "$edge $layer" $port
+}
+close $order_file
 
-# L2 port
-set l2_count [place_edge south M5 $span_x0 $span_x1 {
-  l2_fill_data l2_fill_id l2_fill_valid
-  l2_miss_valid l2_miss_ready l2_miss_id l2_miss_addr
-  l2_inv_valid l2_inv_ready l2_inv_ack l2_inv_addr
-  l2_st_valid l2_st_credit l2_st_addr l2_st_be l2_st_data
-}]
-
-# East edge
-# These go on M6, above the obstructions of the SRAM that stands flush with the east core edge.
-set east_count [place_edge east M6 $core_y0 $core_y1 {
-  scan_in scan_out scan_en
-  rst_n clk clk_mnt rst_mnt_n
-  mnt_req mnt_we mnt_addr mnt_wdata mnt_ack mnt_rdata
-}]
+set counts [dict create north 0 south 0 east 0]
+dict for {key names} $groups {
+  lassign $key edge layer
+  if {$edge eq "east"} {
+    set placed [place_edge east $layer $core_y0 $core_y1 $names]
+  } else {
+    set placed [place_edge $edge $layer $span_x0 $span_x1 $names]
+  }
+  dict incr counts $edge $placed
+}
+set lsu_count [dict get $counts north]
+set l2_count [dict get $counts south]
+set east_count [dict get $counts east]
 
 # Every port placed
 set total [llength [$block getBTerms]]

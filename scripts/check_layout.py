@@ -22,7 +22,7 @@ UTILIZATION_RANGE = (40.0, 50.0)
 SLVT_SHARE_MAX = 35.0
 WAY_CHANNEL_UM = (5.5, 7.0)
 TAG_CHANNEL_UM = (4.5, 6.0)
-BAND_UM = (3.5, 9.0)
+BAND_UM = (4.0, 10.0)
 CHAIN_COUNT = 8
 ROUTING_LAYERS = ("M2", "M7")
 
@@ -231,6 +231,8 @@ def check_macros(report, design, masters, core):
     below, above = y - core_y0, core_y1 - (y + data_height)
     if not (BAND_UM[0] <= below <= BAND_UM[1] and BAND_UM[0] <= above <= BAND_UM[1]):
         problems.append(f"bands of {below:.2f} and {above:.2f} um")
+    if below < above:
+        problems.append(f"south band {below:.2f} um narrower than the north band {above:.2f} um")
 
     # Facing pairs
     channels = []
