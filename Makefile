@@ -13,3 +13,9 @@ include $(wildcard tools/*.mk murphi/*.mk)
 .PHONY: ci
 ci:
 	bash scripts/ci.sh
+
+# Every level from the sources to GDS, the whole sign-off run and the own checks of the routed design.
+# SIGNOFF_RECORD=1 writes the run's figures to runs/signoff.csv.
+.PHONY: signoff
+signoff:
+	bash scripts/signoff.sh
