@@ -1,6 +1,6 @@
 # Layout stages: OpenROAD-flow-scripts driven by laypnr, from the netlist of gatesyn
 
-FLOW_HOME      ?= /opt/orfs/flow
+export FLOW_HOME ?= /opt/orfs/flow
 FLOW_BUILD     ?= $(BUILD)/flow
 FLOW_THREADS   ?= 8
 SYNTH_NETLIST  ?= $(BUILD)/synth/fantail_l1d.v
