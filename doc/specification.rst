@@ -397,12 +397,12 @@ The first placement at 40 segment entries replaced these estimates. The base pla
 98.01 um. The core is therefore 430.056 x 98.01 um (4.4 to 1) with 16,789 um² free, and the base placed in it at
 41.8%.
 
-At RTL freeze the outline was computed once more, from the routed base. It had 7,910 um² of cells with the clock
-tree, the hold buffers and the repairs (47.1% in the 98.01 um outline). With 8% more for the final, *A* = 1.08 x
-7,910 = 8,543 um², so H = (25,361 + 17,798) / 430.056 = 100.36 um, which we round up to 372 rows, 100.44 um. The
-frozen core is 430.056 x 100.44 um and the die 432.216 x 102.60 um (4.2 to 1), with 17,834 um² free. The routed
-base should then fill about 44.4% and the final about 47.9%. Both revisions use this outline and the pin order in
-``flow/pin_order.txt``.
+At RTL freeze the outline was computed once more, from the routed base. A first routed layout in a trial outline
+of 100.44 um (SRAMs apart, as described under Macros) had 7,643 um² of cells with the clock tree, the hold buffers
+and the repairs. With 8% more for the final, *A* = 1.08 x 7,643 = 8,254 um², so H = (25,361 + 17,196) / 430.056 =
+98.96 um, which we round up to 367 rows, 99.09 um. The frozen core is 430.056 x 99.09 um and the die 432.216 x
+101.25 um (4.3 to 1), with 17,253 um² free. The routed base should then fill about 44.3% and the final about 47.8%.
+Both revisions use this outline and the pin order in ``flow/pin_order.txt``.
 
 The cell figure of 94,000 in the sign-off limits is a setting of that check and not this specification's size, which
 remains about 47,000 cells for the base.
@@ -570,6 +570,13 @@ The drop adds about 8% of logic (about 51,000 cells) and no pins. It waits for t
 may miss first silicon, so both revisions are delivered in the same outline, pin placement and targets. The final is
 built from a patch applied to a copy of the frozen RTL and has its own sign-off configuration, with the same limits
 and a table of what is frozen.
+
+RTL freeze
+----------
+
+The base RTL is frozen as of commit 8f37af4, together with the outline of the section Outline and the pin order in
+``flow/pin_order.txt``. The routed runs after it called for no RTL change: every miss they showed was mended in the
+layout scripts. From here on the base RTL changes only by an ECO patch, and the final RTL drop is a patch on a copy.
 
 Targets
 =======
