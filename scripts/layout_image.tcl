@@ -17,10 +17,13 @@ read_def $def
 
 # Placement density over the macros
 # At this width the cells themselves are below a pixel, so the picture shows their density instead. Rails
-# and straps are left out, since they would cover it.
-save_image -width 1200 \
-  -display_option {Nets/Power false} \
-  -display_option {Nets/Ground false} \
-  -display_option {Misc/Instances/Pins false} \
-  -display_option [list "Heat Maps/Placement Density" true] \
-  $image
+# and straps are left out, since they would cover it. The routed view shows the signal wires instead, and
+# leaves out the filler cells, which would cover the density.
+set options [list -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {Misc/Instances/Pins false}]
+if {[info exists ::env(LAYOUT_VIEW)] && $::env(LAYOUT_VIEW) eq "routing"} {
+  lappend options -display_option [list "Instances/Physical/Fill cell" false]
+} else {
+  lappend options -display_option [list "Heat Maps/Placement Density" true]
+}
+save_image -width 1200 {*}$options $image
