@@ -71,7 +71,7 @@ low where a rule of the PDK or the flow is broken without a functional effect.
      - high
      - The macro row sets the width, and the height follows as H = (25,361 + A/0.48)/W, about 98 um for
        A = 8,100 um², recomputed from the first placement before the outline is frozen.
-     - floorplan check (utilization) on every placement, outline at RTL freeze
+     - floorplan check (utilization) on every placement; outline computed at RTL freeze in run ``route_02``
    * - R8
      - The spine holds about 80% of the logic in 44% of the free area: 5,300 um² of cells in about 8,000 um² is
        over 60% at synthesis and near 80% with forwarding and repair.
@@ -145,7 +145,7 @@ low where a rule of the PDK or the flow is broken without a functional effect.
      - medium
      - The 48% is defined on the routed final. The outline is recomputed at RTL freeze from the routed base, scaled
        by 1.08 for the final's logic.
-     - the layout check (utilization) on the routed base at RTL freeze
+     - the layout check (utilization) on the routed base at RTL freeze, run ``route_02`` (44.3%)
    * - R18
      - The block reads 2.6% of IR drop from its M7 pins and the tile's grid 1.0% above them. The block passes a 3%
        limit of its own while the supply sees 3.6%.

@@ -2,18 +2,19 @@
 Fantail-L1D floorplan and layout
 ================================
 
-Fantail-L1D is laid out flat, as the one level ``fantail_l1d``, in a strip 430 um wide and 93 um tall. The 24 SRAMs
+Fantail-L1D is laid out flat, as the one level ``fantail_l1d``, in a strip 432 um wide and 101 um tall. The 24 SRAMs
 stand in a single row across the strip. Four data ways lie west of a central spine and four east of it, and the
 spine holds the eight tag SRAMs with the S1 to S3 logic around them. The LSU port enters from the north edge, the L2
 port from the south edge, and clocks, resets, maintenance and scan from the east edge.
 
 The flow is OpenROAD-flow-scripts on the ASAP7 platform, with our own hooks in ``flow/`` for pins, macros, rows
 and taps, the power grid, scan and timing repair. ``tools/`` says which programs run it. This page describes the
-layout as built through routing, the GDS and the first sign-off run.
+layout as built through routing, the GDS and sign-off, in the outline frozen with the RTL.
 
 .. image:: layout.png
 
-The picture shows the placement density over the SRAMs (orange), with the spine in the middle.
+The picture shows the placement density over the SRAMs (orange), with the spine in the middle. The routed layout
+is shown under Routing.
 
 Outline
 =======
@@ -26,37 +27,40 @@ Each data way is two SRAMs of 16.72 um with a channel of 6.01 um between them. W
 for the core width, which leaves a spine of 114.3 um. The tag block is 77.0 um wide, so the spine keeps 18.6 um of
 rows on either side of it.
 
-The first placement of the functional RTL used the first estimate of the height, 98.28 um, and gave 6,531 um² of
-cells after placement, a utilization of 38.6%. The final RTL is expected to add 8%, so
+The height was first estimated, then computed from the first placement, and computed once more at RTL freeze from
+the routed base, whose cell area includes the clock tree, the hold buffers and the repairs. A first routed layout
+in the gapped floorplan, in a trial outline of 100.44 um, had 7,643 um² of cells. The final RTL is expected to add
+8%, so
 
-   A = 1.08 x 6,531 = 7,053 um²
+   A = 1.08 x 7,643 = 8,254 um²
 
-   H = (25,361 + A / 0.48) / W = (25,361 + 14,694) / 430.056 = 93.14 um
+   H = (25,361 + A / 0.48) / W = (25,361 + 17,196) / 430.056 = 98.96 um
 
-which rounds up to 345 rows of 0.27 um.
+which rounds up to 367 rows of 0.27 um.
 
 ==========================  ====================  ===============================================
 figure                      value                 note
 ==========================  ====================  ===============================================
-core                        430.056 x 93.15 um    7964 sites by 345 rows
-die                         432.216 x 95.31 um    core plus 1.08 um (4 rows) on every side
-free core area              14,699 um²            core less 25,361 um² of SRAMs
-base cells after placement  6,548 um²             33,466 cells from synthesis, 39,996 placed
-base utilization            44.5%                 target about 44%
-final estimate              48.0%                 A = 7,053 um²
-aspect                      4.6 to 1
+core                        430.056 x 99.09 um    7964 sites by 367 rows
+die                         432.216 x 101.25 um   core plus 1.08 um (4 rows) on every side
+free core area              17,253 um²            core less 25,361 um² of SRAMs
+base cells, routed          7,637 um²             35,573 cells from synthesis, 47,938 routed
+base utilization            44.3%                 target about 44%
+final estimate              47.8%                 A = 8,254 um²
+aspect                      4.3 to 1
 ==========================  ====================  ===============================================
 
-The outline is recomputed the same way when the RTL is frozen.
+The outline and the pin order are frozen with the RTL and serve the final RTL as well.
 
 Macros
 ======
 
 ``flow/floorplan.tcl`` finds the SRAMs by instance name and places them. Every corner lies on the site grid in x,
 and in y on a multiple of 2.16 um, which is both a whole number of rows and of M4 tracks, so that the SRAM pins
-(all on M4) land on tracks in either orientation. That grid puts the data row at y = 6.48 um, which leaves a band of
-5.40 um to the south and 3.75 um to the north. The south band gets the larger share because the L2 port brings
-490 pins against 287 from the LSU, and the refill buffer and store data sit there.
+(all on M4) land on tracks in either orientation. The data row is centred in the core height and rounded up to that
+grid, which puts it at y = 8.64 um, with a band of 7.56 um to the south and 7.53 um to the north. Rounding up gives
+the south band the larger share, because the L2 port brings 490 pins against 287 from the LSU, and the refill
+buffer and store data sit there.
 
 ============================  ===========  ====================================================
 SRAMs                         orientation  position
@@ -72,8 +76,11 @@ ways 4 to 7                                from the east core edge, way 7 outerm
 ============================  ===========  ====================================================
 
 The two SRAMs of a way face each other across their channel, which holds that way's store merge, captured chunk
-and hit register. Neighbouring ways stand back to back, 0.02 um apart, with no pins between them. The tag block
-(25.92 to 69.12 um high) is centred in the spine, and each of its channels takes the comparators of four ways.
+and hit register. No two SRAMs abut. Neighbouring ways, and tag columns 1 and 2, stand back to back at least 0.1
+um apart, and the two SRAMs of a tag column 2.16 um apart. In the first routed layout the SRAMs touched, and the
+router left M4 spacing markers wherever a wire reached a pin next to the seam (see ``runs/route_02_outline.rst``).
+The tag block (28.08 to 73.44 um high) is centred in the spine, and each of its channels takes the comparators of
+four ways.
 
 Rows stop 1.0 um short of an SRAM at the sides and 1.08 um at the top and bottom. That is the only keep-out. We
 set the macro placer's own halo to zero, because it turns a halo into soft blockages that fill the channels, and a
@@ -83,7 +90,9 @@ partial blockage over the channels did no better, since legalization treats it a
 Pins
 ====
 
-``flow/pins.tcl`` places every port with ``place_pin``, in bit order, evenly over a stretch of its edge.
+``flow/pins.tcl`` places every port with ``place_pin``, in bit order, evenly over a stretch of its edge. The edge,
+layer and order of the ports come from ``flow/pin_order.txt``, which is frozen with the RTL and shared by both
+revisions.
 
 =====  =====  ============================  =====  ===================================================
 edge   layer  stretch (um)                  pins   order, west to east or south to north
@@ -92,7 +101,7 @@ north  M5     101.6 to 330.6                287    store data, byte enables, add
                                                    ready, response valid, ID, fault, load data
 south  M5     101.6 to 330.6                490    refill data, ID and valid, miss, invalidate,
                                                    store valid, credit, address, byte enables, data
-east   M6     1.08 to 94.23                 96     scan in and out, scan enable, rst_n, clk, clk_mnt,
+east   M6     1.08 to 100.17                96     scan in and out, scan enable, rst_n, clk, clk_mnt,
                                                    rst_mnt_n, maintenance request, address, data,
                                                    acknowledge, read data
 =====  =====  ============================  =====  ===================================================
@@ -119,7 +128,8 @@ M7     0.544      10.8        up         straps that are the block's supply pins
 The SRAMs bring VDD and VSS as M4 rails across their whole width, and the M5 straps that cross them pick them up
 through a macro grid that only adds the M4 to M5 vias. Between M6 and M7 the via cuts are set 78 nm apart,
 because the default arrays stand 34 nm apart and the kit's deck wants 45 nm between V6 cuts. The tile's grid lands
-on the M7 straps from M8. The static IR drop (3% per rail) is judged at sign-off and has not been measured yet.
+on the M7 straps from M8. Sign-off reads a static IR drop of 0.74% with the grid fed at every M7 pin shape, which is
+an estimate until the tile's landing points are known.
 
 Rows and taps
 =============
@@ -260,10 +270,18 @@ Routing
 =======
 
 Signals route on M2 to M7 and clocks on M4 to M7. Global routing keeps a reserve of 25% on M2, M3, M5 and M7,
-20% on M4 and 10% on M6 (``flow/global_route.tcl``). M6 is the only horizontal layer over the SRAM row, and with the
+20% on M4 and 5% on M6 (``flow/global_route.tcl``). M6 is the only horizontal layer over the SRAM row, and with the
 stock reserve the horizontal layers overflowed by 2,040 tracks. The flow repairs timing again on global-route
 parasitics. After detailed routing the repair runs once more on extracted wires and routes the changed nets
 again (``tools/route_repair.tcl``). ASAP7 has no antenna rules, so the antenna repair finds nothing.
+
+Global routing ends with 22 gcell edges one track over the reserved capacity, none over the real capacity, in the
+south band next to the ends of the spine. The detailed router leaves no marker.
+
+.. image:: layout_routed.png
+
+The routed layout without fillers, made by ``scripts/layout_image.tcl`` with ``LAYOUT_VIEW=routing`` on the final
+DEF. M5 and M7 (vertical) run over the whole strip, and M6 carries the east-west buses over the SRAMs.
 
 Finishing and checks
 ====================
@@ -286,25 +304,25 @@ target            check
 Each check fails on a missing file, an unread report or a crash. The scan shift failed as it should on a netlist
 with one SE pin tied low, and the clock report on the first tree, whose SRAM clocks were late.
 
-=========================  =====================  =====================
-figure                     first sign-off run     rebuilt (flow only)
-=========================  =====================  =====================
-worst setup, SS            +141.5 ps              +139.1 ps
-worst hold, FF             +10.6 ps               +13.5 ps
-global-route overflow      20 tracks over         8 tracks over
-                           the reserve            the reserve
-router markers             16 (4 counted)         16
-IR drop                    0.75%                  not run
-utilization                46.1%                  47.1%
-SLVT share                 3.0%                   3.7%
-=========================  =====================  =====================
+==========================  =====================  =====================
+figure                      first sign-off run     frozen outline
+==========================  =====================  =====================
+outline (core)              430.056 x 98.01 um     430.056 x 99.09 um
+worst setup, SS (sign-off)  +141.5 ps              +174.2 ps
+worst hold, FF (sign-off)   +10.6 ps               +13.9 ps
+global-route edges over     20                     22
+the reserve
+router markers              16 (4 counted)         0
+clock latency, SS           413 ps                 385 ps
+utilization                 46.1%                  44.3%
+SLVT share                  3.0%                   2.9%
+==========================  =====================  =====================
+
+The sign-off figures of the frozen layout are in ``runs/signoff_02_frozen.rst``.
 
 Open items
 ==========
 
-* Sign-off has not been run on the rebuilt layout. The open items of the first run are in ``signoff/pending``.
-* The floorplan needs a gap of about 0.1 um between back-to-back SRAMs and of 2.16 um between the stacked tag
-  SRAMs. A trial with both ended with no router marker.
-* The routed base takes 47.1% of the free area against a target of 44%, which leaves too little for the final RTL.
-* The clock report was not run on the rebuilt layout.
-* The outline is recomputed once the RTL is frozen.
+* Global routing leaves 22 edges one track over the reserve. The detailed router closes them, but we have not
+  found what places them.
+* The IR drop is an estimate, fed at every M7 strap, because the tile's landing points from M8 are not known yet.

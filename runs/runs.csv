@@ -16,3 +16,9 @@ cts_01_scan_order chains regrouped,4_cts,0.085,0.000,0.015,,,7518,,uncommitted
 grt_01_layers 25% reserve,5_1_grt,0.105,0.000,0.015,2040,,,,uncommitted
 grt_01_layers M4 20% M6 10%,5_1_grt,0.122,0.000,0.015,20,16,,,uncommitted
 route_01_sram_clock rerouted final,6_final,0.139,0.000,0.014,8,16,7910,47.1,uncommitted
+route_02_outline trial 100.44 um row rounded down,6_final,0.179,0.000,0.011,13,0,,,uncommitted
+route_02_outline trial 100.44 um row rounded up,6_final,0.137,0.000,0.008,6,0,7643,42.9,db5e551
+route_02_outline trial M4 reserve 15%,6_final,0.137,0.000,0.007,24,0,,,uncommitted
+signoff_02_frozen trial outline whole run,6_final,0.147,0.000,0.008,6,0,7643,42.9,db5e551
+route_02_outline frozen 99.09 um,6_final,0.156,0.000,0.014,22,0,7637,44.3,02a9504
+signoff_02_frozen whole run,6_final,0.174,0.000,0.014,22,0,7637,44.3,02a9504

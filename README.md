@@ -3,48 +3,54 @@
 Fantail-L1D is the L1 data cache of a 16-core server chip: 64 KB in 8 ways of 128 sets with 64-byte lines,
 store-through to the L2, and tagged by a 74-bit global virtual address that a 40-entry segment buffer makes from the
 core's 64-bit effective address. One load or store is taken per cycle and a load hit is answered 4 cycles later,
-pin to pin. The block is built flat in ASAP7 at 800 MHz as one level, `fantail_l1d`, a strip of 430 x 98 um between
+pin to pin. The block is built flat in ASAP7 at 800 MHz as one level, `fantail_l1d`, a strip of 432 x 101 um between
 the load-store unit (north) and the L2 slice (south), with 16 data SRAMs (256x128) and 8 tag SRAMs (128x64).
 
 ![Placed design: four data ways on each side of the spine, which holds the tag SRAMs](doc/layout.png)
 
 ## Targets and results
 
-Figures from the first whole sign-off run (`runs/signoff_01_first_whole.rst`, layout of commit 362072e, RTL of
-commit 8f37af4) unless the row names another run. The design is **not signed off**: that run ended SIGNOFF FAIL on
-three items, listed in `signoff/pending`.
+Figures from the whole sign-off run on the frozen outline (`runs/signoff_02_frozen.rst`, layout of commit 02a9504,
+RTL of commit 8f37af4) unless the row names another run. That run ended **SIGNOFF PASS**, and the own checks of the
+routed design (layout targets, clock report, scan shift, four-state simulation) passed on the same layout.
+`runs/signoff.csv` holds its recorded figures.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 800 MHz, 0.63 V, 100 C | +141 ps worst slack, TNS 0 (func) | signoff_01 |
-| hold at SS, TT and FF | met | +27, +16, +11 ps | signoff_01 |
-| scan shift, both clocks | 100 MHz | setup +508 ps, hold +11 ps at the worst corner | signoff_01 |
-| maintenance clock | 100 MHz, asynchronous | timed, crossings pass | signoff_01 |
-| uncertainty, OCV, port delays | 40/8 ps; 5%, 10% on SRAMs; LSU 500, L2 625, mnt 4,500 ps | sdc check passes | signoff_01 |
+| core clock, setup at SS | 800 MHz, 0.63 V, 100 C | +174 ps worst slack, TNS 0 (func) | signoff_02 |
+| hold at SS, TT and FF | met | +34, +21, +14 ps, both modes | signoff_02 |
+| scan shift, both clocks | 100 MHz | setup +462 ps, hold +14 ps at the worst corner | signoff_02 |
+| maintenance clock | 100 MHz, asynchronous | timed, crossings pass | signoff_02 |
+| uncertainty, OCV, port delays | 40/8 ps; 5%, 10% on SRAMs; LSU 500, L2 625, mnt 4,500 ps | sdc check passes, port skew 12 ps | signoff_02 |
 | load hit | at most 4 cycles pin to pin | 4 cycles (checked on every uncontended hit) | bench `test=basic` |
 | throughput | access_rate_pct at least 99.5 | 99.98 (load_gbps 3.2 at half loads) | bench `test=workload` |
-| SLVT share | at most 35% of cells | 3.0% | layout check on the routed DEF |
-| utilization | about 44% base, 48% final | 46.1% routed base (41.8% placed) | layout check |
-| outline | strip of about 4:1 | core 430.056 x 98.01 um (4.4:1) | place_04 |
-| pin sides | LSU north, L2 south, rest east | 287 north, 490 south, 96 east | layout check |
-| signal layers | M1 to M7 | M2 to M7 | signoff_01 routing |
-| static IR drop | 3% per rail (2% for the block) | 0.75% (estimate: fed at every M7 strap) | signoff_01 |
+| SLVT share | at most 35% of cells | 2.9% | layout check on the routed DEF |
+| utilization | about 44% base, 48% final | 44.3% routed base (final estimated at 47.8%) | layout check, route_02 |
+| outline | strip of about 4:1 | core 430.056 x 99.09 um, die 432.216 x 101.25 um (4.3:1), frozen | route_02 |
+| pin sides | LSU north, L2 south, rest east | 287 north, 490 south, 96 east, from `flow/pin_order.txt` | layout check |
+| signal layers | M1 to M7 | M2 to M7 | signoff_02 routing |
+| static IR drop | 3% per rail (2% for the block) | 0.74% (estimate: fed at every M7 pin shape) | signoff_02 |
 | modes, scan | func and shift, full scan, clock gating | 8 chains, 10,623 scan flops, shift simulation passes | scan_shift |
-| router violations, DRC | none | 4 M4 spacing markers at abutted SRAMs; DRC 0 beyond stock | signoff_01 |
-| cells | about 47,000 base | 35,573 synthesized, 48,643 placed | signoff_01 |
+| clock tree | port registers and SRAMs near the mean arrival | latency 385 ps, skew 24 ps; offsets at most 26 ps (limit 62.5) | signoff_02, clock_report |
+| router violations, DRC, LVS | none | 0; DRC 0 beyond stock; LVS passes | signoff_02 |
+| cells | about 47,000 base | 35,573 synthesized, 47,938 after layout | signoff_02 |
 
 ## Status
 
-Closed: the specification, interface description and review table; Murphi models of the L2 link and the
-pipeline; the RTL at full size (SEG_ENTRIES = 40); the reference model and a testbench of twelve runs (coverage
-100% of lines and branches, mutants 27 of 30 and 17 of 20); constraints by mode; the flow to a routed GDS; CI.
+The base design is signed off: the layout of commit 02a9504, built from the sources to GDS, gave SIGNOFF PASS in a
+whole sign-off run, and every own check passed on it. The RTL is frozen as of commit 8f37af4, together with the
+outline and the pin order (`flow/pin_order.txt`), which the final RTL will share.
 
-Open (each stands in `signoff/pending`): four M4 spacing markers where SRAMs abut (a floorplan with small gaps
-routed clean in a trial and is the next change), one pin 17 ps over the slew limit, four scan outputs without an
-output buffer, and the sign-off record file. The locked cell figure (94,000) is twice the requirements' 47,000 and
-is listed too. The base synthesizes to 35,573 cells, below the requirements' estimate, because nothing is added to
-reach a size. A second access to a line whose miss is open waits for it (design review R16). The RTL is not frozen
-yet, the pin-order file and `make signoff` are still to come, and the final RTL drop is not built.
+Closed: the specification, interface description and review table; Murphi models of the L2 link and the pipeline;
+the RTL at full size (SEG_ENTRIES = 40); the reference model and a testbench of twelve runs (coverage 100% of lines
+and branches, mutants 27 of 30 and 17 of 20); constraints by mode; the flow to a routed GDS; CI.
+
+Open: the locked cell figure (94,000) is twice the requirements' 47,000 and stands as an own row in
+`signoff/pending`. The base synthesizes to 35,573 cells, below the requirements' estimate, because nothing is added
+to reach a size. Six mutants survive (listed in the verification plan). Global routing leaves 22 edges one track
+over its reserve, which the detailed router closes. The IR drop is an estimate until the tile's landing points are
+known. A second access to a line whose miss is open waits for it (design review R16). The final RTL drop and the
+hand-off views are not built yet.
 
 ## Using the repository
 
@@ -61,6 +67,7 @@ yet, the pin-order file and `make signoff` are still to come, and the final RTL 
 | `make image` | `doc/layout.png` from the placed DEF |
 | `make cts`, `make route`, `make final` | clock tree, routing, fill, GDS and the final DEF in `build/flow/final/` |
 | `make final_check`, `make clock_report`, `make scan_shift` | own checks of the routed design |
+| `make signoff` | every level from the sources to GDS, the whole sign-off run and the own checks (`SIGNOFF_RECORD=1` writes `runs/signoff.csv`); about 35 minutes on 8 cores |
 
 `build/` is where every result goes. It may be a link to a folder elsewhere, and nothing in it is committed.
 
