@@ -49,8 +49,8 @@ Open: the locked cell figure (94,000) is twice the requirements' 47,000 and stan
 `signoff/pending`. The base synthesizes to 35,573 cells, below the requirements' estimate, because nothing is added
 to reach a size. Six mutants survive (listed in the verification plan). Global routing leaves 22 edges one track
 over its reserve, which the detailed router closes. The IR drop is an estimate until the tile's landing points are
-known. A second access to a line whose miss is open waits for it (design review R16). The final RTL drop and the
-hand-off views are not built yet.
+known. A second access to a line whose miss is open waits for it (design review R16). The final RTL drop is not built
+yet.
 
 ## Using the repository
 
@@ -67,6 +67,7 @@ hand-off views are not built yet.
 | `make image` | `doc/layout.png` from the placed DEF |
 | `make cts`, `make route`, `make final` | clock tree, routing, fill, GDS and the final DEF in `build/flow/final/` |
 | `make final_check`, `make clock_report`, `make scan_shift` | own checks of the routed design |
+| `make handoff` | hand-off views of the routed layout in `build/handoff/`: GDS, abstract LEF, Liberty for SS and FF, netlist, SPEF, SDC |
 | `make signoff` | every level from the sources to GDS, the whole sign-off run and the own checks (`SIGNOFF_RECORD=1` writes `runs/signoff.csv`); about 35 minutes on 8 cores |
 
 `build/` is where every result goes. It may be a link to a folder elsewhere, and nothing in it is committed.
