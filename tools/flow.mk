@@ -25,7 +25,7 @@ FLOW_CTS_ARGS ?= -sink_clustering_enable -repair_clock_nets -max_skew 30
 # After detailed routing, route_repair.tcl repairs timing on extracted parasitics with laypnr's own command.
 
 .PHONY: floorplan place_global place image layout_check cts global_route route final
-.PHONY: final_check clock_report scan_shift
+.PHONY: final_check clock_report scan_shift handoff
 
 # A copy only when the content differs keeps the layout stages when synthesis only rewrote the same netlist.
 $(FLOW_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST)
@@ -111,3 +111,21 @@ clock_report:
 
 scan_shift:
 	bash $(ROOT)/tools/scan_shift.sh --netlist $(FLOW_BUILD)/final/fantail_l1d.v --out $(BUILD)/scan_shift
+
+# Hand-off views from the final layout: abstract LEF, a timing model for each corner, netlist, SPEF, SDC and GDS.
+# Each corner's model is written in a session of its own, since with both corners loaded the fast model took
+# the slow corner's delays.
+HANDOFF_DIR ?= $(BUILD)/handoff
+
+# The views are written without the SDC's driving cells, which would count the port's driver into every arc
+# of the model, and which name the slow corner's library.
+handoff:
+	mkdir -p $(HANDOFF_DIR)
+	sed '/^set_driving_cell /d' $(FLOW_RESULTS)/6_final.sdc > $(FLOW_RESULTS)/7_handoff.sdc
+	for corner in slow fast; do \
+	  $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/handoff.tcl RUN_LOG_NAME_STEM=7_handoff_$$corner CORNERS=$$corner \
+	    HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SPEF=$(FLOW_BUILD)/final/fantail_l1d.spef || exit 1; \
+	done
+	cp $(FLOW_BUILD)/final/fantail_l1d.gds $(FLOW_BUILD)/final/fantail_l1d.spef $(HANDOFF_DIR)/
+	cp $(ROOT)/constraints/fantail_l1d_*.sdc $(HANDOFF_DIR)/
+	ls -l $(HANDOFF_DIR)
