@@ -51,3 +51,8 @@ The own checks ran on the same DEF and netlist and passed::
 Timing on SRAM paths rests on the kit's typical-only SRAM views, with the 10% derate of the constraints, and the IR
 drop on an assumed feed, so both are estimates. Six mutants survive; they are listed in the verification plan. The
 global router's last pass left 22 edges one track over the reserve (see ``route_02``).
+
+``make signoff`` then ran on a clean clone of commit 53296e6, which adds only documents and the record to that
+layout. It rebuilt synthesis and the layout (the same DEF), ran the sign-off and the own checks, and ended
+``SIGNOFF PASS fantail_l1d: 29 passed`` (the record check now passing against ``runs/signoff.csv``) and ``6 passed,
+0 failed`` after 39 minutes on 8 cores.
