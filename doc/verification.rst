@@ -98,7 +98,8 @@ registers                               ``CONFIG``, ``MODE`` and unlisted addres
                                         whenever no fault overlaps the read, counters within the range of events
                                         between the rise of ``mnt_req`` and the rise of ``mnt_ack``
 victim choice                           no line evicted while a way is free, exactly one per refill into a full
-                                        set, and never one of the three lines used last
+                                        set, never one of the three lines used last, and in the sweep of every
+                                        set exactly the lines in the ways that the pseudo-LRU tree predicts
 watchdogs                               a response within 6,000 cycles of acceptance, a run within 120,000 cycles,
                                         every wait of a test step bounded
 ======================================  =============================================================================
@@ -111,9 +112,10 @@ block would expect:
   are dropped without a response.
 * A miss request must go out while stores to other lines wait for credits (``test=ordering`` waits 40 cycles for
   it), and a refill that no store, invalidation or ``MODE`` bit 1 marked must be installed.
-* A refill counts as a use of its line for the pseudo-LRU. The victim check holds for any tree pseudo-LRU and any
-  placement of lines in ways. The touch orders are chosen so that a broken tree update shows if line *i* of a set
-  sits in way *i*, but no check depends on that placement.
+* A refill counts as a use of its line for the pseudo-LRU when its last beat arrives. The sweep of every set
+  places lines by the interface's rule (the lowest free way, in the order the misses are allocated) and follows
+  the tree bit by bit, so it predicts both victims of each pair of refills. The other victim checks hold for any
+  tree pseudo-LRU and any placement.
 * A request raised in the first ``clk_mnt`` cycle after ``rst_mnt_n`` is released, with ``mnt_req`` low through
   the reset, is performed.
 
@@ -132,10 +134,11 @@ run                                     cycles  what it covers
                                                 with fast and slow credits, one chunk number in two ways,
                                                 stores and loads interleaved, stores to a line that is not
                                                 cached
-``test=refill_race``                    40,600  stores and loads to the victim line and to the new line in each
+``test=refill_race``                    45,800  stores and loads to the victim line and to the new line in each
                                                 cycle from 4 before to 4 after beat 0 and beat 3, with gaps of 0
                                                 and 2 between beats, two misses on one set, four open misses on
-                                                one set with a fifth waiting, victim choice in every set
+                                                one set with a fifth waiting, exact victims in every set over
+                                                six rounds of two refills
 ``test=ordering``                        5,100  credits used up with loads and stores interleaved on one line,
                                                 random sequences on one line, store queue full, a full queue
                                                 that must not hold unrelated hits or misses, credits back to
@@ -149,16 +152,20 @@ run                                     cycles  what it covers
                                                 insert, a conflict with every entry, duplicates, replacement
                                                 wrapping the pointer, removes, shared and non-shared GSIDs in
                                                 every entry, remapping
-``test=maint``                          19,400  every register, unlisted and read-only addresses, counting of
+``test=maint``                          86,400  every register, unlisted and read-only addresses, counting of
                                                 known events, counters disabled, carries from 0xFFFFFFFE and
-                                                wrap, fault log fields and clear, 30 accesses during traffic
+                                                wrap, fault log fields and clear, the fault count read after
+                                                every 16,384 faulting loads up to its saturation and past it,
+                                                30 accesses during traffic
 ``test=reset_core``                     15,500  ``rst_n`` alone four times in mid-traffic with noise on the
                                                 ignored inputs, a store hit lost in the queue, requests waiting
                                                 for the first cycle of ready, ``rst_n`` at 12 phases of a
                                                 maintenance read and of a write
-``test=reset_mnt``                       8,900  ``rst_mnt_n`` alone at 11 phases of a read and a write, core
+``test=reset_mnt``                      20,700  ``rst_mnt_n`` alone at 11 phases of a read and a write, core
                                                 traffic during the reset, an access in the first cycle after it,
-                                                a request held through it
+                                                a request held through it, a write held back by a core reset and
+                                                abandoned at 37 moments of the sweep with other payload on the
+                                                pins
 ``test=random +seed=1``                 21,200  random loads, stores, faults and segment operations over three
                                                 sets of ten lines and four GSIDs, random L2 timing, other
                                                 agents' writes, maintenance reads, credits held at times
@@ -166,7 +173,7 @@ run                                     cycles  what it covers
 ``test=workload``                        9,600  sustained workload (see Throughput)
 ======================================  ======  ===============================================================
 
-All twelve take about 5 seconds of simulation in Verilator on the RTL.
+All twelve take about 4.5 seconds of simulation in Verilator on the RTL.
 
 Throughput
 ==========
@@ -225,12 +232,10 @@ murphi_answer_vs_hit                                       ``test=ordering``, no
 Limits
 ======
 
-* The fault count of ``FAULT_STATUS`` is not driven to its saturation at 0xFFFF, which would take 65,535 faulting
-  requests.
 * A tag word with bad parity cannot be made from the ports once the sweep has run, so ``PARITY_ERRORS`` is only
   written, read and checked to stay still.
-* The exact victim way, the exact ``REPLAYS`` count and the moment a maintenance access is performed inside its
-  window are not specified, and are checked only within the rules above.
+* The exact ``REPLAYS`` count and the moment a maintenance access is performed inside its window are not
+  specified, and are checked only within the rules above.
 * A ``FAULT_STATUS`` read during traffic is checked only when no fault is answered between the rise of
   ``mnt_req`` and the rise of ``mnt_ack``.
 * Scan shift is not simulated here (the scan shift simulation covers it).
@@ -238,18 +243,69 @@ Limits
 Mutants, netlists and the four-state run
 ========================================
 
-The sign-off draws mutants of the RTL and reruns the testbench on each. On the current RTL the runs catch 27 of
-30 mutants over all modules and 17 of 20 in control logic, which meets both bars, and reach 100% of the RTL's
+The sign-off draws mutants of the RTL and reruns the testbench on each. On the current RTL the runs catch 28 of
+30 mutants over all modules and 19 of 20 in control logic, which meets both bars, and reach 100% of the RTL's
 lines and branches. The first draw caught 21 of 30. Most survivors were in the pseudo-LRU, where each mutant
 changes the tree of a single set, so the victim check was made to run in every set, and the checks of a full store
-queue, of counter carries and of the shared flag of every segment entry were added. Of the survivors that remain,
-some change only what the interface leaves free (``mnt_rdata`` after a write, the moment a read is taken inside
-its window, the address register while the master holds it steady), one changes only the timing of a replay, one
-needs 16,384 faults, and one breaks the refill update of a single set in a way that the victim check happens not
-to see.
+queue, of counter carries and of the shared flag of every segment entry were added. That left six survivors, and
+four of them now fail a run:
+
+=====================================  ==============================================  =============================
+mutant                                 what it changes at the ports                    caught by
+=====================================  ==============================================  =============================
+25, the install in set 59 updates its  the second of two refills into set 59 evicts    ``test=refill_race``, exact
+tree from that of set 123              another line than the tree predicts             victims in every set
+93, bit 14 of the fault count stuck    ``FAULT_STATUS`` reads a count of 0 after       ``test=maint``, fault count
+at 0                                   16,384 faults                                   up to saturation
+109, the maintenance address, data     an abandoned write is performed with the        ``test=reset_mnt``, write
+and write enable follow the pins       payload that the master drives after it         abandoned in the sweep
+while a request crosses                lowered ``mnt_req``
+96, ``mnt_rdata`` loaded in every      ``mnt_rdata`` takes the next read's value       every run, ``mnt_rdata``
+``clk_mnt`` cycle                      while ``mnt_ack`` is still low                  kept between reads
+=====================================  ==============================================  =============================
+
+Mutant 25 shows only when sets 59 and 123 hold different trees, and the three uses between the refills overwrite
+most of the borrowed bits. The sweep now predicts both victims of every pair of refills from the tree. Its last
+round leaves out the uses between the refills and touches the ways upwards in sets of even parity and downwards in
+the others, so any two sets whose numbers differ in one bit end with opposite trees. For example, set 59 has
+all bits set and set 123 all clear. The first refill of set 59 then evicts way 7, and the second must evict way 3,
+while a tree taken from set 123 points it at way 0 or way 2. Mutant 93 needs 16,384 faults, which one faulting load
+per cycle makes in about 16,400 cycles. Mutant 109 needs the master to change the payload while the block still
+treats a request as open. The payload carries meaning only while ``mnt_req`` is high, and the master drops
+``mnt_req`` as ``rst_mnt_n`` is asserted, so it may drive a write of ``MODE`` from then on. The mutant performs
+that write only if the core domain takes the request in the last ``clk_mnt`` cycle before the synchronized reset
+clears it. The test therefore holds the request back with a core reset and asserts ``rst_mnt_n`` at 37 points of
+the tag sweep, 4 cycles apart, so that the sweep ends inside that cycle in at least one of them. ``MODE`` must
+still read 1 afterwards.
+
+The other two change only what the interface description leaves free, so no test can catch them. The last
+column names the section of the interface description:
+
+=====================================  ==============================================  =============================
+mutant                                 what it changes at the ports                    clause that leaves it free
+=====================================  ==============================================  =============================
+15, ``replay_wait`` inverted in        a load or store that waits for a store or a     Maintenance registers:
+``replay_blocked``                     miss is dispatched again at once and replays    ``REPLAYS`` counts replay
+                                       until the entry has gone, so ``REPLAYS``        events, with no number per
+                                       counts more and the requests behind it are      wait. Latency: no latency is
+                                       answered at other times                         given for a replayed request
+17, the read data register loaded in   a read returns the register as it stood a few   Handshake: the access
+every cycle but that of the access     cycles later, still before ``mnt_ack`` rises    happens in one ``clk`` cycle
+                                                                                       between the rise of
+                                                                                       ``mnt_req`` and the rise of
+                                                                                       ``mnt_ack``
+=====================================  ==============================================  =============================
+
+Mutant 96 keeps ``mnt_rdata`` through every write, because the holding register on ``clk`` changes only when a
+read is performed, but it shows a read's value a few cycles before ``mnt_ack`` rises. The handshake rule of the
+interface description says that ``mnt_rdata`` keeps the value read until the next read is acknowledged, so the
+maintenance monitor now compares ``mnt_rdata`` in every ``clk_mnt`` cycle, outside a maintenance reset, with the
+value taken at the last read's acknowledge. On a copy of the RTL with the mutant, ``test=basic`` fails with
+``mnt_rdata changed from 04080828 to 00000001 between read acknowledges``.
 
 All twelve runs also pass on the synthesized and on the final netlist, each from three random starts and from all
-ones (96 runs).
+ones (96 runs). Those runs, and the four-state run below, used the testbench from before the exact victim check,
+the fault count saturation and the abandoned write in the sweep were added, and have not been repeated since.
 
 The testbench also runs in the four-state simulator named in ``tools/``, with the same file list. There every run
 prints ``BENCH PASS``, and no control output is unknown once reset has acted.

@@ -309,6 +309,9 @@ module fantail_l1d_tb;
   bit mnt_cmd_check;
   bit mnt_cmd_hold;
   int mnt_hold_after;
+  bit mnt_drop_payload;
+  logic [7:0] mnt_drop_addr;
+  logic [31:0] mnt_drop_wdata;
   bit mnt_busy;
   bit mnt_done;
   bit mnt_abandoned;
@@ -317,6 +320,8 @@ module fantail_l1d_tb;
   logic [31:0] mnt_result;
   longint mnt_deadline;
   logic [31:0] mnt_rdata_seen;
+  logic [31:0] rdata_kept;
+  bit rdata_kept_valid;
   register_view_t mnt_snap0;
   register_view_t mnt_snap1;
 
@@ -1045,6 +1050,11 @@ module fantail_l1d_tb;
           mnt_state = M_HELD;
         end else begin
           mnt_req <= 1'b0;
+          if (mnt_drop_payload) begin
+            mnt_we <= 1'b1;
+            mnt_addr <= mnt_drop_addr;
+            mnt_wdata <= mnt_drop_wdata;
+          end
           mnt_state = M_IDLE;
           mnt_abandoned = 1;
           mnt_done = 1;
@@ -1128,6 +1138,21 @@ module fantail_l1d_tb;
         end
         default: mnt_state = M_IDLE;
       endcase
+    end
+
+    // Read data between reads
+    // mnt_rdata keeps the last value read until the next read is acknowledged, through writes and core resets.
+    // A maintenance reset leaves it undefined until then.
+    if (!rst_mnt_n) begin
+      rdata_kept_valid = 0;
+    end else if (mnt_judged) begin
+      if (rise && !mnt_we) begin
+        rdata_kept = mnt_rdata;
+        rdata_kept_valid = 1;
+      end else if (rdata_kept_valid && mnt_rdata !== rdata_kept) begin
+        fail($sformatf("mnt_rdata changed from %h to %h between read acknowledges", rdata_kept, mnt_rdata));
+        rdata_kept = mnt_rdata;
+      end
     end
     mnt_ack_prev = mnt_ack;
   end
@@ -1516,6 +1541,20 @@ module fantail_l1d_tb;
     end
   endtask
 
+  // Pseudo-LRU tree of one set
+  function automatic logic [2:0] plru_victim(logic [6:0] bits);
+    logic upper_pair;
+    upper_pair = bits[0] ? bits[2] : bits[1];
+    return {bits[0], upper_pair, bits[3 + {bits[0], upper_pair}]};
+  endfunction
+
+  function automatic logic [6:0] plru_touch(logic [6:0] bits, logic [2:0] way);
+    bits[0] = ~way[2];
+    bits[1 + way[2]] = ~way[1];
+    bits[3 + way[2:1]] = ~way[0];
+    return bits;
+  endfunction
+
   // Touch orders of the eight ways of a set whose last three are, by kind: pair partners in one half and a way of
   // the other half; the newer ways of both quarters of one half and a way of the other; pair partners and a way of
   // the other quarter of the same half
@@ -1636,13 +1675,17 @@ module fantail_l1d_tb;
     victim_sweep();
   endtask
 
-  // The pseudo-LRU way is never one of the three lines used last, whatever way each line sits in. Each set gets
-  // five rounds of eight uses, a refill, the last three uses again (which must hit) and a second refill. The
-  // touch orders are picked so that a wrong tree update would evict such a line if line i sits in way i, and
-  // sets whose numbers differ in one bit get different orders. The lines are probed with allocation disabled, so
-  // that a probe evicts nothing.
+  // Each set gets six rounds of eight uses, a refill, the last three uses again (which must hit) and a second
+  // refill, and the two lines evicted must be those that the tree predicts. The lines are probed with allocation
+  // disabled, so that a probe evicts nothing. Sets whose numbers differ in one bit get different touch orders. In
+  // round 5 nothing is used between the refills, and the ways are touched upwards in sets of even parity and
+  // downwards in the others, so a refill that updated its tree from another set would move the second victim.
   task automatic victim_sweep();
     int slot_tag [128][8];
+    int slot_way [128][8];
+    logic [6:0] tree [128];
+    logic [2:0] first_way [128];
+    logic [2:0] second_way [128];
     int orders [128][8];
     int order [8];
     int from;
@@ -1650,9 +1693,15 @@ module fantail_l1d_tb;
     int found;
     int tag_first;
     int tag_second;
+    bit uses_between;
     filled = refill_log.size();
+
+    // the four misses of a set in each pass take the free ways in order
     for (int set = 0; set < 128; set++)
-      for (int slot = 0; slot < 8; slot++) slot_tag[set][slot] = slot;
+      for (int slot = 0; slot < 8; slot++) begin
+        slot_tag[set][slot] = slot;
+        slot_way[set][slot] = (slot & 4) + (($countones(7'(set)) % 2) ? 3 - slot % 4 : slot % 4);
+      end
     for (int pass = 0; pass < 2; pass++)
       for (int set = 0; set < 128; set++)
         for (int i = 0; i < 4; i++) load(make_ea(SEG_A, set, 4 * pass + (($countones(7'(set)) % 2) ? 3 - i : i)));
@@ -1669,28 +1718,48 @@ module fantail_l1d_tb;
         end
     end
 
-    for (int round = 0; round < 5; round++) begin
+    for (int round = 0; round < 6; round++) begin
       tag_first = 8 + 2 * round;
       tag_second = 9 + 2 * round;
+      uses_between = round < 5;
       if (round > 0) begin
         for (int set = 0; set < 128; set++) begin
-          touch_order((round < 3) ? round - 1 : 2, 4 * (($countones(7'(set)) + round) % 2), (set / 2) % 2, order);
+          if (round < 5) begin
+            touch_order((round < 3) ? round - 1 : 2, 4 * (($countones(7'(set)) + round) % 2), (set / 2) % 2, order);
+          end else begin
+            for (int slot = 0; slot < 8; slot++)
+              order[($countones(7'(set)) % 2) ? 7 - slot_way[set][slot] : slot_way[set][slot]] = slot;
+          end
           orders[set] = order;
           foreach (order[i]) load(make_ea(SEG_A, set, slot_tag[set][order[i]], i % 4, 0));
         end
         settle();
       end
+
+      // expected victims
+      for (int set = 0; set < 128; set++) begin
+        tree[set] = '0;
+        foreach (orders[set][i]) tree[set] = plru_touch(tree[set], 3'(slot_way[set][orders[set][i]]));
+        first_way[set] = plru_victim(tree[set]);
+        tree[set] = plru_touch(tree[set], first_way[set]);
+        if (uses_between)
+          for (int i = 5; i < 8; i++) tree[set] = plru_touch(tree[set], 3'(slot_way[set][orders[set][i]]));
+        second_way[set] = plru_victim(tree[set]);
+      end
+
       for (int set = 0; set < 128; set++) load(make_ea(SEG_A, set, tag_first));
       settle();
-      from = miss_log.size();
-      for (int set = 0; set < 128; set++)
-        for (int i = 5; i < 8; i++) load(make_ea(SEG_A, set, slot_tag[set][orders[set][i]], i % 4, 1));
-      settle();
-      for (int set = 0; set < 128; set++)
-        for (int i = 5; i < 8; i++)
-          if (misses_on_line(make_line(GSID_A, set, slot_tag[set][orders[set][i]]), from) != 0)
-            fail($sformatf("set %0d: a refill evicted line %0d, used %0d accesses before the miss", set,
-                           slot_tag[set][orders[set][i]], 8 - i));
+      if (uses_between) begin
+        from = miss_log.size();
+        for (int set = 0; set < 128; set++)
+          for (int i = 5; i < 8; i++) load(make_ea(SEG_A, set, slot_tag[set][orders[set][i]], i % 4, 1));
+        settle();
+        for (int set = 0; set < 128; set++)
+          for (int i = 5; i < 8; i++)
+            if (misses_on_line(make_line(GSID_A, set, slot_tag[set][orders[set][i]]), from) != 0)
+              fail($sformatf("set %0d: a refill evicted line %0d, used %0d accesses before the miss", set,
+                             slot_tag[set][orders[set][i]], 8 - i));
+      end
       for (int set = 0; set < 128; set++) load(make_ea(SEG_A, set, tag_second));
       settle();
 
@@ -1705,26 +1774,52 @@ module fantail_l1d_tb;
       mnt_write(REG_MODE, 32'h1);
 
       for (int set = 0; set < 128; set++) begin
-        int replacement;
+        int expected_first;
+        int expected_second;
         bit first_gone;
+        string evicted;
         order = orders[set];
         found = 0;
+        evicted = "";
         first_gone = misses_on_line(make_line(GSID_A, set, tag_first), from) != 0;
-        replacement = first_gone ? tag_second : tag_first;
+        if (first_gone) evicted = $sformatf(" %0d", tag_first);
         if (misses_on_line(make_line(GSID_A, set, tag_second), from) != 0)
           fail($sformatf("set %0d: the line refilled last is missing", set));
-        for (int slot = 0; slot < 8; slot++)
+        expected_first = -1;
+        expected_second = -1;
+        for (int slot = 0; slot < 8; slot++) begin
+          if (slot_way[set][slot] == int'(first_way[set])) expected_first = slot;
+          if (slot_way[set][slot] == int'(second_way[set])) expected_second = slot;
           if (misses_on_line(make_line(GSID_A, set, slot_tag[set][slot]), from) != 0) begin
             found++;
+            evicted = $sformatf("%s %0d", evicted, slot_tag[set][slot]);
             for (int i = 5; i < 8; i++)
               if (order[i] == slot)
                 fail($sformatf("set %0d: the second refill evicted line %0d, used %0d accesses before it", set,
                                slot_tag[set][slot], 8 - i));
-            slot_tag[set][slot] = replacement;
-            replacement = tag_second;
           end
+        end
         if (found + first_gone != 2) fail($sformatf("set %0d: two refills into a full set evicted %0d lines", set,
                                                     found + first_gone));
+
+        // exact victims, where the second refill may take the way of the first
+        if (first_way[set] == second_way[set]) begin
+          if (!first_gone || found != 1 ||
+              misses_on_line(make_line(GSID_A, set, slot_tag[set][expected_first]), from) == 0)
+            fail($sformatf("set %0d, round %0d: the refills evicted lines%s, expected %0d and %0d (ways %0d, %0d)",
+                           set, round, evicted, slot_tag[set][expected_first], tag_first, first_way[set],
+                           second_way[set]));
+          slot_tag[set][expected_first] = tag_second;
+        end else begin
+          if (first_gone || found != 2 ||
+              misses_on_line(make_line(GSID_A, set, slot_tag[set][expected_first]), from) == 0 ||
+              misses_on_line(make_line(GSID_A, set, slot_tag[set][expected_second]), from) == 0)
+            fail($sformatf("set %0d, round %0d: the refills evicted lines%s, expected %0d and %0d (ways %0d, %0d)",
+                           set, round, evicted, slot_tag[set][expected_first], slot_tag[set][expected_second],
+                           first_way[set], second_way[set]));
+          slot_tag[set][expected_first] = tag_first;
+          slot_tag[set][expected_second] = tag_second;
+        end
       end
     end
   endtask
@@ -2291,6 +2386,22 @@ module fantail_l1d_tb;
     settle();
     check_all_registers();
 
+    // fault count carries into bits 14 and 15 and saturates, with one faulting load per cycle
+    mnt_write(REG_FAULT_STATUS, 32'h1);
+    for (int quarter = 0; quarter < 4; quarter++) begin
+      for (int i = 0; i < 16384; i++) load(make_ea(SEG_E, i % 128, quarter, i % 4, i % 2));
+      settle();
+      mnt_read(REG_FAULT_STATUS, value);
+      if (value[31:16] !== ((quarter == 3) ? 16'hFFFF : 16'h4000 * 16'(quarter + 1)))
+        fail($sformatf("fault count is %h after %0d faults", value[31:16], 16384 * (quarter + 1)));
+    end
+    for (int i = 0; i < 8; i++) store(make_ea(SEG_E, i, 4), random_data(), 16'hFFFF);
+    settle();
+    mnt_read(REG_FAULT_STATUS, value);
+    if (value[31:16] !== 16'hFFFF) fail($sformatf("fault count is %h past its saturation", value[31:16]));
+    mnt_write(REG_FAULT_STATUS, 32'h1);
+    check_all_registers();
+
     // accesses while traffic runs
     random_mix = 0;
     miss_ready_pct = 80;
@@ -2492,6 +2603,38 @@ module fantail_l1d_tb;
         end
         if (phase == 11 && !held_abandoned) fail("the request held through the reset was acknowledged");
       end
+
+    // a write held back by a core reset and abandoned by rst_mnt_n, the master putting a write of MODE on the pins
+    // as it drops mnt_req, with the sweep ending at a different moment of the maintenance reset each time
+    mnt_drop_payload = 1;
+    mnt_drop_addr = REG_MODE;
+    mnt_drop_wdata = 32'h2;
+    for (int offset = 0; offset <= 144; offset += 4) begin
+      written = 32'h6000_0000 + 32'(offset);
+      @(negedge clk);
+      rst_n = 1'b0;
+      cycles(4);
+      mnt_start(1, REG_LOADS, written, 0);
+      while (mnt_req !== 1'b1) @(negedge clk);
+      repeat (2) @(posedge clk_mnt);
+      @(negedge clk);
+      rst_n = 1'b1;
+      cycles(offset);
+      rst_mnt_n = 1'b0;
+      repeat (4) @(posedge clk_mnt);
+      @(negedge clk);
+      rst_mnt_n = 1'b1;
+      wait_out_of_reset();
+      while (mnt_busy) @(negedge clk);
+      mnt_read(REG_MODE, value, 0);
+      if (value !== 32'h1)
+        fail($sformatf("MODE is %h after a maintenance reset %0d cycles into the sweep, expected 1, never written",
+                       value, offset));
+      mnt_read(REG_LOADS, value, 0);
+      if (value !== 32'h0 && value !== written)
+        fail($sformatf("LOADS is %h after a write abandoned in the sweep, expected 0 or %h", value, written));
+    end
+    mnt_drop_payload = 0;
     mnt_write(REG_LOADS, 32'h0);
     check_all_registers();
   endtask
@@ -2694,6 +2837,9 @@ module fantail_l1d_tb;
     mnt_cmd_check = 0;
     mnt_cmd_hold = 0;
     mnt_hold_after = 20;
+    mnt_drop_payload = 0;
+    mnt_drop_addr = '0;
+    mnt_drop_wdata = '0;
     mnt_busy = 0;
     mnt_done = 0;
     mnt_abandoned = 0;
@@ -2702,6 +2848,8 @@ module fantail_l1d_tb;
     mnt_result = '0;
     mnt_deadline = 0;
     mnt_rdata_seen = '0;
+    rdata_kept = '0;
+    rdata_kept_valid = 0;
 
     // pins at rest, both domains in reset
     rst_n = 1'b0;
