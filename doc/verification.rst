@@ -244,7 +244,7 @@ Mutants, netlists and the four-state run
 ========================================
 
 The sign-off draws mutants of the RTL and reruns the testbench on each. On the current RTL the runs catch 28 of
-30 mutants over all modules and 19 of 20 in control logic, which meets both bars, and reach 100% of the RTL's
+30 mutants over all modules and 20 of 20 in control logic (whole sign-off run ``signoff_02``, third run), which meets both bars, and reach 100% of the RTL's
 lines and branches. The first draw caught 21 of 30. Most survivors were in the pseudo-LRU, where each mutant
 changes the tree of a single set, so the victim check was made to run in every set, and the checks of a full store
 queue, of counter carries and of the shared flag of every segment entry were added. That left six survivors, and
@@ -304,11 +304,11 @@ value taken at the last read's acknowledge. On a copy of the RTL with the mutant
 ``mnt_rdata changed from 04080828 to 00000001 between read acknowledges``.
 
 All twelve runs also pass on the synthesized and on the final netlist, each from three random starts and from all
-ones (96 runs). Those runs, and the four-state run below, used the testbench from before the exact victim check,
-the fault count saturation and the abandoned write in the sweep were added, and have not been repeated since.
+ones (96 runs), in the same sign-off run with the current testbench.
 
-The testbench also runs in the four-state simulator named in ``tools/``, with the same file list. There every run
-prints ``BENCH PASS``, and no control output is unknown once reset has acted.
+The testbench also runs in the four-state simulator named in ``tools/``, with the same file list. There every one of
+the twelve runs of the current testbench prints ``BENCH PASS``, and no control output is unknown once reset has
+acted.
 
 Running
 =======

@@ -23,3 +23,4 @@ signoff_02_frozen trial outline whole run,6_final,0.147,0.000,0.008,6,0,7643,42.
 route_02_outline frozen 99.09 um,6_final,0.156,0.000,0.014,22,0,7637,44.3,02a9504
 signoff_02_frozen whole run,6_final,0.174,0.000,0.014,22,0,7637,44.3,02a9504
 signoff_02_frozen make signoff on a clean clone,6_final,0.174,0.000,0.014,22,0,7637,44.3,53296e6
+signoff_02_frozen third run with the new testbench,6_final,0.174,0.000,0.014,22,0,7637,44.3,7537a70

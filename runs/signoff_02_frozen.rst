@@ -34,7 +34,8 @@ cells                           35,573 from synthesis, 47,938 placed, 7,637 um²
 utilization, SLVT share         44.3%, 2.9% (layout check on the final DEF)
 wire length                     710 mm, 592,934 vias
 bench                           access_rate_pct 99.98, load_gbps 3.199
-mutants                         27 of 30 over all modules, 17 of 20 in control logic
+mutants                         27 of 30 over all modules, 17 of 20 in control logic (28 and 20 in
+                                the third run below)
 coverage                        100% of lines and branches
 gate-level runs                 24 of 24 items
 ==============================  ==================================================================
@@ -49,10 +50,18 @@ The own checks ran on the same DEF and netlist and passed::
    FOURSTATE PASS
 
 Timing on SRAM paths rests on the kit's typical-only SRAM views, with the 10% derate of the constraints, and the IR
-drop on an assumed feed, so both are estimates. Six mutants survive; they are listed in the verification plan. The
+drop on an assumed feed, so both are estimates. Six mutants survived this run; they are listed in the
+verification plan. The
 global router's last pass left 22 edges one track over the reserve (see ``route_02``).
 
 ``make signoff`` then ran on a clean clone of commit 53296e6, which adds only documents and the record to that
 layout. It rebuilt synthesis and the layout (the same DEF), ran the sign-off and the own checks, and ended
 ``SIGNOFF PASS fantail_l1d: 29 passed`` (the record check now passing against ``runs/signoff.csv``) and ``6 passed,
 0 failed`` after 39 minutes on 8 cores.
+
+The testbench then got checks for four of the six surviving mutants (exact victims in every set, the fault count
+up to saturation, writes abandoned during the tag sweep, ``mnt_rdata`` kept between reads). A third whole run, on
+the same layout with that testbench (commit 7537a70, layout as of 02a9504), ended ``SIGNOFF PASS fantail_l1d:
+28 passed`` in 27 minutes with unchanged timing, IR and power figures, mutants at 28 of 30 and 20 of 20, coverage
+100%, gate-level runs 24 of 24, and the twelve runs taking 5.2 s of RTL simulation. The two survivors (15 and 17)
+change only what the interface leaves free.
