@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 94000
+cells = 77000
 
 [timing]
 
@@ -52,3 +52,7 @@ macro_mw = { fakeram_256x128 = 4.0, fakeram7_128x64 = 2.0 }
 [[goal]]
 figure = "bench_access_rate_pct"
 min = 99.5
+
+[[goal]]
+figure = "die_area_um2"
+max = 43762
