@@ -460,9 +460,9 @@ Load, store, refill and invalidation on one line
 * A load whose doubleword overlaps a queued store (the same chunk address and at least one of the load's eight bytes
   enabled in the store) is replayed until that store has left the queue, that is, until its credit has returned. A
   store in the pipeline ahead of the load or a merge write still in flight counts as queued. The load then returns
-  the store's bytes. A load that shares the chunk but none of the bytes is not held. In the final revision (see the
-  specification, section Final RTL drop) a load fully covered by queued stores takes their bytes without replaying.
-  The data returned are the same.
+  the store's bytes. A load that shares the chunk but none of the bytes is not held. In the final revision a load
+  that is fully covered takes the stores' bytes without replaying (see Store-to-load forwarding below). The data
+  returned are the same.
 * A store accepted after a load never affects that load's data, even when the load misses and the store arrives
   during its refill.
 * A store on a line with an open miss (sent or not yet sent) marks that miss so that its refill is not installed.
@@ -556,6 +556,39 @@ A load after an invalidation acknowledge while an old miss is open
 The load finds the open miss on its line and is replayed until that miss has closed. It then looks up again, misses
 (the refill was not installed), sends a new miss request and returns the data of the new refill. It never returns
 data from the old refill.
+
+Store-to-load forwarding (final revision)
+-----------------------------------------
+
+This section holds for the final revision only. The base replays every overlapping load as described above.
+
+A load is compared with every older store not yet credited: the stores still in the pipeline ahead of it, those
+whose merge write is in flight, those waiting to be sent and those sent but not credited. A store matches a byte of
+the load when their chunk addresses (the GVA down to bit 4) are equal and the store enables that byte. The load is
+covered when all eight of its bytes are matched. A covered load returns, for each byte, the value of the youngest
+matching store, and different bytes may come from different stores. For example, with store A enabling bytes 0 to
+7 of the chunk and a younger store B enabling bytes 4 to 11, a load of doubleword 0 returns bytes 0 to 3 from A and
+4 to 7 from B. A load of doubleword 1 matches only bytes 8 to 11 and is partly covered.
+
+================================================  ==================================================================
+case                                              outcome
+================================================  ==================================================================
+covered, line present                             answered from the stores, the PLRU touched as for a hit
+covered, line absent                              answered from the stores, no miss request, nothing allocated
+covered, line with an open miss                   answered from the stores, not replayed
+covered, all four miss entries open               answered from the stores, not replayed
+partly covered                                    replayed until one of the matching stores has been credited
+covered, tag write on its set while in the        replayed, and compared again
+pipeline
+covered, covering store credited meanwhile        answered from the stores
+covered, line invalidated meanwhile               answered from the stores (the core's own older stores)
+================================================  ==================================================================
+
+A covered load that is not replayed is answered exactly 4 cycles after it is accepted, under the conditions given
+for a load hit in Latency. ``LOADS`` counts it and ``LOAD_MISSES`` never does. A load of an unmapped segment faults
+as in the base. Stores are never changed by forwarding: every store is still sent to the L2 in order and credited.
+After ``rst_n`` the queue is empty, so a load never takes bytes from a store accepted before the reset.
+``rst_mnt_n`` has no effect on forwarding.
 
 Store credits
 -------------

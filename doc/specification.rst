@@ -11,7 +11,7 @@ In the core tile the block is a strip between the load-store unit (LSU) to the n
 The LSU sends one load or store per cycle and gets data back 4 cycles later on a hit. The L2 serves line misses,
 takes the store-through writes under a credit scheme and invalidates lines that other cores write. A slow
 maintenance port on the east edge reads a mode register, a fault log and event counters. The block is built in ASAP7
-at 800 MHz, flat as the one level ``fantail_l1d``, with 24 SRAM macros and about 47,000 cells.
+at 800 MHz, flat as the one level ``fantail_l1d``, with 24 SRAM macros and about 35,600 cells from synthesis.
 
 What the ports do, cycle by cycle, and the outcome wherever requests meet is given in the interface description. The
 pipeline description holds the detail of the RTL as written.
@@ -138,8 +138,12 @@ about 8,400 cells for 32 entries, or about 260 cells an entry, so the accepted r
 cells either way. The first synthesis sets it to the value that brings the base nearest 47,000 cells.
 
 The first synthesis gave 31,808 cells at 24 entries, 33,624 at 32 and 35,597 at 40, about 237 cells an entry,
-so ``SEG_ENTRIES`` is 40, the nearest to 47,000 that the accepted range allows. The base is about 11,000 cells below
-the requirements' estimate. We add nothing to reach a size, so the count stands as measured.
+so ``SEG_ENTRIES`` is 40, the nearest to 47,000 that the accepted range allows. The requirements' estimate of about
+47,000 cells was not reached even with ``SEG_ENTRIES`` at its maximum of 40. The planned size was therefore corrected
+to the synthesized count, 35,573 standard cells and 24 SRAMs for the base, and about 38,500 for the final with its 8%
+more logic. Nothing was padded to reach the estimate and nothing was cut to meet it. Cell counts in this
+specification are synthesized counts. The count after layout, which adds taps, the clock tree and hold and port
+buffers, is a separate figure (47,938 for the routed base) and is never compared with the estimate.
 
 Segment inserts and removes travel down the pipeline as LSU operations. An insert compares its segment number and
 its GSID with every resident entry in S1 and writes an entry there. Because it drains the pipeline first and lets
@@ -404,8 +408,9 @@ and the repairs. With 8% more for the final, *A* = 1.08 x 7,643 = 8,254 um², so
 101.25 um (4.3 to 1), with 17,253 um² free. The routed base should then fill about 44.3% and the final about 47.8%.
 Both revisions use this outline and the pin order in ``flow/pin_order.txt``.
 
-The cell figure of 94,000 in the sign-off limits is a setting of that check and not this specification's size, which
-remains about 47,000 cells for the base.
+The sign-off limits hold this outline as a goal on the die area (at most 43,762 um², the die of 432.216 x 101.25 um)
+for both revisions, and a cell ceiling of 77,000, twice the planned size of the final. The ceiling is a bound of
+that check and not a target.
 
 Macros
 ------
@@ -560,16 +565,88 @@ and the clock tree use LVT cells. SLVT cells are allowed on the critical S1 to S
 Final RTL drop
 ==============
 
-The final RTL drop adds store-to-load forwarding. A load whose doubleword is fully covered by queued stores takes
-its bytes from the youngest matching entries instead of replaying, and a load that overlaps only partly still
-replays. The values that loads return do not change, only when they return. The forwarding is designed in from the
-start. S2 registers the forwarded bytes and a per-byte select, and S3 ends in a byte-wise 2:1 mux ahead of the
-response register. In the base design that mux is absent and its area is left free next to the response registers.
+The final RTL drop adds store-to-load forwarding. A load whose doubleword is fully covered by older stores that are
+still queued takes its bytes from those stores instead of replaying, and a load that overlaps them only in part
+still replays. The values that loads return do not change, only when they return. The drop adds logic at the end of
+the load result path and no pins or registers of the maintenance port. It waits for the proof of the ordering
+rules and may miss first silicon, so both revisions are delivered in the same outline, pin placement and targets.
+The final is built from a patch applied to a copy of the frozen RTL and has its own sign-off configuration, with
+the same limits and a table of what is frozen.
 
-The drop adds about 8% of logic (about 51,000 cells) and no pins. It waits for the proof of the ordering rules and
-may miss first silicon, so both revisions are delivered in the same outline, pin placement and targets. The final is
-built from a patch applied to a copy of the frozen RTL and has its own sign-off configuration, with the same limits
-and a table of what is frozen.
+Forwarding rules
+----------------
+
+A load compares its chunk address (``{GSID, EA[27:4]}``) and its eight bytes with the stores that are older than it
+and not yet credited. In the load's S2 cycle these are:
+
+* every valid entry of the store queue, including the head entry whose credit returns in that cycle and the entry
+  whose merge write takes the arrays in that cycle
+* the store in S3, when its segment is mapped. It enters the queue at the end of that cycle and is the youngest of
+  them. If it replays instead, the load in S2 is squashed with it and compares again later.
+
+A store matches a byte of the load when the chunk addresses are equal and the store's byte enable for that byte is
+set. The load is **covered** when each of its eight bytes is matched by at least one store. For each byte it then
+takes the value of the youngest matching store, counting age from the store in S3 (youngest) back to the head of
+the queue (oldest). Different bytes may come from different stores. A store with no byte enabled matches nothing.
+A load that matches some of its bytes but not all is **partly covered** and replays exactly as in the base, until
+one of the matching entries has left the queue.
+
+A covered load is answered from the stores whatever its tag lookup finds:
+
+==================================================  ===========================================================
+tag lookup of a covered load                        outcome
+==================================================  ===========================================================
+hit                                                 answered from the stores, touches the PLRU like a load hit
+miss                                                answered from the stores, no miss entry, no miss request,
+                                                    PLRU and victims unchanged
+miss on a line with an open miss                    answered from the stores, no replay
+miss with all four miss entries open                answered from the stores, no replay
+tag word with bad parity                            as a miss (the word counts as invalid), counted in
+                                                    ``PARITY_ERRORS`` as in the base
+==================================================  ===========================================================
+
+A covered load that does not replay is answered 4 cycles after it is accepted, under the same conditions as a load
+hit. It counts in ``LOADS`` and never in ``LOAD_MISSES``. A segment fault goes ahead of forwarding, so a load of an
+unmapped segment faults as in the base.
+
+Where forwarding meets other events
+-----------------------------------
+
+=============================================================  ==================================================
+event in the covered load's S2 or S3 cycle                     outcome
+=============================================================  ==================================================
+the covering entry's credit returns and frees it               the load still takes its bytes, which were taken
+                                                               in S2
+the covering store is in S3, or its merge write is in flight   it counts as queued (review case R1)
+a refill beat writes a data chunk of the load's set            no effect, the load does not use the arrays
+a tag write on the load's set (beat 0 victim clear, beat 3     the load replays, as every load of the set does
+install, invalidation)                                         (review case R3), and compares again
+an invalidation of the line, before or after its acknowledge   no effect beyond the tag write above, the load
+                                                               returns its own older stores' bytes
+a segment remove                                               cannot meet a load, since a segment operation
+                                                               drains the pipeline. Queued stores keep their GVA,
+                                                               so a later load of the same GVA forwards from them
+``rst_n`` alone                                                the queue is emptied with the rest of the core
+                                                               logic, so nothing is forwarded across it
+``rst_mnt_n`` alone                                            no effect
+=============================================================  ==================================================
+
+Forwarding adds no stall and no bypass besides these. The replay of a partly covered load, the replay on a tag
+write and the rule that a load never joins an open miss (when it is not covered) are those of the base.
+
+Pipeline of the final
+---------------------
+
+S2 builds, for each of the load's eight bytes, the vector of matching stores (the queue compare of the base with a
+per-byte mask, plus the store in S3 at the tail position), picks the youngest by rotating the vector by the tail
+pointer and finding the first set bit, and selects that store's byte from the queue entries or from the S3 store
+data. S2 registers the eight forwarded bytes and one covered bit into S3. S3 ends in a 2:1 mux ahead of the
+response register that takes the forwarded doubleword for a covered load and the way select otherwise. Because the
+forwarded bytes are registered in S2, nothing that happens to the queue in S3 can change them. The covered bit also
+suppresses the replay causes that only a load using the arrays has (overlap, open miss, full miss entries) and the
+miss allocation. In the base the mux is absent and its area is left free next to the response registers.
+
+The drop was planned at about 8% of logic and adds no pins.
 
 RTL freeze
 ----------
@@ -599,7 +676,7 @@ pin sides                       LSU north, L2 south, the rest east              
 signal layers                   M1 to M7                                            sign-off ``routing``
 static IR drop                  3% per rail (2% for the block)                      sign-off ``ir`` and its goal
 modes                           func and shift, full scan, clock gating             scan shift simulation, sign-off
-cells                           about 47,000 base, about 51,000 final               synthesis counts
+cells                           35,573 base, about 38,500 final (corrected plan)    synthesis counts
 ==============================  ==================================================  ==================================
 
 The measured figures, with the run that gave each, are kept in the README and in the run records.
