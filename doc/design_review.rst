@@ -8,6 +8,8 @@ before design work started, and a second review of the fixed plan found three mo
 The specification changed the architecture in a few places (one request buffer for skid and replay, parity checked
 one stage after the compare, one waiting load for each miss entry), so it was reviewed again in the same way by one
 reviewer who had only the requirements and the specification. That review found R15 to R19.
+Store-to-load forwarding, the final RTL drop, changes the architecture, so its rules were reviewed the same way
+before the model and the RTL were written. That review found R20 to R24.
 Severity is high where a function or a target breaks, medium where a redesign or a missed closure is likely, and
 low where a rule of the PDK or the flow is broken without a functional effect.
 
@@ -159,3 +161,40 @@ low where a rule of the PDK or the flow is broken without a functional effect.
      - low
      - The east pins are placed on M6, above the macro.
      - the layout check (pin sides and layers)
+   * - R20
+     - Final revision. Store A (bytes 0 to 7 of a chunk) is written to the L2 and performed, another core then
+       writes the same bytes and the L2 invalidates the line, which the block acknowledges, while A's credit is
+       still held. A load accepted after the acknowledge is covered by A and returns A's bytes, although it must
+       observe the other core's later write.
+     - high
+     - Every entry already written to the L2 when an invalidation is accepted is marked and no longer forwards. A
+       load that matches a marked entry is handled as partly covered. "What a load returns" now orders this block's
+       stores where the L2 performs them, between the write and the credit.
+     - final bench run of this sequence, forwarding model
+   * - R21
+     - Final revision. A load misses and a younger store to the same chunk enters the queue during the refill. If
+       the fill answer were compared with the queue in S2 it would be covered and return the younger store's bytes.
+     - medium
+     - Only a load's own lookup is compared. Fill answers and invalidation lookups are never covered.
+     - final bench run of this sequence, forwarding model
+   * - R22
+     - Final revision. With 8 valid entries, a credit frees the head in the same cycle in which a store in S3 would
+       enter the tail, which is the same slot. The load in S2 could not tell the two stores apart in its select.
+     - medium
+     - Stated as built: the store in S3 sees the queue as at the start of its cycle and replays when it finds 8
+       valid entries, so it never takes the slot of a valid entry.
+     - final bench runs with a full queue, forwarding model
+   * - R23
+     - Final revision. The S2 forwarding path (queue compare, youngest pick, byte mux) had no budget, and the
+       store data lay away from the S2 paths in the floorplan.
+     - low
+     - The byte mux moves to S3, where the select registered in S2 picks the queue data. The specification gives
+       the budget of both parts and places the select and the AND-OR between the store queue and the response
+       registers.
+     - sign-off ``slack`` on the routed final
+   * - R24
+     - A partly covered load whose matching entries all leave in its own S2 or S3 cycle had no stated outcome, and
+       ``CONFIG`` was given for 32 segment entries while the block is built with 40.
+     - low
+     - Stated: such a load completes from the arrays as in the base. ``CONFIG`` is given as 0x04080828.
+     - final bench runs, ``test=maint``

@@ -286,9 +286,9 @@ The L2 is the point at which the chip orders writes to memory. The block relies 
 What a load returns
 ===================
 
-The L2 holds the memory. A byte's writes are ordered as the L2 performs them (this block's stores when their credits
-come back, other agents' writes when they happen), followed by this block's stores that are still queued, in the
-order they were accepted. A load returns, for each byte, the value of the last of these writes that it observes. A
+The L2 holds the memory. A byte's writes are ordered as the L2 performs them (this block's stores at some point
+between their write on the port and their credit, other agents' writes when they happen), followed by this block's
+stores that the L2 has not yet performed, in the order they were accepted. A load returns, for each byte, the value of the last of these writes that it observes. A
 load observes:
 
 * every store accepted before the load, and none accepted after it
@@ -339,7 +339,7 @@ address  name                 access  reset       contents
 0x0E     ``PARITY_ERRORS``    RW      0x00000000  lookups that read a tag word with bad parity
 =======  ===================  ======  ==========  ================================================
 
-``CONFIG`` fields (0x04080820 with ``SEG_ENTRIES`` = 32):
+``CONFIG`` fields (0x04080828 with ``SEG_ENTRIES`` = 40, the built value):
 
 =====  ============================
 bits   contents
@@ -565,7 +565,9 @@ This section holds for the final revision only. The base replays every overlappi
 A load is compared with every older store not yet credited: the stores still in the pipeline ahead of it, those
 whose merge write is in flight, those waiting to be sent and those sent but not credited. A store matches a byte of
 the load when their chunk addresses (the GVA down to bit 4) are equal and the store enables that byte. The load is
-covered when all eight of its bytes are matched. A covered load returns, for each byte, the value of the youngest
+covered when all eight of its bytes are matched and no matching store had been written to the L2 before an
+invalidation was accepted (such a store may already be overwritten in the L2 by the write that caused the
+invalidation). A covered load returns, for each byte, the value of the youngest
 matching store, and different bytes may come from different stores. For example, with store A enabling bytes 0 to
 7 of the chunk and a younger store B enabling bytes 4 to 11, a load of doubleword 0 returns bytes 0 to 3 from A and
 4 to 7 from B. A load of doubleword 1 matches only bytes 8 to 11 and is partly covered.
@@ -577,11 +579,15 @@ covered, line present                             answered from the stores, the 
 covered, line absent                              answered from the stores, no miss request, nothing allocated
 covered, line with an open miss                   answered from the stores, not replayed
 covered, all four miss entries open               answered from the stores, not replayed
-partly covered                                    replayed until one of the matching stores has been credited
+partly covered                                    replayed until one of the matching stores has been credited, or
+                                                  not replayed if all of them were credited before the end of its
+                                                  lookup
 covered, tag write on its set while in the        replayed, and compared again
 pipeline
 covered, covering store credited meanwhile        answered from the stores
-covered, line invalidated meanwhile               answered from the stores (the core's own older stores)
+matches a store written to the L2 before an      handled as partly covered
+invalidation was accepted
+fill answer of a load that missed                 never forwarded, returns the refill's bytes
 ================================================  ==================================================================
 
 A covered load that is not replayed is answered exactly 4 cycles after it is accepted, under the conditions given

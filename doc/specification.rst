@@ -582,14 +582,31 @@ and not yet credited. In the load's S2 cycle these are:
 * every valid entry of the store queue, including the head entry whose credit returns in that cycle and the entry
   whose merge write takes the arrays in that cycle
 * the store in S3, when its segment is mapped. It enters the queue at the end of that cycle and is the youngest of
-  them. If it replays instead, the load in S2 is squashed with it and compares again later.
+  them. If it replays instead, the load in S2 is squashed with it and compares again later. The store in S3 sees the
+  queue as it was at the start of the cycle, so it replays when it finds all 8 entries valid, even if a credit frees
+  one in that cycle. It therefore never takes the slot of a valid entry.
 
 A store matches a byte of the load when the chunk addresses are equal and the store's byte enable for that byte is
-set. The load is **covered** when each of its eight bytes is matched by at least one store. For each byte it then
+set. The load is **covered** when each of its eight bytes is matched by at least one store and none of the matching
+queue entries is marked as written before an invalidation (below). For each byte it then
 takes the value of the youngest matching store, counting age from the store in S3 (youngest) back to the head of
 the queue (oldest). Different bytes may come from different stores. A store with no byte enabled matches nothing.
-A load that matches some of its bytes but not all is **partly covered** and replays exactly as in the base, until
-one of the matching entries has left the queue.
+A load that matches some of its bytes but not all, or that matches a marked entry, is **partly covered** and is
+handled exactly as an overlapping load of the base. It replays if one of the matching entries is still queued in its
+S3 cycle and is dispatched again once one of them has left. If all of them have left by its S3 cycle, it completes
+from the arrays like any other load.
+
+Only a load's own lookup is compared. A fill answer (the beat that answers a waiting load) and an invalidation
+lookup are never covered, so a load that missed always returns the refill's bytes, even when a younger store to the
+same chunk has entered the queue during the refill.
+
+Each queue entry has a mark that is set, when an invalidation is accepted, in every valid entry that has already
+been written to the L2 or is being written in that cycle. The L2 may perform such a write long before it returns its
+credit, and a write of another agent can follow it in the L2 and cause the invalidation. A load accepted after the
+acknowledge must observe that later write, so the marked entry must not supply bytes. Entries not yet written, and
+the store in S3, reach the L2 after the invalidation was sent and stay forwardable. The mark is set for every written
+entry whatever the invalidation's line, because a compare of 68 bits in each entry would cost more than the few
+forwards it keeps. A new store entering the slot clears it.
 
 A covered load is answered from the stores whatever its tag lookup finds:
 
@@ -621,8 +638,8 @@ the covering store is in S3, or its merge write is in flight   it counts as queu
 a refill beat writes a data chunk of the load's set            no effect, the load does not use the arrays
 a tag write on the load's set (beat 0 victim clear, beat 3     the load replays, as every load of the set does
 install, invalidation)                                         (review case R3), and compares again
-an invalidation of the line, before or after its acknowledge   no effect beyond the tag write above, the load
-                                                               returns its own older stores' bytes
+an invalidation accepted before the load's S2 cycle            entries already written to the L2 are marked and
+                                                               no longer forward. Unwritten entries still do
 a segment remove                                               cannot meet a load, since a segment operation
                                                                drains the pipeline. Queued stores keep their GVA,
                                                                so a later load of the same GVA forwards from them
@@ -638,13 +655,22 @@ Pipeline of the final
 ---------------------
 
 S2 builds, for each of the load's eight bytes, the vector of matching stores (the queue compare of the base with a
-per-byte mask, plus the store in S3 at the tail position), picks the youngest by rotating the vector by the tail
-pointer and finding the first set bit, and selects that store's byte from the queue entries or from the S3 store
-data. S2 registers the eight forwarded bytes and one covered bit into S3. S3 ends in a 2:1 mux ahead of the
-response register that takes the forwarded doubleword for a covered load and the way select otherwise. Because the
-forwarded bytes are registered in S2, nothing that happens to the queue in S3 can change them. The covered bit also
+per-byte mask, plus the store in S3 at the tail position), and picks the youngest by rotating the vector by the tail
+pointer and finding the first set bit. S2 registers the one-hot select of each byte (8 by 8 bits) and one covered
+bit into S3. By then the store in S3 has entered the tail entry, so in S3 every byte is an AND-OR of the eight
+entries' data, selected by EA[3]. S3 ends in a 2:1 mux ahead of the response register that takes the forwarded
+doubleword for a covered load and the way select otherwise. The entry data can't change between S2 and S3, because
+the only entry written at the end of S2 is the tail, which holds no valid store (see above). The covered bit also
 suppresses the replay causes that only a load using the arrays has (overlap, open miss, full miss entries) and the
 miss allocation. In the base the mux is absent and its area is left free next to the response registers.
+
+The S2 part starts at flops (the S2 address register, the queue entries and the tail pointer) and ends at the select
+flops, beside the tag path rather than after it. Its budget at SS is the queue compare of 70 bits with the byte
+enables (about 0.35 ns), the rotate and find-first over 8 entries (about 0.15 ns), wire between the queue in the
+south spine and the select flops (about 0.15 ns), and clock-to-output and setup (about 0.1 ns), so about 0.75 ns of
+the 1.21 ns after uncertainty. The S3 part runs from the select and entry flops through an 8-way AND-OR and the 2:1
+mux into the response register, about 0.4 ns with the wire to the north side of the spine. The select flops and the
+AND-OR are placed in the spine between the store queue and the response registers.
 
 The drop was planned at about 8% of logic and adds no pins.
 
