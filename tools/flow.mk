@@ -24,7 +24,7 @@ FLOW_CTS_ARGS ?= -sink_clustering_enable -repair_clock_nets -max_skew 30
 
 # After detailed routing, route_repair.tcl repairs timing on extracted parasitics with laypnr's own command.
 
-.PHONY: floorplan place_global place image layout_check cts global_route route final
+.PHONY: floorplan place_global place image image_routed layout_check cts global_route route final
 .PHONY: final_check clock_report scan_shift handoff
 
 # A copy only when the content differs keeps the layout stages when synthesis only rewrote the same netlist.
@@ -68,6 +68,10 @@ layout_check:
 image:
 	LAYOUT_DEF=$(FLOW_BUILD)/place/fantail_l1d.def QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_splash -no_init $(ROOT)/scripts/layout_image.tcl
+
+image_routed:
+	LAYOUT_DEF=$(FLOW_BUILD)/final/fantail_l1d.def LAYOUT_VIEW=routing LAYOUT_IMAGE=$(ROOT)/doc/layout_routed.png \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -no_init $(ROOT)/scripts/layout_image.tcl
 
 # Stages after placement. Each saves its database in the flow's results and its DEF, netlist and timing in
 # build/flow/STAGE/. The stock rules rebuild a stage only when an earlier one or its hooks changed.
