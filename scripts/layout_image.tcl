@@ -23,6 +23,18 @@ set options [list -display_option {Nets/Power false} -display_option {Nets/Groun
   -display_option {Misc/Instances/Pins false}]
 if {[info exists ::env(LAYOUT_VIEW)] && $::env(LAYOUT_VIEW) eq "routing"} {
   lappend options -display_option [list "Instances/Physical/Fill cell" false]
+
+  # Short macro names
+  # The full instance names don't fit across an SRAM at this width. This session writes no database, so
+  # the macros are renamed here for the picture only.
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[regexp {u_way_(\d+)\.u_sram_(even|odd)} $name -> way half]} {
+      $inst rename "way${way}_$half"
+    } elseif {[regexp {u_tag_(\d+)\.u_ram} $name -> way]} {
+      $inst rename "tag$way"
+    }
+  }
 } else {
   lappend options -display_option [list "Heat Maps/Placement Density" true]
 }
