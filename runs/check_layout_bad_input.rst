@@ -24,3 +24,12 @@ A test netlist whose SDC gives the maintenance ports no delay stops the export a
 
 The same checks pass on the current design. The stops for unconnected supply pins and illegal macros have not yet
 been shown failing on a bad input.
+
+The comparison with the base's macro places, which the final revision's layout check adds (``--reference``), was
+run on a copy of the final's globally placed DEF with ``u_tag_array.u_tag_0.u_ram`` moved 2 um east and turned
+from FN to FS::
+
+   FAIL macros/reference: u_tag_array.u_tag_0.u_ram at (179.66, 28.08, 'FS') instead of (177.66, 28.08, 'FN')
+   8 passed, 4 failed
+
+The unchanged DEF passes it (24 macros in the reference's places and orientations).

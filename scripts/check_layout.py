@@ -484,10 +484,30 @@ def check_scan(report, design, masters):
                 f"{CHAIN_COUNT} chains, clk_mnt alone on chain {maintenance[0]}, every scan flop on one chain")
 
 
+def check_reference(report, design, reference, masters):
+    """Macros of a later revision keep the places and orientations of the reference layout."""
+    def macros(layout):
+        return {name: (c["master"], c["x"], c["y"], c["orient"]) for name, c in layout["components"].items()
+                if c["master"] in masters and masters[c["master"]]["class"].startswith("BLOCK")}
+
+    ours = macros(design)
+    theirs = macros(reference)
+    if not theirs:
+        raise CheckError("the reference layout has no macros")
+    problems = [f"{name} missing" for name in sorted(set(theirs) - set(ours))]
+    problems += [f"{name} not in the reference" for name in sorted(set(ours) - set(theirs))]
+    problems += [f"{name} at {ours[name][1:]} instead of {theirs[name][1:]}"
+                 for name in sorted(set(ours) & set(theirs)) if ours[name] != theirs[name]]
+    report.item(not problems, "macros/reference",
+                "; ".join(problems[:4]) if problems else
+                f"{len(ours)} macros in the reference's places and orientations")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_path", default=os.path.join(ROOT, "build/flow/place_global/fantail_l1d.def"))
     parser.add_argument("--config", default=os.path.join(ROOT, "flow/config.mk"))
+    parser.add_argument("--reference", help="DEF of the base, whose macro places a later revision keeps")
     args = parser.parse_args()
 
     report = Report()
@@ -521,6 +541,8 @@ def main():
             check_keepouts(report, design, geometry, float(config["MACRO_ROWS_HALO_X"]),
                            float(config["MACRO_ROWS_HALO_Y"]))
             report_regions(design, masters, core, geometry)
+        if args.reference:
+            check_reference(report, design, read_def(args.reference), masters)
         check_pins(report, design)
         check_scan(report, design, masters)
 
