@@ -131,6 +131,9 @@ module                                      contents
 ``l1d_reset_sync``                          the reset synchronizer
 ==========================================  ===============================================================
 
+The segment buffer and the maintenance unit are described in more detail, with their decisions, clock gates and
+crossings, in :doc:`segment_buffer_and_maintenance`.
+
 ``SEG_ENTRIES`` may be anything from 24 to 40, with 32 planned. It changes the size of the block and the depth of
 the S1 lookup, but not the throughput, because the lookup is one cycle at any of these sizes. Each entry is 84 flops
 with a 36-bit and a 46-bit comparator and its share of the GSID select. A trial synthesis of the buffer alone gave

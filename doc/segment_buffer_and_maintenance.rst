@@ -1,5 +1,6 @@
-Segment buffer and maintenance unit
-===================================
+================================================
+Fantail-L1D segment buffer and maintenance unit
+================================================
 
 Segment buffer
 --------------
