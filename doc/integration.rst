@@ -1,0 +1,257 @@
+==============================
+Fantail-L1D integration notes
+==============================
+
+Fantail-L1D comes to the core tile as one hard block, ``fantail_l1d``, a strip of 432.216 x 101.25 um placed unrotated
+(R0) between the load-store unit to the north and the L2 slice to the south. It has two clocks, ``clk`` at 800 MHz and
+``clk_mnt`` at 100 MHz, one supply net of each kind, and 873 signal pins on three edges. The tile routes over it on
+M8 and above only, because the abstract blocks M1 to M7 over the whole outline. What the ports do is given in the
+interface description, and the block itself in the specification.
+
+Unless a figure names another source, it comes from the whole sign-off run on the frozen outline (run
+``signoff_02``, layout of commit 02a9504), as recorded in the run record "Sign-off of the frozen outline". The
+later whole runs on that layout changed only documents and the testbench, and gave the same timing, IR-drop and
+power figures. Pin and strap positions are read from the hand-off abstract and agree with the routed DEF. All
+positions are in um from the lower left corner of the die.
+
+Signal pins
+===========
+
+The edge, layer and order of every port are fixed in ``flow/pin_order.txt``, which was frozen with the RTL. Buses
+are placed in ascending bit order, west to east on the north and south edges and south to north on the east edge,
+evenly over the stretch in the table.
+
+=====  =====  =====  ================  ==========  ============================================================
+edge   layer  pins   centres (um)      pitch (um)  ports, in order
+=====  =====  =====  ================  ==========  ============================================================
+north  M5     287    x 101.96-330.25   0.798       ``lsu_req_wdata``, ``_be``, ``_addr``, ``_op``, ``_id``,
+                                                   ``_valid``, ``_ready``, ``lsu_rsp_valid``, ``_id``,
+                                                   ``_fault``, ``_data``
+south  M5     490    x 101.82-330.40   0.467       ``l2_fill_data``, ``_id``, ``_valid``, ``l2_miss_valid``,
+                                                   ``_ready``, ``_id``, ``_addr``, ``l2_inv_valid``, ``_ready``,
+                                                   ``_ack``, ``_addr``, ``l2_st_valid``, ``_credit``, ``_addr``,
+                                                   ``_be``, ``_data``
+east   M6     96     y 1.62-99.66      1.032       ``scan_in``, ``scan_out``, ``scan_en``, ``rst_n``, ``clk``,
+                                                   ``clk_mnt``, ``rst_mnt_n``, ``mnt_req``, ``_we``, ``_addr``,
+                                                   ``_wdata``, ``mnt_ack``, ``mnt_rdata``
+=====  =====  =====  ================  ==========  ============================================================
+
+The north and south pins are 0.024 x 0.084 um shapes on the die edge, and the east pins 0.070 x 0.032 um. The
+north and south stretches cover twice the width of the spine and are centred on it, so the wires from the LSU and the
+L2 should arrive over the middle 230 um of the strip. The east pins are on M6 because the SRAM of way 7 stands flush
+with the east core edge and blocks M1 to M4 there. ``clk`` is at y = 20.18 um and ``clk_mnt`` at y = 21.20 um.
+
+Supply pins
+===========
+
+VDD and VSS are brought out as M7 straps across the full core height. They are the block's only supply pins, and
+the tile's grid must land on them from M8, which runs east to west over the block and crosses every strap.
+
+======  =====  ==========  ==========  =====  ===============================  ====================
+net     layer  width (um)  pitch (um)  count  strap centres, x (um)            extent, y (um)
+======  =====  ==========  ==========  =====  ===============================  ====================
+VSS     M7     0.544       10.8        40     3.78 + 10.8 k, k = 0 to 39       1.071 to 100.179
+VDD     M7     0.544       10.8        40     9.18 + 10.8 k, k = 0 to 39       1.071 to 100.179
+======  =====  ==========  ==========  =====  ===============================  ====================
+
+The requirements allow a static IR drop of 3% per rail, and the drops of the block and of the tile's grid add.
+The 3% is therefore split, with 2% for the block, counted from its M7 straps, and 1% for the tile, from the bumps
+down to the straps. At the 0.7 V of the analysis the tile's share is 7 mV. Sign-off holds the block to its 2%,
+and the run read 0.70% on VDD (4.93 mV) and 0.74% on VSS (5.17 mV), worst at the tag SRAMs in the spine. These
+figures are estimates, because the analysis fed every one of the 80 straps as an ideal supply along its whole
+length. A tile grid that lands on fewer straps needs the analysis run again with its own vias.
+
+Clocks
+======
+
+Both clock trees start at the east pins and are built inside the block, so the tile supplies only the source
+latency. The table gives the mean clock arrival at the block's registers, which is the insertion delay to plan
+with, and the largest offset of a port register from that mean. The arrivals count from the ideal edge at the
+assumed driver of the clock pin (a ``BUFx2_ASAP7_75t_L``, which adds about 17 ps at SS), with extracted wires and
+midway between the early and late arrival under the 5% derate.
+
+==================  ===========  ===========  ===============  ===============
+corner              ``clk``      ``clk``      ``clk_mnt``      ``clk_mnt``
+                    arrival      port skew    arrival          port skew
+==================  ===========  ===========  ===============  ===============
+SS, 0.63 V, 100 C   385 ps       12.3 ps      285 ps           4.6 ps
+TT                  290 ps       8.3 ps       210 ps           3.6 ps
+FF, 0.77 V, 0 C     236 ps       7.4 ps       166 ps           2.8 ps
+==================  ===========  ===========  ===============  ===============
+
+The skew over all registers of ``clk`` is 24 ps and the worst clock slew 34 ps. The port budgets below count from
+the mean arrival of the same row, so the insertion delay of the block does not eat into them. The tile should
+therefore balance the clock of the LSU and L2 registers against these arrivals, and any difference comes out of
+the budget.
+
+The flow's own clock report (``make clock_report``) reads lower arrivals, 217 ps at SS and 128 ps at FF, because
+its extraction does not reach the timer and it times the tree without wires. The register that the sign-off takes
+as its reference at SS (``s2_addr[54]``) arrives at 212 ps without wires and at 385 ps with the extracted wires
+of the sign-off. Only the sign-off figures above are meant for the tile.
+
+Port budgets
+============
+
+Every input goes straight into a register and every output comes straight from one. The budget is the time that
+the outside takes, counted from the mean clock arrival, and the block keeps the rest of the period less the setup
+uncertainty.
+
+================  =================  ===========  ============  ===============  ======================
+interface         ports              clock        input and     left inside the  worst setup slack at
+                                                  output delay  block            SS (in, out)
+================  =================  ===========  ============  ===============  ======================
+LSU               ``lsu_*``          ``clk``      500 ps        710 ps           +184 ps, +414 ps
+L2                ``l2_*``           ``clk``      625 ps        585 ps           +174 ps, +206 ps
+maintenance       ``mnt_*``          ``clk_mnt``  4,500 ps      5,460 ps         +5,110 ps, +5,167 ps
+scan, chains 0-6  ``scan_en``,       ``clk``      500 ps
+                  ``scan_in[6:0]``,
+                  ``scan_out[6:0]``
+scan, chain 7     ``scan_in[7]``,    ``clk_mnt``  500 ps
+                  ``scan_out[7]``
+================  =================  ===========  ============  ===============  ======================
+
+The periods are 1.25 ns for ``clk`` and 10 ns for ``clk_mnt`` and for both clocks in shift. The minimum delays are
+0, and hold is met at every port at every corner. The slack column comes from a timing run on the extracted SS
+wires of the sign-off with the functional constraints, and its worst values agree with the sign-off report. The reset
+pins are asynchronous. Each is bounded to 1,250 ps from the pin to the first stage of its synchronizer, without a
+hold check.
+
+No driver or load is known for the neighbours, so the block was closed with every input, the clocks included,
+driven by a ``BUFx2_ASAP7_75t_L`` and every output loading 4 fF (about one buffer input and 15 um of wire). A
+neighbour that drives more weakly, or a longer wire, takes its cost out of the outside's share of the budget.
+
+Reset
+=====
+
+The two domains reset independently. Each reset pin is synchronized by two flops in its own domain, so both the
+assertion and the release act on the clock. A pulse must last at least 4 cycles of its own clock, and the control
+outputs of a domain are low from the third rising edge after its reset is asserted.
+
+After ``rst_n`` is released, the block writes an invalid tag into one set of all 8 tag SRAMs per cycle, 128 sets
+in all, and the core domain counts as in reset until that sweep has ended. Counting the first rising edge of
+``clk`` that samples ``rst_n`` high as edge 0:
+
+=====  ==================================================================================================
+edge   event
+=====  ==================================================================================================
+0      the synchronizer's first stage takes the release
+1      the synchronizer output falls
+2      the core logic leaves reset and the tag sweep starts
+3-130  sets 0 to 127 are written, one per edge
+131    ``lsu_req_ready`` and ``l2_inv_ready`` rise
+132    first edge at which a request or an invalidation can be transferred
+=====  ==================================================================================================
+
+We read these edges from the RTL and checked them in a short simulation of the RTL, in which ``lsu_req_ready`` and
+``l2_inv_ready`` were first sampled high at edge 132. The interface promises ready within 140 cycles, and the
+testbench holds the block to that bound. Nothing is sent on the L2 port and no beat, credit or invalidation is taken
+until then. The L2 slice must reset its side of the link with the same ``rst_n``.
+
+``rst_mnt_n`` resets only the maintenance pin registers and the handshake. ``mnt_ack`` is low from the third
+``clk_mnt`` edge after the assertion, and the register file and all core traffic go on. A request in flight is
+abandoned, performed at most once and never acknowledged. After the release the block takes a request only once it
+has sampled ``mnt_req`` low, so a master that lowered it during the reset can start a new access in the first
+``clk_mnt`` cycle after the release. A core reset leaves the maintenance domain running. A request not yet performed
+then waits for the end of the tag sweep.
+
+Rules for the neighbours
+========================
+
+The block relies on these rules, which the interface description gives in full:
+
+* The L2 performs the store-through writes and returns their credits in the order in which it received them, one
+  ``l2_st_credit`` pulse per write. Credits carry no ID, so a credit out of order frees the wrong store.
+* The L2 answers each accepted miss with exactly four beats in chunk order and never interleaves two refills. The
+  block takes every beat, since the refill port has no ready.
+* The L2 resets with ``rst_n`` and sends no beat or credit that belongs to a transfer from before the reset.
+* The LSU takes a response in every cycle in which ``lsu_rsp_valid`` is high.
+* The maintenance master drops ``mnt_req`` while ``rst_mnt_n`` is asserted and treats the request as lost.
+* ``scan_en`` is held low in functional operation, and both resets are applied after shifting before functional
+  operation starts again.
+
+Scan
+====
+
+Scan is full, on 8 chains, chain *i* running from ``scan_in[i]`` to ``scan_out[i]``. In shift mode both clocks run
+at 100 MHz with ``scan_en`` high. This selects the scan input of every flop, opens every clock gate and holds the
+SRAM chip enables low, so shifting does not change the SRAM contents. ``scan_en`` reaches the flops through a buffer
+tree inside the block and is timed as an input on ``clk`` with the LSU budget.
+
+Every flop passes its inverted output to the next, and chains 3 to 6 also pass through a few inverters. The
+lengths below were traced in the routed netlist, as the scan shift check does.
+
+=====  ============  =====  =========================  ========================
+chain  clock         flops  inversions, scan_in to     bit at ``scan_out``
+                            ``scan_out``
+=====  ============  =====  =========================  ========================
+0      ``clk``       1,505  1,505                      inverted
+1, 2   ``clk``       1,506  1,506                      as shifted in
+3, 4   ``clk``       1,506  1,510                      as shifted in
+5, 6   ``clk``       1,506  1,508                      as shifted in
+7      ``clk_mnt``   82     82                         as shifted in
+=====  ============  =====  =========================  ========================
+
+The 10,623 flops of the base are all on a chain. Chains 0 to 6 each cover one band of the strip and begin and end
+near the east edge. The final revision will change the lengths, but not the ports or the clocks of the chains.
+
+Hand-off views
+==============
+
+``make handoff`` writes the views of the routed layout into ``build/handoff/``. Both Liberty models are written
+from the functional constraints, without the assumed input drivers and with zero source latency, since the tile's
+tree supplies that. Each model is written in a session that loads only its own corner, because with both corners
+loaded the fast model can take the slow corner's delays.
+
+==================  ==========================================  ============================================
+view                files                                       contents
+==================  ==========================================  ============================================
+GDS                 ``fantail_l1d.gds``                         the routed layout with fill cells
+abstract LEF        ``fantail_l1d.lef``                         outline, 873 signal pins, 40 M7 straps per
+                                                                rail, obstruction of M1 to M7 over the die
+Liberty             ``fantail_l1d_slow.lib``,                   SS (0.63 V, 100 C) and FF (0.77 V, 0 C), in
+                    ``fantail_l1d_fast.lib``                    ps and fF
+netlist             ``fantail_l1d.v``                           routed netlist without taps and fillers
+SPEF                ``fantail_l1d.spef``                        extracted wires of the routed layout, one RC
+                                                                corner
+SDC                 ``fantail_l1d_func.sdc``,                   constraints by mode (see Hand-off SDC)
+                    ``fantail_l1d_shift.sdc``,
+                    ``fantail_l1d_interface.sdc``
+pin order           ``flow/pin_order.txt``                      in the repository, not copied by
+                                                                ``make handoff``
+==================  ==========================================  ============================================
+
+Both Liberty models name their library ``fantail_l1d``, so a timing run loads them under separate corners. There
+is no TT model, although the sign-off also times TT. The models leave out path exceptions with ``-through`` or
+``-to``, so they may be a little tight at the crossings of the maintenance port.
+
+The base and the final revision (store-to-load forwarding, which is not built yet) share the outline, the pin order
+and placement, the supply straps and the names of every view. The final adds about 8% of logic and no pins. Its
+views will replace the base's under the same names, with new timing models, netlist, SPEF and GDS, so the tile can
+integrate the base now and swap the files later.
+
+Hand-off SDC
+------------
+
+The hand-off SDC of each mode stands alone. It sources no other file, calls no procedure of an installed tool, and
+writes every delay as a number.
+
+Today ``make handoff`` copies the flow's three constraint files unchanged, and these do not stand alone yet. The
+``func`` and ``shift`` files define the clocks and then source the interface file, which sources the SDC procedures
+of the sign-off installation. At every corner their ``at_mean_arrival`` picks the register clock pin nearest the
+mean clock arrival, and each port delay is set against that pin with ``-reference_pin``. The ``func`` file also
+holds ``scan_en`` low only when the environment variable ``SIGNOFF_MODE`` is set.
+
+The port budgets count from the mean clock arrival at the block's registers, which the table under Clocks gives for
+each corner.
+
+Estimates
+=========
+
+These figures rest on models or assumptions that the tile may replace:
+
+* The SRAMs (``fakeram_256x128`` and ``fakeram7_128x64``) have one typical Liberty view, which every corner uses.
+  The constraints derate it by 10% early and late, twice the 5% of the kit's cells. Every path through an SRAM, the
+  hold at the SRAM inputs and the SRAM arcs inside the hand-off Liberty models are therefore estimates.
+* The IR drop takes the 4 mW of each data SRAM and the 2 mW of each tag SRAM as stated in the requirements, with the
+  cell power from the activity of the workload run, and feeds the grid at every M7 strap (see Supply pins).
+* The final revision's utilization (47.8%) is estimated from the routed base and 8% more logic.

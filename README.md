@@ -91,6 +91,6 @@ equivalence checker that the flow uses, with their versions and the step each on
 | `tools/` | synthesis, the layout driver, equivalence, simulation scripts and their README |
 | `scripts/` | own checks (layout check, layout picture, CI steps) |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
-| `doc/` | specification, interface, pipeline, segment buffer and maintenance unit, verification, models, constraints, flow, design review |
+| `doc/` | specification, interface, pipeline, segment buffer and maintenance unit, verification, models, constraints, flow, integration notes, design review |
 | `runs/` | the table of runs (`runs.csv`) and a record of each run that decided something |
 | `tests/cases/` | test inputs written here (four-state and scan benches, Murphi counterexample scenarios) |
