@@ -153,8 +153,8 @@ is left.
 =====  ========  =====  ========================================================
 chain  clock     flops  cells
 =====  ========  =====  ========================================================
-0-6    clk       1,402  bands of the strip from south to north, 1,402 or 1,403
-                        flops each
+0-6    clk       1,505  bands of the strip from south to north, 1,505 or 1,506
+                        flops each (10,623 scan flops in all, base)
 7      clk_mnt   82     the maintenance pin registers, handshake and read data
 =====  ========  =====  ========================================================
 

@@ -130,3 +130,20 @@ limits it is the 8 ps hold uncertainty against a bare scan stitch. The flow's ho
 +13.9 ps. If the final's layout pushes such a stitch below zero, the next fix is a hold buffer on the SI pin, which
 the repair adds when its margin sees the miss, or stitching the chain so that neighbours under one leaf are not
 consecutive.
+
+Clock report corrected
+----------------------
+
+The own clock report timed the routed tree without its wires. ``extract_parasitics`` filled the extraction, but
+the timer never read it, so the arrivals were those of the cells alone (217 ps at SS against sign-off's 385 ps).
+The script now writes the extracted SPEF and reads it back for each corner. On the same routed DEF it gives::
+
+   corner group              pins    min_ps   mean_ps    max_ps  offset_ps
+   slow   registers         10541     374.2     385.3     398.5       13.2
+   slow   port registers     1915     374.4     385.0     397.6       12.3
+   slow   SRAM clock pins      24     374.4     380.8     391.5       10.8
+   fast   registers         10541     225.7     236.1     246.6       10.5
+   CLOCK REPORT PASS
+
+The mean arrival at SS now equals sign-off's 385 ps, and the largest offset is 13.2 ps (the earlier figure of
+25.9 ps came from the run without wires). The limit of 62.5 ps is unchanged.

@@ -51,7 +51,13 @@ if {[llength [get_nets -quiet clk]] == 0} {
 }
 set routed [expr {[[[ord::get_db_block] findNet clk] getWire] ne "NULL"}]
 if {$routed} {
+  # The extracted values reach the timer only through a SPEF read back, one read for each corner.
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  set spef_file [file join [file dirname $def_file] clock_report.spef]
+  write_spef $spef_file
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef_file
+  }
 } else {
   estimate_parasitics -placement
 }
