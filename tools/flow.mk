@@ -118,14 +118,20 @@ scan_shift:
 HANDOFF_DIR ?= $(BUILD)/handoff
 
 # The views are written without the SDC's driving cells, which would count the port's driver into every arc
-# of the model, and which name the slow corner's library.
+# of the model, and which name the slow corner's library. The SDC of each mode is written by laypnr from the
+# routed layout with both corners and the extracted wires loaded, so that its reference pins are chosen as in the
+# flow, but on the routed clock tree.
 handoff:
 	mkdir -p $(HANDOFF_DIR)
+	rm -f $(HANDOFF_DIR)/*.sdc
 	sed '/^set_driving_cell /d' $(FLOW_RESULTS)/6_final.sdc > $(FLOW_RESULTS)/7_handoff.sdc
 	for corner in slow fast; do \
 	  $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/handoff.tcl RUN_LOG_NAME_STEM=7_handoff_$$corner CORNERS=$$corner \
 	    HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SPEF=$(FLOW_BUILD)/final/fantail_l1d.spef || exit 1; \
 	done
+	for mode in func shift; do \
+	  $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/handoff_sdc.tcl RUN_LOG_NAME_STEM=7_handoff_sdc_$$mode \
+	    HANDOFF_MODE=$$mode HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SPEF=$(FLOW_BUILD)/final/fantail_l1d.spef || exit 1; \
+	done
 	cp $(FLOW_BUILD)/final/fantail_l1d.gds $(FLOW_BUILD)/final/fantail_l1d.spef $(HANDOFF_DIR)/
-	cp $(ROOT)/constraints/fantail_l1d_*.sdc $(HANDOFF_DIR)/
 	ls -l $(HANDOFF_DIR)
