@@ -7,6 +7,8 @@ TOP := fantail_l1d
 .PHONY: all
 all: place
 
+HANDOFF_DIR ?= $(BUILD)/handoff
+
 include $(wildcard tools/*.mk murphi/*.mk)
 
 # The checks of every landing (.ci/run calls this)
@@ -19,3 +21,9 @@ ci:
 .PHONY: signoff
 signoff:
 	bash scripts/signoff.sh
+
+# Each hand-off SDC read back on the hand-off netlist and SPEF at SS and FF, after make handoff.
+# HANDOFF_CHECK_EXTRA names SDC files to read after each mode's own.
+.PHONY: handoff_check
+handoff_check:
+	bash scripts/handoff_check.sh $(HANDOFF_DIR) $(HANDOFF_CHECK_EXTRA)
