@@ -91,3 +91,63 @@ registers and the crossings end at the unselected flop inputs, so their exceptio
 ``func`` only. The reset pins reach the first stage of their synchronizer through the same unselected
 input. Sign-off searches crossings in ``func`` only, because ``shift`` does nothing but shift the chains,
 so the reset crossing is declared for ``func`` alone.
+
+Hand-off constraints
+--------------------
+
+The files in ``constraints/`` source the sign-off installation's procedures for the mean clock arrival, which the
+tile does not have. ``make handoff`` therefore writes one stand-alone SDC per mode into ``build/handoff/``
+(``fantail_l1d_func.sdc`` and ``fantail_l1d_shift.sdc``). ``flow/handoff_sdc.tcl`` reads the routed database with
+both corners and the extracted wires, sources the mode's SDC as sign-off does (so ``func`` holds ``scan_en``
+low), and writes down every constraint command as it was called. Variables, loops and the reference pins that
+those procedures choose come out as plain values, and object queries name each object, with a whole bus as
+``BUS[*]``. The comments above each group, with the reasons for the exceptions, are carried over. The files set
+their units (``set_units -time ps -capacitance fF``), so a timer with other library units warns instead of
+misreading them.
+
+Every port delay counts from the clock pin of one register, the register whose clock arrives nearest the mean
+arrival at all registers of its clock at both corners. The flow chooses it in the same way after clock tree
+synthesis, and sign-off chooses one at each corner alone. The hand-off SDC chooses it again on the routed tree,
+so it need not be the register that the flow used. For the routed base the references are:
+
+===========  ==============================================  ===============  ===============
+Clock        Reference pin                                   SS (mean), ps    FF (mean), ps
+===========  ==============================================  ===============  ===============
+``clk``      ``u_maint.g_counter[5].value[0]$_DFF_P_/CLK``   383.6 (383.6)    233.4 (233.4)
+``clk_mnt``  ``u_maint.write_data_held[8]$_DFFE_PP_/CLK``    279.5 (280.7)    162.4 (162.9)
+===========  ==============================================  ===============  ===============
+
+The arrivals are taken after the clock port, midway between the early and late arrival, and each SDC repeats them
+in a comment. A budget that counts from the clock port is therefore the budget plus the reference's arrival at
+that corner. For example, an LSU input may reach its pin up to 500 + 383.6 = 883.6 ps after the ``clk`` edge at
+the port at SS, and 733.4 ps at FF. An LSU output must be valid 500 ps before the reference's next edge, that is
+1250 + 383.6 - 500 = 1133.6 ps after the edge at the port at SS, before the 40 ps of uncertainty. Because the two
+corners differ by 150 ps, no single number from the clock port would hold at both, and the SDC keeps
+``-reference_pin``.
+
+In ``shift`` one change is made. The kit's ICG has an unconditional rising arc from ``CLK`` to ``GCLK`` and a
+falling arc under ``ENA + !ENA * SE``. Once ``SE`` is held at 1, OpenSTA takes that condition as true and drops
+the unconditional arc, so the 84 clock gates pass no rising edge and more than 13,000 endpoints are left
+unconstrained. Sign-off reads a copy of the Liberty without the condition, but the tile reads the kit's own. The
+hand-off SDC therefore holds ``scan_en`` at the 72 pins of its buffer tree that lead to no clock gate, each with
+the value it has there (0 behind an inverter), and leaves the gates' ``SE`` pins free. The gates pass the clock
+either way, and the scan flops and SRAM chip enables see the same values as under the port's case value.
+
+``make handoff_check`` reads each SDC in a fresh ``sta`` session for each mode and corner, with the hand-off
+netlist and SPEF and the kit's LVT and SLVT Liberty and SRAM views, and nothing else of the project. A session
+fails on any warning or error (the kit's note about timing groups on output pins aside), on an unconstrained
+endpoint or unclocked register from ``check_setup``, and when it does not run to its end. ``HANDOFF_CHECK_EXTRA``
+names further SDC files to read after the mode's own. ``tests/cases/handoff_misspelt_port.sdc`` is such a file,
+and the check fails on it.
+
+The check passes on the routed base. Its slack is close to that of the sign-off run on the same layout, which
+extracts its own parasitics and chooses the reference at each corner alone:
+
+======  ======  ==================  ==================  =================  =================
+Mode    Corner  Setup, check (ps)   Setup, sign-off     Hold, check (ps)   Hold, sign-off
+======  ======  ==================  ==================  =================  =================
+func    SS      +169.0              +174.2              +33.6              +34.1
+func    FF      +332.5              +333.3              +13.9              +13.9
+shift   SS      +446.5              +462.2              +33.6              +34.1
+shift   FF      +791.8              +798.7              +13.9              +13.9
+======  ======  ==================  ==================  =================  =================

@@ -324,13 +324,14 @@ Hand-off views
 ==============
 
 ``make handoff`` writes the views that the tile integrates into ``build/handoff/``: the GDS, an abstract LEF, a
-Liberty timing model for SS and one for FF, the netlist, the extracted SPEF and the SDC of both modes
-(``flow/handoff.tcl``). Each model is written in a session that loads only its own corner, because with both
-loaded the fast model can take the slow corner's delays. The models are written without the SDC's driving cells,
-which would add the port driver's delay to every arc, and without source latency, which the tile's tree supplies.
-A check of the output delay of ``lsu_rsp_valid`` reads 534 ps in the SS model against 311 ps in the FF model. The
-models leave out path exceptions with ``-through`` or ``-to``, so they may be a little too tight, and they rest on
-the typical-only SRAM views.
+Liberty timing model for SS and one for FF, the netlist and the extracted SPEF (``flow/handoff.tcl``), and a
+stand-alone SDC of each mode (``flow/handoff_sdc.tcl``, described in Clocks and constraints, section Hand-off
+constraints). ``make handoff_check`` reads each SDC back on the netlist and SPEF at both corners. Each model is
+written in a session that loads only its own corner, because with both loaded the fast model can take the slow
+corner's delays. The models are written without the SDC's driving cells, which would add the port driver's delay to
+every arc, and without source latency, which the tile's tree supplies. A check of the output delay of
+``lsu_rsp_valid`` reads 534 ps in the SS model against 311 ps in the FF model. The models leave out path exceptions
+with ``-through`` or ``-to``, so they may be a little too tight, and they rest on the typical-only SRAM views.
 
 Open items
 ==========

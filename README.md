@@ -69,7 +69,8 @@ yet.
 | `make image` | `doc/layout.png` from the placed DEF |
 | `make cts`, `make route`, `make final` | clock tree, routing, fill, GDS and the final DEF in `build/flow/final/` |
 | `make final_check`, `make clock_report`, `make scan_shift` | own checks of the routed design |
-| `make handoff` | hand-off views of the routed layout in `build/handoff/`: GDS, abstract LEF, Liberty for SS and FF, netlist, SPEF, SDC |
+| `make handoff` | hand-off views of the routed layout in `build/handoff/`: GDS, abstract LEF, Liberty for SS and FF, netlist, SPEF, a stand-alone SDC of each mode |
+| `make handoff_check` | each hand-off SDC read back on the hand-off netlist and SPEF at SS and FF; fails on any warning or unconstrained endpoint |
 | `make signoff` | every level from the sources to GDS, the whole sign-off run and the own checks (`SIGNOFF_RECORD=1` writes `runs/signoff.csv`); about 35 minutes on 8 cores |
 
 `build/` is where every result goes. It may be a link to a folder elsewhere, and nothing in it is committed.
