@@ -129,13 +129,14 @@ handoff:
 	mkdir -p $(HANDOFF_DIR)
 	rm -f $(HANDOFF_DIR)/*.sdc
 	sed '/^set_driving_cell /d' $(FLOW_RESULTS)/6_final.sdc > $(FLOW_RESULTS)/7_handoff.sdc
-	for corner in slow fast; do \
+	for corner in slow typ fast; do \
 	  $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/handoff.tcl RUN_LOG_NAME_STEM=7_handoff_$$corner CORNERS=$$corner \
+	    TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
 	    HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SPEF=$(FLOW_BUILD)/final/fantail_l1d.spef || exit 1; \
 	done
 	for mode in func shift; do \
 	  $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/handoff_sdc.tcl RUN_LOG_NAME_STEM=7_handoff_sdc_$$mode \
 	    HANDOFF_MODE=$$mode HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SPEF=$(FLOW_BUILD)/final/fantail_l1d.spef || exit 1; \
 	done
-	cp $(FLOW_BUILD)/final/fantail_l1d.gds $(FLOW_BUILD)/final/fantail_l1d.spef $(HANDOFF_DIR)/
+	cp $(FLOW_BUILD)/final/fantail_l1d.gds $(FLOW_BUILD)/final/fantail_l1d.spef $(ROOT)/flow/pin_order.txt $(HANDOFF_DIR)/
 	ls -l $(HANDOFF_DIR)
