@@ -197,7 +197,7 @@ near the east edge. The final revision will change the lengths, but not the port
 Hand-off views
 ==============
 
-``make handoff`` writes the views of the routed layout into ``build/handoff/``. Both Liberty models are written
+``make handoff`` writes the views of the routed layout into ``build/handoff/``. The three Liberty models are written
 from the functional constraints, without the assumed input drivers and with zero source latency, since the tile's
 tree supplies that. Each model is written in a session that loads only its own corner, because with both corners
 loaded the fast model can take the slow corner's delays.
@@ -208,23 +208,22 @@ view                files                                       contents
 GDS                 ``fantail_l1d.gds``                         the routed layout with fill cells
 abstract LEF        ``fantail_l1d.lef``                         outline, 873 signal pins, 40 M7 straps per
                                                                 rail, obstruction of M1 to M7 over the die
-Liberty             ``fantail_l1d_slow.lib``,                   SS (0.63 V, 100 C) and FF (0.77 V, 0 C), in
-                    ``fantail_l1d_fast.lib``                    ps and fF
+Liberty             ``fantail_l1d_slow.lib``,                   SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF
+                    ``fantail_l1d_typ.lib``,                    (0.77 V, 0 C), in ps and fF
+                    ``fantail_l1d_fast.lib``
 netlist             ``fantail_l1d.v``                           routed netlist without taps and fillers
 SPEF                ``fantail_l1d.spef``                        extracted wires of the routed layout, one RC
                                                                 corner
-SDC                 ``fantail_l1d_func.sdc``,                   constraints by mode (see Hand-off SDC)
-                    ``fantail_l1d_shift.sdc``,
-                    ``fantail_l1d_interface.sdc``
-pin order           ``flow/pin_order.txt``                      in the repository, not copied by
-                                                                ``make handoff``
+SDC                 ``fantail_l1d_func.sdc``,                   one stand-alone file for each mode (see
+                    ``fantail_l1d_shift.sdc``                   Hand-off SDC)
+pin order           ``pin_order.txt``                           a copy of ``flow/pin_order.txt``
 ==================  ==========================================  ============================================
 
-Both Liberty models name their library ``fantail_l1d``, so a timing run loads them under separate corners. There
-is no TT model, although the sign-off also times TT. The models leave out path exceptions with ``-through`` or
+The Liberty models all name their library ``fantail_l1d``, so a timing run loads them under separate corners. The
+models leave out path exceptions with ``-through`` or
 ``-to``, so they may be a little tight at the crossings of the maintenance port.
 
-The base and the final revision (store-to-load forwarding, which is not built yet) share the outline, the pin order
+The base and the final revision (store-to-load forwarding) share the outline, the pin order
 and placement, the supply straps and the names of every view. The final adds about 8% of logic and no pins. Its
 views will replace the base's under the same names, with new timing models, netlist, SPEF and GDS, so the tile can
 integrate the base now and swap the files later.
@@ -233,16 +232,32 @@ Hand-off SDC
 ------------
 
 The hand-off SDC of each mode stands alone. It sources no other file, calls no procedure of an installed tool, and
-writes every delay as a number.
+writes every delay as a number. ``make handoff`` writes it from the routed layout, with both corners and the
+extracted wires loaded, by sourcing the flow's constraints of that mode and writing every constraint back with its
+objects named. The reasons for the exceptions are kept as comments. ``make handoff_check`` reads each file in a
+fresh timer session with only the hand-off netlist, the SPEF and the kit's Liberty, at SS and at FF, and fails on
+any warning, error or unconstrained endpoint.
 
-Today ``make handoff`` copies the flow's three constraint files unchanged, and these do not stand alone yet. The
-``func`` and ``shift`` files define the clocks and then source the interface file, which sources the SDC procedures
-of the sign-off installation. At every corner their ``at_mean_arrival`` picks the register clock pin nearest the
-mean clock arrival, and each port delay is set against that pin with ``-reference_pin``. The ``func`` file also
-holds ``scan_en`` low only when the environment variable ``SIGNOFF_MODE`` is set.
+Every port budget (LSU 500 ps, L2 625 ps, maintenance 4,500 ps, scan 500 ps) counts from the clock pin of one
+register, named with ``-reference_pin``: the register whose clock arrives nearest the mean arrival at all registers
+of that clock, at both corners. It does not count from the block's clock pin.
 
-The port budgets count from the mean clock arrival at the block's registers, which the table under Clocks gives for
-each corner.
+=========  ==============================================  ====================  ====================
+clock      reference pin                                   SS arrival (mean)     FF arrival (mean)
+=========  ==============================================  ====================  ====================
+clk        ``u_maint.g_counter[5].value[0]$_DFF_P_/CLK``   383.6 ps (383.6)      233.4 ps (233.4)
+clk_mnt    ``u_maint.write_data_held[8]$_DFFE_PP_/CLK``    279.5 ps (280.7)      162.4 ps (162.9)
+=========  ==============================================  ====================  ====================
+
+Arrivals count from the clock port, midway between early and late, on the routed base. To express a budget from the
+clock port, add the reference's arrival at that corner. For example, an LSU input may reach its pin up to 883.6 ps
+after the ``clk`` edge at SS (733.4 ps at FF), and an LSU output is valid by 1,250 + 383.6 - 500 = 1,133.6 ps at
+SS, before the 40 ps of uncertainty.
+
+In ``shift`` the file holds ``scan_en`` at 1 on the 72 pins of its buffer tree that lead to no clock gate (0 behind
+an inverter) rather than on the port. With the kit's own Liberty, the timer passes no clock edge through a clock
+gate whose SE is held at 1, which would leave 13,356 endpoints unclocked. The scan flops and SRAM enables see the
+same values as with the port held.
 
 Estimates
 =========
