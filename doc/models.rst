@@ -155,3 +155,55 @@ tag write replays an invalidation lookup   open miss may still install at the ac
 
 The last case is harmless in data. There the miss was allocated after the invalidation had arrived, so its refill
 already carries the new line. We keep the replay because it makes the acknowledge rule hold as stated.
+
+Pipeline model of the final revision
+------------------------------------
+
+``murphi/pipeline_final.m`` is the pipeline model with store-to-load forwarding added as the specification states
+it (section Forwarding rules). In S2 a load compares its chunk with every valid queue entry and with the store in
+S3, byte by byte, and takes each byte from the youngest matching store, which is the S3 store if it matches and
+otherwise the matching entry nearest the tail. The forwarded bytes and a covered bit are registered into S3. A
+covered load is answered there from those bytes whatever its tag lookup found, never allocates a miss, and replays
+only on a tag write of its set. A load that matches some of its bytes but not all replays as in the base. The
+tables, the sizes, the stalls and the R1 bypass are those of the base model.
+
+The two bytes of the watched chunk stand for the load's doubleword. With two stores and a queue of two they give
+every kind of coverage that the rules distinguish: one store over both bytes, two stores with one byte each, a
+younger store over an older one on the same byte, and a single store on one byte (partly covered).
+
+To test the rule for invalidations, the invalidation now carries a write of another core. When the L2 sends it,
+it writes a new value into both bytes of the line. The data check uses the order in which the L2 performs the
+writes: our stores as it performs them, the other core's write where it happened, and our stores not yet
+performed after both. Every load must return, byte by byte, its youngest older store, or the other core's value
+when that store (or the initial value) was performed before it. A load accepted after the acknowledge must return
+the other core's value there, and one accepted earlier may return either. Until the acknowledge a valid way may
+still hold the old bytes. Order and deadlock are checked as in the base.
+
+It leaves out what the base model leaves out, and also the pseudo-LRU touch of a covered load, parity, segment
+faults and both resets. Only the beat-0 placement of the watched chunk is run, because forwarding does not read
+the arrays and the beat-3 run of the base covers the install.
+
+=================================  ==========  ============  ========  ===============================================
+run                                states      rules fired   time (s)  result
+=================================  ==========  ============  ========  ===============================================
+pipeline_final, rules as stated    1,636,464   8,724,900     34        failed: forwarded load returned a wrong value
+copy with the no-forward mark      7,624,512   51,915,096    232       passed
+=================================  ==========  ============  ========  ===============================================
+
+The first run stops at the first error, so its counts are those explored up to it. The failing trace is short.
+Store A (value 1) to byte 0 of line 0 hits, enters the queue and is sent at once. The L2 performs it and holds its
+credit. Another core then writes both bytes (value 3), and the L2 invalidates line 0. The lookup hits, the tag
+write clears the way and the block acknowledges. Store B (value 2) to byte 1 is accepted in the cycle of the
+acknowledge, and a load of the chunk in the cycle after it. In S2 the load finds A in the queue and B in S3,
+counts as covered and returns 1 and 2. Byte 0 must be 3, because the L2 performed A before the other write, and
+that write was acknowledged before the load was accepted. The case is ``murphi_forward_after_invalidation``. The
+base does not fail here, because its load replays until A is credited and then misses.
+
+A store that has been sent to the L2 can therefore no longer be trusted to be the newest value of its bytes once
+the L2 has invalidated its line. Stores still in S3, in the merge write or waiting to be sent are safe, since the
+L2 performs them after any write whose invalidation the block has already taken. The copy that passed adds one
+rule: an invalidation lookup in S3 marks every queue entry on its line that has already been sent as not
+forwardable. A byte whose youngest matching store is so marked counts as not covered, so the load is partly
+covered and replays until a matching entry has left the queue. The rule is not yet in the specification, so
+``make model`` fails on ``pipeline_final`` until it is. The fixed copy took 232 s of the 300 s limit, which leaves
+little margin on a loaded machine.

@@ -1,14 +1,14 @@
-# Murphi models of the L2 link and the pipeline (run by hand, not in CI)
+# Murphi models of the L2 link and the pipeline of both revisions (run by hand, not in CI)
 
 MODEL_DIR := $(BUILD)/murphi
 MODEL_TIMEOUT := 300
 MODEL_THREADS := 4
-MODEL_RUNS := l2_link l2_link_credit1 pipeline pipeline_beat3
+MODEL_RUNS := l2_link l2_link_credit1 pipeline pipeline_beat3 pipeline_final
 
 .PHONY: model
 model: $(addprefix model-,$(MODEL_RUNS))
 
-$(MODEL_DIR)/l2_link.m $(MODEL_DIR)/pipeline.m: $(MODEL_DIR)/%.m: murphi/%.m
+$(MODEL_DIR)/l2_link.m $(MODEL_DIR)/pipeline.m $(MODEL_DIR)/pipeline_final.m: $(MODEL_DIR)/%.m: murphi/%.m
 	mkdir -p $(@D)
 	cp $< $@
 
@@ -28,7 +28,7 @@ $(MODEL_DIR)/pipeline_beat3.m: murphi/pipeline.m
 # deadlock. The pipeline clock always ticks, so there a stall shows up as a
 # state whose only successor is itself.
 model-l2_link model-l2_link_credit1: MODEL_DEADLOCK := stuck
-model-pipeline model-pipeline_beat3: MODEL_DEADLOCK := stuttering
+model-pipeline model-pipeline_beat3 model-pipeline_final: MODEL_DEADLOCK := stuttering
 
 model-%: $(MODEL_DIR)/%.m
 	@command -v rumur > /dev/null || { echo "model: rumur is not installed (apt-get install rumur)"; exit 1; }
