@@ -24,11 +24,28 @@ $(MODEL_DIR)/pipeline_beat3.m: murphi/pipeline.m
 	sed 's/^  WATCHED_BEAT: 0;/  WATCHED_BEAT: 3;/' $< > $@
 	grep -q '^  WATCHED_BEAT: 3;' $@
 
+# Broken copies of the final's model, each of which must fail with its error
+MODEL_BROKEN := pipeline_final_unmarked pipeline_final_oldest
+model-broken-pipeline_final_unmarked model-broken-pipeline_final_oldest: MODEL_ERROR := forwarded load returned a wrong value
+
+# the forwarding rule as first stated, with no mark at an invalidation
+$(MODEL_DIR)/pipeline_final_unmarked.m: murphi/pipeline_final.m
+	mkdir -p $(@D)
+	sed '/queue\[i\]\.marked then covered := false/d' $< > $@
+	! grep -q 'marked then covered' $@
+
+# each byte from the oldest matching store instead of the youngest
+$(MODEL_DIR)/pipeline_final_oldest.m: murphi/pipeline_final.m
+	mkdir -p $(@D)
+	sed 's/^\( *\)forward\[b\] := \(.*\);$$/\1if !byte_matched then forward[b] := \2; end;/' $< > $@
+	test $$(grep -c 'if !byte_matched then forward' $@) -eq 2
+
 # The link model ends every run, so a state with no enabled rule is a
 # deadlock. The pipeline clock always ticks, so there a stall shows up as a
 # state whose only successor is itself.
 model-l2_link model-l2_link_credit1: MODEL_DEADLOCK := stuck
 model-pipeline model-pipeline_beat3 model-pipeline_final: MODEL_DEADLOCK := stuttering
+model-broken-%: MODEL_DEADLOCK := stuttering
 
 model-%: $(MODEL_DIR)/%.m
 	@command -v rumur > /dev/null || { echo "model: rumur is not installed (apt-get install rumur)"; exit 1; }
@@ -42,3 +59,22 @@ model-%: $(MODEL_DIR)/%.m
 	  echo "model $*: FAILED (exit $$status), trace in $(MODEL_DIR)/$*.log"; exit 1; \
 	fi; \
 	echo "model $*: passed, $$(grep -E '^\s+[0-9]+ states' $(MODEL_DIR)/$*.log | sed 's/^\s*//')"
+
+# A broken copy passes only when the checker reports its error. A pass, a
+# time-out or another error fails the target.
+.PHONY: model-broken
+model-broken: $(addprefix model-broken-,$(MODEL_BROKEN))
+
+model-broken-%: $(MODEL_DIR)/%.m
+	@command -v rumur > /dev/null || { echo "model: rumur is not installed (apt-get install rumur)"; exit 1; }
+	@command -v cc > /dev/null || { echo "model: no C compiler"; exit 1; }
+	rumur --threads $(MODEL_THREADS) --deadlock-detection $(MODEL_DEADLOCK) --output $(MODEL_DIR)/$*.c $<
+	cc -O2 -mcx16 -o $(MODEL_DIR)/$* $(MODEL_DIR)/$*.c -lpthread
+	@status=0; timeout $(MODEL_TIMEOUT) $(MODEL_DIR)/$* > $(MODEL_DIR)/$*.log 2>&1 || status=$$?; \
+	if [ $$status -eq 124 ]; then echo "model $*: timed out after $(MODEL_TIMEOUT) s"; exit 1; fi; \
+	if grep -q 'No error found' $(MODEL_DIR)/$*.log; then echo "model $*: passed, but must fail"; exit 1; fi; \
+	if ! grep -q 'failed: .*$(MODEL_ERROR)' $(MODEL_DIR)/$*.log; then \
+	  grep -A2 'error trace for' $(MODEL_DIR)/$*.log; \
+	  echo "model $*: did not report \"$(MODEL_ERROR)\", trace in $(MODEL_DIR)/$*.log"; exit 1; \
+	fi; \
+	echo "model $*: failed as expected ($(MODEL_ERROR)), $$(grep -c '^Rule' $(MODEL_DIR)/$*.log) steps in the trace"

@@ -50,7 +50,6 @@ type
     hit: boolean;
     way: way_t;
     data: chunk_t;
-    conflict: boolean;
     covered: boolean;
   end;
 
@@ -72,6 +71,7 @@ type
     mask: mask_t;
     value: value_t;
     sent: boolean;
+    marked: boolean;
     wait_miss: array [miss_t] of boolean;
   end;
 
@@ -104,7 +104,8 @@ var
   fill_buffered: beat_count_t;
   fill_data: chunk_t;
 
-  -- invalidations
+  -- invalidations (offered on the port, taken at the next clock)
+  inv_offered: boolean;
   inv_request: boolean;
   inv_outstanding: boolean;
   inv_line: line_t;
@@ -137,6 +138,12 @@ var
 function miss_open(x: line_t): boolean;
 begin
   return exists m: miss_t do miss[m].state != MISS_FREE & miss[m].line = x end;
+end;
+
+-- every store has at least one byte and a load takes the whole chunk
+function queued_on(x: line_t): boolean;
+begin
+  return exists i: slot_t do i < queue_count & queue[i].line = x end;
 end;
 
 function free_miss_exists(): boolean;
@@ -212,7 +219,6 @@ begin
   undefine r.hit;
   undefine r.way;
   undefine r.data;
-  undefine r.conflict;
   undefine r.covered;
 end;
 
@@ -222,7 +228,6 @@ begin
   undefine r.hit;
   undefine r.way;
   undefine r.data;
-  undefine r.conflict;
   undefine r.covered;
 end;
 
@@ -306,6 +311,7 @@ begin
   fill_sent := 0;
   fill_buffered := 0;
   undefine fill_data;
+  inv_offered := false;
   inv_request := false;
   inv_outstanding := false;
   undefine inv_line;
@@ -335,12 +341,14 @@ end;
 -- One clock cycle. The rule parameters are the inputs of the cycle: an LSU
 -- request (op 0 none, 1 load, 2 store with byte mask), a refill beat from the
 -- L2, a store credit, and the victim way that the pseudo-LRU would pick.
+-- Stores go to line 0 only, to keep the run short. Line 1 still brings its
+-- own misses, victims and invalidations, which mark line 0's stores too.
 ruleset op: 0..2; x: line_t; mask_code: 1..3; beat_in: boolean; credit_in: boolean; victim: way_t do
 rule "clock"
   !finished
   & (op = 0 -> (x = 0 & mask_code = 3))
   & (op = 1 -> (mask_code = 3 & loads_left > 0))
-  & (op = 2 -> stores_accepted < STORE_LIMIT)
+  & (op = 2 -> (stores_accepted < STORE_LIMIT & x = 0))
   & (beat_in -> (fill_active & fill_sent <= LAST_BEAT))
   & (credit_in -> credit_owed > 0)
 ==>
@@ -366,16 +374,26 @@ var
   new_answer: boolean;
   start_count: fill_t;
   sent_count: fill_t;
+  sending: boolean;
   request_mask: mask_t;
   found: boolean;
   chosen: way_t;
   acked_before: boolean;
   covered: boolean;
-  matched: boolean;
   byte_matched: boolean;
   forward: chunk_t;
 begin
   acked_before := remote_acked;
+
+  -- The queue is a register, so the store-through write of this cycle is
+  -- chosen from the entries as they were at its start.
+  sent_count := 0;
+  for i: slot_t do
+    if i < queue_count & queue[i].sent then sent_count := sent_count + 1; end;
+  end;
+  sending := sent_count < queue_count & credits > 0
+    & !(exists n: miss_t do queue[sent_count].wait_miss[n] end);
+
   responses := 0;
   new_merge := false;
   new_answer := false;
@@ -412,7 +430,7 @@ begin
       replay_s3 := true;
     elsif s3.kind = LOAD then
       if !s3.covered then
-        replay_s3 := s3.conflict
+        replay_s3 := queued_on(s3.line)
           | (!s3.hit & (miss_open(s3.line) | !free_miss_exists() | !victim_allowed(pick_victim(victim))));
       end;
     elsif s3.kind = STORE then
@@ -429,33 +447,27 @@ begin
       -- Queue entries are scanned from the head, so the last match of a byte
       -- is its youngest queued store. The S3 store is younger than all of them.
       covered := true;
-      matched := false;
       undefine forward;
       for b: byte_t do
         byte_matched := false;
         for i: slot_t do
           if i < queue_count & queue[i].line = s2.line & queue[i].mask[b] then
-            byte_matched := true;
             forward[b] := queue[i].value;
+            byte_matched := true;
+            if queue[i].marked then covered := false; end;
           end;
         end;
         if s3.valid & s3.kind = STORE & s3.line = s2.line & s3.mask[b] then
-          byte_matched := true;
           forward[b] := s3.value;
+          byte_matched := true;
         end;
-        if byte_matched then
-          matched := true;
-        else
-          covered := false;
-        end;
+        if !byte_matched then covered := false; end;
       end;
       next_s3.covered := covered;
       if covered then
         next_s3.data := forward;
         undefine next_s3.hit;
         undefine next_s3.way;
-      else
-        next_s3.conflict := matched;
       end;
     elsif s2.kind = STORE & s2.hit then
       -- R1: merge onto the newest copy of the chunk in flight. With one set
@@ -508,6 +520,7 @@ begin
       queue[queue_count].mask := s3.mask;
       queue[queue_count].value := s3.value;
       queue[queue_count].sent := false;
+      queue[queue_count].marked := false;
       for n: miss_t do
         queue[queue_count].wait_miss[n] := miss[n].state != MISS_FREE & miss[n].line = s3.line;
         if miss[n].state != MISS_FREE & miss[n].line = s3.line then
@@ -680,15 +693,20 @@ begin
   answer_s2 := new_answer;
 
   -- store-through write of the oldest unsent entry
-  sent_count := 0;
-  for i: slot_t do
-    if i < queue_count & queue[i].sent then sent_count := sent_count + 1; end;
-  end;
-  if sent_count < queue_count & credits > 0
-     & !(exists n: miss_t do queue[sent_count].wait_miss[n] end) then
+  if sending then
     queue[sent_count].sent := true;
     credits := credits - 1;
     l2_unperformed := l2_unperformed + 1;
+  end;
+
+  -- An accepted invalidation marks every entry written to the L2, the one
+  -- written in this cycle included, whatever its line. The store that came
+  -- in from S3 in this cycle is not written yet and stays unmarked.
+  if inv_offered then
+    for i: slot_t do
+      if i < queue_count & queue[i].sent then queue[i].marked := true; end;
+    end;
+    inv_offered := false;
   end;
 
   -- credit frees the oldest entry
@@ -766,6 +784,7 @@ ruleset x: line_t do
   begin
     invalidations_left := invalidations_left - 1;
     inv_outstanding := true;
+    inv_offered := true;
     inv_request := true;
     inv_line := x;
     remote_done := true;

@@ -66,6 +66,7 @@ yet.
 | `make early` | sign-off's early run on the placed DEF |
 | `make fourstate` | four-state simulation: no control output unknown after reset |
 | `make model` | the Murphi models of the L2 link and the pipeline (not in CI; needs the Debian package rumur) |
+| `make model-broken` | broken copies of the final's pipeline model, each of which must fail with its error |
 | `make image` | `doc/layout.png` from the placed DEF |
 | `make cts`, `make route`, `make final` | clock tree, routing, fill, GDS and the final DEF in `build/flow/final/` |
 | `make final_check`, `make clock_report`, `make scan_shift` | own checks of the routed design |
