@@ -162,48 +162,99 @@ Pipeline model of the final revision
 ``murphi/pipeline_final.m`` is the pipeline model with store-to-load forwarding added as the specification states
 it (section Forwarding rules). In S2 a load compares its chunk with every valid queue entry and with the store in
 S3, byte by byte, and takes each byte from the youngest matching store, which is the S3 store if it matches and
-otherwise the matching entry nearest the tail. The forwarded bytes and a covered bit are registered into S3. A
-covered load is answered there from those bytes whatever its tag lookup found, never allocates a miss, and replays
-only on a tag write of its set. A load that matches some of its bytes but not all replays as in the base. The
-tables, the sizes, the stalls and the R1 bypass are those of the base model.
+otherwise the matching entry nearest the tail. It is covered when every byte is matched and no matching entry is
+marked. A covered load is answered in S3 from the forwarded bytes whatever its tag lookup found, never allocates a
+miss, and replays only on a tag write of its set. Any other load checks the queue again in S3 and replays while an
+entry on its chunk is still queued at the start of that cycle. Once all of them have left it completes from the
+arrays or misses as in the base. Fill answers and invalidation lookups are never compared. A store in S3 replays
+when it finds the queue full at the start of its cycle, whatever credit returns in that cycle.
+
+The mark is set in the cycle in which the block takes an invalidation from the L2 port. Every valid entry that has
+been written to the L2, or is written in that cycle, is marked whatever its line, and a store that enters the
+queue starts unmarked. The tables, the stalls and the R1 bypass are those of the base model.
+
+The invalidation carries a write of another core. When the L2 sends it, it writes a new value into both bytes of
+the line. The data check uses the order in which the L2 performs the writes: our stores as it performs them, the
+other core's write where it happened, and our stores not yet performed after both. Every load must return, byte by
+byte, its youngest older store, or the other core's value when that store (or the initial value) was performed
+before it. A load accepted after the acknowledge must return the other core's value there, and one accepted earlier
+may return either. Until the acknowledge a valid way may still hold the old bytes. Ownership, order and deadlock are
+checked as in the base.
 
 The two bytes of the watched chunk stand for the load's doubleword. With two stores and a queue of two they give
 every kind of coverage that the rules distinguish: one store over both bytes, two stores with one byte each, a
 younger store over an older one on the same byte, and a single store on one byte (partly covered).
 
-To test the rule for invalidations, the invalidation now carries a write of another core. When the L2 sends it,
-it writes a new value into both bytes of the line. The data check uses the order in which the L2 performs the
-writes: our stores as it performs them, the other core's write where it happened, and our stores not yet
-performed after both. Every load must return, byte by byte, its youngest older store, or the other core's value
-when that store (or the initial value) was performed before it. A load accepted after the acknowledge must return
-the other core's value there, and one accepted earlier may return either. Until the acknowledge a valid way may
-still hold the old bytes. Order and deadlock are checked as in the base.
+=====================================  =====
+parameter                              value
+=====================================  =====
+sets, ways                             1, 2
+lines used by loads                    2
+lines used by stores                   1
+miss entries                           2
+store-queue entries, credits           2, 1
+bytes in the watched chunk             2
+stores, loads, invalidations           2, 2, 1
+=====================================  =====
 
-It leaves out what the base model leaves out, and also the pseudo-LRU touch of a covered load, parity, segment
-faults and both resets. Only the beat-0 placement of the watched chunk is run, because forwarding does not read
-the arrays and the beat-3 run of the base covers the install.
+Two decisions were needed to write the model:
 
-=================================  ==========  ============  ========  ===============================================
-run                                states      rules fired   time (s)  result
-=================================  ==========  ============  ========  ===============================================
-pipeline_final, rules as stated    1,636,464   8,724,900     34        failed: forwarded load returned a wrong value
-copy with the no-forward mark      7,624,512   51,915,096    232       passed
-=================================  ==========  ============  ========  ===============================================
+1. A store is written to the L2 at the earliest in the cycle after it enters the queue, because the queue is a
+   register (the RTL takes one cycle more). The first version of this model wrote it in its S3 cycle. With that
+   timing a store could be credited in the S2 cycle of a load that had read the arrays before the store's merge
+   write, and the load would then complete from the arrays with the stale chunk, which the hardware cannot do.
+2. The queue is kept in age order and shifts on a credit, so the model has no slot numbers. The S2 select and the
+   S3 AND-OR of the specification are modeled as the value taken in S2. That they agree rests on the rule that the
+   S3 store never takes the slot of a valid entry, which the model states but cannot break.
 
-The first run stops at the first error, so its counts are those explored up to it. The failing trace is short.
-Store A (value 1) to byte 0 of line 0 hits, enters the queue and is sent at once. The L2 performs it and holds its
-credit. Another core then writes both bytes (value 3), and the L2 invalidates line 0. The lookup hits, the tag
+It leaves out what the base model leaves out, and also stores to the second line, the pseudo-LRU touch of a
+covered load, parity, segment faults and both resets. Stores go to line 0 only so that the run stays under three
+minutes (with stores to both lines it explored 8,728,859 states in 264 s). Line 1 still has its own loads,
+misses, victims and invalidations, and an invalidation of line 1 marks the stores of line 0. Only the beat-0
+placement of the watched chunk is run, because forwarding does not read the arrays and the beat-3 run of the base
+covers the install.
+
+Results of the final's model
+----------------------------
+
+These runs used 4 threads, except where noted. Counts of a failing run are those explored up to its error. The
+first two rows are the first version of the model, which wrote a store to the L2 in its S3 cycle and replayed
+every partly covered load.
+
+====================================  =========  ===========  ========  =============================================
+run                                   states     rules fired  time (s)  result
+====================================  =========  ===========  ========  =============================================
+first version, rules as first stated  1,636,464  8,724,900    34        failed: forwarded load returned a wrong value
+first version, mark by line in S3     7,624,512  51,915,096   232       passed
+as adopted, stores on both lines      8,728,859  59,614,039   264       passed
+``pipeline_final``                    3,001,834  21,713,665   92        passed
+``pipeline_final_unmarked``           1,033,538  5,516,220    23        failed: forwarded load returned a wrong value
+same, 1 thread (shortest trace)       2,083,247  13,651,063   215       failed: forwarded load returned a wrong value
+``pipeline_final_oldest``             5,115      14,963       0         failed: forwarded load returned a wrong value
+====================================  =========  ===========  ========  =============================================
+
+``make model`` runs ``pipeline_final`` with the base models, and ``make model-broken`` builds the two broken copies
+by ``sed`` from the model and passes only when each reports its error. Both targets fail on a missing tool or a run
+past five minutes.
+
+The copy without the mark (the rule as first stated) fails on R20. The single-thread run gives the shortest trace.
+Store A (value 1) to byte 0 of line 0 hits, enters the queue and is written to the L2, which performs it and holds
+its credit. Another core then writes both bytes (value 3), and the L2 invalidates line 0. The lookup hits, the tag
 write clears the way and the block acknowledges. Store B (value 2) to byte 1 is accepted in the cycle of the
-acknowledge, and a load of the chunk in the cycle after it. In S2 the load finds A in the queue and B in S3,
-counts as covered and returns 1 and 2. Byte 0 must be 3, because the L2 performed A before the other write, and
-that write was acknowledged before the load was accepted. The case is ``murphi_forward_after_invalidation``. The
-base does not fail here, because its load replays until A is credited and then misses.
+acknowledge, and a load of the chunk in the cycle after it. In S2 the load finds A in the queue and B in S3, counts
+as covered and returns 1 and 2. Byte 0 must be 3, because the L2 performed A before the other write, and that write
+was acknowledged before the load was accepted. The 4-thread run finds a longer trace of the same kind, in which
+line 0 was already absent because a miss on line 1 took its way, so the invalidation lookup missed and was
+acknowledged at once. The case is ``murphi_forward_after_invalidation``. With the mark the load matches a marked
+entry, replays until A is credited, and replays again on B until B is credited, since B alone covers one byte. It
+then misses and returns 3 and 2 from the refill.
 
-A store that has been sent to the L2 can therefore no longer be trusted to be the newest value of its bytes once
-the L2 has invalidated its line. Stores still in S3, in the merge write or waiting to be sent are safe, since the
-L2 performs them after any write whose invalidation the block has already taken. The copy that passed adds one
-rule: an invalidation lookup in S3 marks every queue entry on its line that has already been sent as not
-forwardable. A byte whose youngest matching store is so marked counts as not covered, so the load is partly
-covered and replays until a matching entry has left the queue. The rule is not yet in the specification, so
-``make model`` fails on ``pipeline_final`` until it is. The fixed copy took 232 s of the 300 s limit, which leaves
-little margin on a loaded machine.
+The copy that takes the oldest matching store fails in six cycles. Store A writes both bytes (value 1), store B
+writes byte 0 (value 2) one cycle later, and a load follows B. In S2 the load finds A in the queue and B in S3 and
+returns 1 for byte 0 instead of 2. The case is ``murphi_forward_youngest_store``.
+
+The specification still leaves two points open. Its design review entry R24 speaks of entries that leave "in its
+own S2 or S3 cycle", while section Forwarding rules lets a partly covered load complete only when its entries have
+left by its S3 cycle. The model follows the section (an entry credited in the S3 cycle still replays the load, as in
+the base RTL). The earliest cycle in which a queued store may be written to the L2 is not stated, and decision 1
+above depends on it.
