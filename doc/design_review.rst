@@ -193,7 +193,7 @@ low where a rule of the PDK or the flow is broken without a functional effect.
        registers.
      - sign-off ``slack`` on the routed final
    * - R24
-     - A partly covered load whose matching entries all leave in its own S2 or S3 cycle had no stated outcome, and
+     - A partly covered load whose matching entries have all left by its S3 cycle had no stated outcome, and
        ``CONFIG`` was given for 32 segment entries while the block is built with 40.
      - low
      - Stated: such a load completes from the arrays as in the base. ``CONFIG`` is given as 0x04080828.

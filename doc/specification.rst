@@ -209,7 +209,9 @@ Store queue and miss unit
 
 Stores look up the cache like loads. In S3 a store enters the store queue and is answered. If it hit, its merged
 chunk is written one array cycle later. The queue drains in order to the L2, one write per credit, with 4 credits
-after reset. An entry is freed when its credit returns, which tells us that the L2 has performed the write. Because
+after reset. A store in S3 in cycle *t* is valid in the queue in cycle *t* + 1 and can be chosen for sending then,
+so its write is on the port (``l2_st_valid``) in cycle *t* + 2 at the earliest. An entry is freed when its credit
+returns, which tells us that the L2 has performed the write. Because
 credits carry no ID, the L2 must perform the writes and return the credits in the order sent.
 
 A load that misses opens the lowest free miss entry with its line, victim way, ID, chunk and doubleword. The victim
