@@ -660,8 +660,9 @@ Pipeline of the final
 ---------------------
 
 S2 builds, for each of the load's eight bytes, the vector of matching stores (the queue compare of the base with a
-per-byte mask, plus the store in S3 at the tail position), and picks the youngest by rotating the vector by the tail
-pointer and finding the first set bit. S2 registers the one-hot select of each byte (8 by 8 bits) and one covered
+per-byte mask, plus the store in S3 at the tail position), and picks the youngest: the store in S3 first, then the
+entries from the tail minus one back to the head. The pick is an OR prefix over the vector rotated by the tail
+pointer. In a full queue the tail entry is the head, the oldest, and comes last. S2 registers the one-hot select of each byte (8 by 8 bits) and one covered
 bit into S3. By then the store in S3 has entered the tail entry, so in S3 every byte is an AND-OR of the eight
 entries' data, selected by EA[3]. S3 ends in a 2:1 mux ahead of the response register that takes the forwarded
 doubleword for a covered load and the way select otherwise. The entry data can't change between S2 and S3, because
@@ -674,10 +675,14 @@ flops, beside the tag path rather than after it. Its budget at SS is the queue c
 enables (about 0.35 ns), the rotate and find-first over 8 entries (about 0.15 ns), wire between the queue in the
 south spine and the select flops (about 0.15 ns), and clock-to-output and setup (about 0.1 ns), so about 0.75 ns of
 the 1.21 ns after uncertainty. The S3 part runs from the select and entry flops through an 8-way AND-OR and the 2:1
-mux into the response register, about 0.4 ns with the wire to the north side of the spine. The select flops and the
+mux into the response register, about 0.4 ns with the wire to the north side of the spine. After placement the S2
+part arrived at 0.97 ns (+212 ps of slack) and the S3 part at 0.61 ns (+572 ps), so the estimates were short by
+about 0.2 ns each, mostly in wire and in the fan-out of the compare, and both parts still close with margin. The select flops and the
 AND-OR are placed in the spine between the store queue and the response registers.
 
-The drop was planned at about 8% of logic and adds no pins.
+The drop was planned at about 8% of logic and adds no pins. Synthesis gives 37,016 standard cells for the final
+against 35,573 for the base, 4.1% more (73 more flops), because the select is registered per byte rather than as
+data and the mux is an AND-OR of flops.
 
 RTL freeze
 ----------
