@@ -143,8 +143,8 @@ cells either way. The first synthesis sets it to the value that brings the base 
 The first synthesis gave 31,808 cells at 24 entries, 33,624 at 32 and 35,597 at 40, about 237 cells an entry,
 so ``SEG_ENTRIES`` is 40, the nearest to 47,000 that the accepted range allows. The requirements' estimate of about
 47,000 cells was not reached even with ``SEG_ENTRIES`` at its maximum of 40. The planned size was therefore corrected
-to the synthesized count, 35,573 standard cells and 24 SRAMs for the base, and about 38,500 for the final with its 8%
-more logic. Nothing was padded to reach the estimate and nothing was cut to meet it. Cell counts in this
+to the synthesized count, 35,573 standard cells and 24 SRAMs for the base, and 37,016 for the final (planned at 8%,
+built at 4.1% more logic). Nothing was padded to reach the estimate and nothing was cut to meet it. Cell counts in this
 specification are synthesized counts. The count after layout, which adds taps, the clock tree and hold and port
 buffers, is a separate figure (47,938 for the routed base) and is never compared with the estimate.
 
@@ -712,7 +712,7 @@ pin sides                       LSU north, L2 south, the rest east              
 signal layers                   M1 to M7                                            sign-off ``routing``
 static IR drop                  3% per rail (2% for the block)                      sign-off ``ir`` and its goal
 modes                           func and shift, full scan, clock gating             scan shift simulation, sign-off
-cells                           35,573 base, about 38,500 final (corrected plan)    synthesis counts
+cells                           35,573 base, 37,016 final (corrected plan)          synthesis counts
 ==============================  ==================================================  ==================================
 
 The measured figures, with the run that gave each, are kept in the README and in the run records.
