@@ -12,7 +12,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+
+# The VDD and VSS straps on M5 stand half a pitch (2.7 um) apart rather than side by side. Each strap
+# reaches the M2 rails through a via stack whose M3 and M4 pads the global router charges to the nearest
+# gcell edge. With the two straps together, a gcell boundary between them took both stacks on one edge
+# every 102.6 um, about 3 of the 12 M4 tracks, and those edges ran over the reserve.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 2.58 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
 
