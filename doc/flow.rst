@@ -125,6 +125,12 @@ M6     0.288      5.4         across     straps
 M7     0.544      10.8        up         straps that are the block's supply pins
 =====  =========  ==========  =========  ==============================================
 
+Each VDD strap on M5 stands 2.7 um, half the pitch, from its VSS strap. A strap reaches the M2 rails of its net
+through a via stack with small pads on M3 and M4, and the global router charges each pad to one gcell edge. With
+the two straps side by side, every 102.6 um a gcell boundary fell between them, and the edge there lost about three
+of its twelve M4 tracks to the two stacks. Those columns made most of the global-route edges over the reserve
+(run record "Global-route edges over the reserve").
+
 The SRAMs bring VDD and VSS as M4 rails across their whole width, and the M5 straps that cross them pick them up
 through a macro grid that only adds the M4 to M5 vias. Between M6 and M7 the via cuts are set 78 nm apart,
 because the default arrays stand 34 nm apart and the kit's deck wants 45 nm between V6 cuts. The tile's grid lands
@@ -275,8 +281,10 @@ stock reserve the horizontal layers overflowed by 2,040 tracks. The flow repairs
 parasitics. After detailed routing the repair runs once more on extracted wires and routes the changed nets
 again (``tools/route_repair.tcl``). ASAP7 has no antenna rules, so the antenna repair finds nothing.
 
-Global routing ends with 22 gcell edges one track over the reserved capacity, none over the real capacity, in the
-south band next to the ends of the spine. The detailed router leaves no marker.
+Global routing ends with 2 gcell edges one track over the reserved capacity on M4, none over the real capacity, in
+the south band at the east end of the spine. At both ends of the spine the band carries the most east-west wires
+of the die, most of them the captured data of the ways heading for the way select. It is full there, and the
+number of edges over the reserve moves with the placement. The detailed router leaves no marker.
 
 .. image:: layout_routed.png
 
@@ -335,6 +343,6 @@ the typical-only SRAM views.
 Open items
 ==========
 
-* Global routing leaves 22 edges one track over the reserve. The detailed router closes them, but we have not
-  found what places them.
+* The south band is full at both ends of the spine, where global routing leaves 2 edges one track over the
+  reserve. The detailed router closes them.
 * The IR drop is an estimate, fed at every M7 strap, because the tile's landing points from M8 are not known yet.

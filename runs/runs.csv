@@ -24,3 +24,13 @@ route_02_outline frozen 99.09 um,6_final,0.156,0.000,0.014,22,0,7637,44.3,02a950
 signoff_02_frozen whole run,6_final,0.174,0.000,0.014,22,0,7637,44.3,02a9504
 signoff_02_frozen make signoff on a clean clone,6_final,0.174,0.000,0.014,22,0,7637,44.3,53296e6
 signoff_02_frozen third run with the new testbench,6_final,0.174,0.000,0.014,22,0,7637,44.3,7537a70
+grt_02_reserve_edges straps side by side,3_place,0.154,0.000,0.005,,,,,140e7db
+grt_02_reserve_edges straps side by side,5_1_grt,0.105,0.000,0.015,22,,,,140e7db
+grt_02_reserve_edges straps side by side,5_route,0.156,0.000,0.014,22,0,,,140e7db
+grt_02_reserve_edges first route only base placement straps side by side,5_1_grt,,,,46,,,,140e7db
+grt_02_reserve_edges first route only base placement straps 2.7 um apart,5_1_grt,,,,32,,,,uncommitted
+grt_02_reserve_edges first route only new placement straps side by side,5_1_grt,,,,42,,,,uncommitted
+grt_02_reserve_edges first route only new placement straps 2.7 um apart,5_1_grt,,,,1,,,,8c60274
+grt_02_reserve_edges straps 2.7 um apart,3_place,0.146,0.000,0.005,,,,,8c60274
+grt_02_reserve_edges straps 2.7 um apart,5_1_grt,0.124,0.000,0.015,2,,,,8c60274
+grt_02_reserve_edges straps 2.7 um apart,6_final,0.172,0.000,0.014,2,0,7668,44.4,8c60274

@@ -48,11 +48,13 @@ and branches, mutants 28 of 30 and 20 of 20); constraints by mode; the flow to a
 
 Open: the locked cell figure (94,000) is twice the requirements' 47,000 and stands as an own row in
 `signoff/pending`. The base synthesizes to 35,573 cells, below the requirements' estimate, because nothing is added
-to reach a size. Two mutants survive, both changing only what the interface leaves free (listed in the
-verification plan). Global routing leaves 22 edges one track
-over its reserve, which the detailed router closes. The IR drop is an estimate until the tile's landing points are
-known. A second access to a line whose miss is open waits for it (design review R16). The final RTL drop is not built
-yet.
+to reach a size. Two mutants survive, both changing only what the interface leaves free (listed in the verification
+plan). Global routing leaves 2 edges one track over its reserve, which the detailed router closes. Since the
+sign-off run above, the M5 VDD straps have moved 2.7 um away from the VSS straps (run record "Global-route edges
+over the reserve"). On that grid the sign-off checks of grid, routing, DRC, power, IR drop, slack and electrical
+rules pass, but the whole run has not been repeated. The IR drop is an estimate until the tile's landing points are
+known. A second access to a line whose miss is open waits for it (design review R16). The final RTL drop is not
+built yet.
 
 ## Using the repository
 
