@@ -176,6 +176,26 @@ A load that misses is answered some cycles after the refill beat that carries it
 answered once it has written its entry (or found its fault), after every older request has passed the pipeline.
 Neither latency is fixed.
 
+A load or store that is replayed for a queued store, a full store queue or an open miss on its line waits until
+that cause has gone and is then dispatched again (see the specification, section Replay). The cause ends in the
+cycle of one pin event:
+
+=================================  ========  ===============================================================
+cause                              requests  the wait ends in the cycle of
+=================================  ========  ===============================================================
+overlap with a queued store        loads     the ``l2_st_credit`` pulse that frees that store
+all 8 store-queue entries in use   stores    the first ``l2_st_credit`` pulse after the store is accepted
+open miss on the line              loads     the last refill beat of that miss
+=================================  ========  ===============================================================
+
+A request accepted in cycle *a* whose wait ends in cycle *c*, with *c* no earlier than *a* + 2, is answered in
+cycle *c* + 5. This holds when it waits for one store or one miss, when no merge write, invalidation or beat of
+another refill takes the arrays in cycles *c* + 1 to *c* + 4, and, for an open miss, when the first beat of that
+refill comes in cycle *a* + 2 or later. A credit in cycle *a* + 1 or earlier frees the entry before the request
+needs it, so the request is not replayed and is answered in cycle *a* + 4. For example, a load accepted in cycle 10
+that overlaps a store whose credit comes in cycle 16 is answered in cycle 21, and with the credit in cycle 11 it is
+answered in cycle 14. The answer therefore does not depend on how long the wait was.
+
 Loads
 -----
 
@@ -312,9 +332,10 @@ lowers ``mnt_ack``, and only after that may the master raise ``mnt_req`` again. 
 ``mnt_ack`` rises within 10 ``clk_mnt`` cycles after ``mnt_req`` rises, and falls within 10 cycles after ``mnt_req``
 falls. During a core-domain reset the request waits, as the section Reset describes.
 
-The access happens in one ``clk`` cycle at some point between the rise of ``mnt_req`` and the rise of ``mnt_ack``.
-Its order against LSU and L2 traffic is free within that window. Maintenance accesses never stall the LSU or L2
-ports.
+The access happens in one ``clk`` cycle that begins after ``mnt_req`` rises and ends more than 20 ns (two
+``clk_mnt`` periods) before the ``clk_mnt`` edge at which ``mnt_ack`` rises, because the acknowledge comes back
+through a two-flop synchronizer and the ``mnt_ack`` register. Its order against LSU and L2 traffic is free within
+that window. Maintenance accesses never stall the LSU or L2 ports.
 
 Maintenance registers
 ---------------------
@@ -387,6 +408,10 @@ lookup misses on it.
 
 Every event is counted and every fault logged no later than the cycle in which its response (or, for an
 invalidation, its acknowledge) leaves the block. A read whose ``mnt_req`` rises after that cycle includes it.
+``LOADS``, ``STORES``, ``STORE_HITS`` and the fault log change at the end of exactly that cycle, so a read whose
+``mnt_ack`` rises 20 ns or less after the end of the cycle does not include the event (see Handshake). For
+example, a stream of loads answered one per cycle is read from ``LOADS`` as it stood at least 16 ``clk`` cycles
+before the rise of ``mnt_ack``.
 
 Reset
 =====
