@@ -222,12 +222,14 @@ package l1d_ref_pkg;
     bit dropped;
     longint seq;
     longint sent_cycle;
+    longint credit_cycle;
 
     function new();
       sent = 0;
       dropped = 0;
       seq = 0;
       sent_cycle = 0;
+      credit_cycle = 0;
     endfunction
   endclass
 
@@ -249,12 +251,22 @@ package l1d_ref_pkg;
     store_record store;
     bit expect_hit;
     bit saw_miss;
+    bit after_wait;
+    int stores_in_way;
+    store_record wait_store;
+    int wait_miss;
+    longint wait_end;
 
     function new();
       for (int i = 0; i < 8; i++) older[i] = null;
       store = null;
       expect_hit = 0;
       saw_miss = 0;
+      after_wait = 0;
+      stores_in_way = 0;
+      wait_store = null;
+      wait_miss = -1;
+      wait_end = 0;
       floor = 0;
       mapped = 0;
       gva = '0;
@@ -266,6 +278,19 @@ package l1d_ref_pkg;
 
     function string describe();
       return $sformatf("%s id %0d ea %h", op_name(op), id, ea);
+    endfunction
+
+    // Cycle in which the wait for one store or one miss ends, 0 while it lasts
+    function longint cause_end();
+      if (wait_store != null) return wait_store.credit_cycle;
+      return wait_end;
+    endfunction
+
+    // Answer of a request that waits for one cause with nothing else in the way. A credit that comes no later
+    // than the cycle after acceptance frees the entry before S3 looks at it, so nothing is replayed.
+    function longint answer_after_wait();
+      if (wait_store != null && cause_end() <= accept_cycle + 1) return accept_cycle + 4;
+      return cause_end() + 5;
     endfunction
   endclass
 
@@ -320,6 +345,17 @@ package l1d_ref_pkg;
         end
       endcase
       if (r.mapped && op == OP_LOAD) begin
+        foreach (unsent[i])
+          if (store_overlaps(unsent[i], r.gva)) begin
+            r.stores_in_way++;
+            r.wait_store = unsent[i];
+          end
+        foreach (uncredited[i])
+          if (store_overlaps(uncredited[i], r.gva)) begin
+            r.stores_in_way++;
+            r.wait_store = uncredited[i];
+          end
+        if (r.stores_in_way != 1) r.wait_store = null;
         r.floor = global_floor;
         if (line_floor.exists(r.line()) && line_floor[r.line()] > r.floor) r.floor = line_floor[r.line()];
         for (int b = 0; b < 8; b++) begin
@@ -330,6 +366,9 @@ package l1d_ref_pkg;
       end
       if (r.mapped && op == OP_STORE) begin
         store_record s;
+        r.stores_in_way = stores_outstanding();
+        if (uncredited.size() > 0) r.wait_store = uncredited[0];
+        else if (unsent.size() > 0) r.wait_store = unsent[0];
         s = new();
         s.order = r.order;
         s.id = id;
@@ -446,8 +485,9 @@ package l1d_ref_pkg;
       return problem;
     endfunction
 
-    function string credit_returned();
+    function string credit_returned(longint cycle);
       if (uncredited.size() == 0) return "credit returned with no write outstanding";
+      uncredited[0].credit_cycle = cycle;
       void'(uncredited.pop_front());
       return "";
     endfunction
@@ -485,12 +525,14 @@ package l1d_ref_pkg;
       return 0;
     endfunction
 
+    function bit store_overlaps(store_record s, gva_t gva);
+      return s.chunk == gva[73:4] && (gva[3] ? s.be[15:8] : s.be[7:0]) != 0;
+    endfunction
+
     // A load of this doubleword would wait for a queued store
     function bit load_would_wait(gva_t gva);
-      foreach (unsent[i])
-        if (unsent[i].chunk == gva[73:4] && (gva[3] ? unsent[i].be[15:8] : unsent[i].be[7:0]) != 0) return 1;
-      foreach (uncredited[i])
-        if (uncredited[i].chunk == gva[73:4] && (gva[3] ? uncredited[i].be[15:8] : uncredited[i].be[7:0]) != 0) return 1;
+      foreach (unsent[i]) if (store_overlaps(unsent[i], gva)) return 1;
+      foreach (uncredited[i]) if (store_overlaps(uncredited[i], gva)) return 1;
       return 0;
     endfunction
 

@@ -153,6 +153,7 @@ module fantail_l1d_tb;
     logic [127:0] wdata;
     logic [15:0] be;
     bit prompt;
+    bit after_wait;
   } command_t;
 
   typedef struct {
@@ -279,6 +280,7 @@ module fantail_l1d_tb;
   longint acks_total;
   longint max_prompt_latency;
   longint prompt_checked;
+  longint waits_checked;
 
   // Workload window
   bit window_active;
@@ -335,6 +337,7 @@ module fantail_l1d_tb;
              beats_total, writes_total, invalidations_total, acks_total);
     if (prompt_checked > 0)
       $display("prompt responses checked: %0d, longest %0d cycles", prompt_checked, max_prompt_latency);
+    if (waits_checked > 0) $display("answers after a wait checked: %0d", waits_checked);
     $display("FIGURE cycles %0d", cycle);
     if (error_count == 0) $display("BENCH PASS");
     else $display("BENCH FAIL (%0d errors)", error_count);
@@ -701,12 +704,21 @@ module fantail_l1d_tb;
       if (model.uncredited.size() > 0 && model.uncredited[0].order != credit_order)
         fail($sformatf("bench L2: credit for store %0d while store %0d is the oldest written", credit_order,
                        model.uncredited[0].order));
-      problem = model.credit_returned();
+      problem = model.credit_returned(cycle);
       if (problem != "") fail({"bench L2: ", problem});
     end
     if (l2_fill_valid && !l2_reset && !noise_driven) begin
       beats_total++;
       if (window_active) window_beats++;
+      foreach (outstanding[i]) begin
+        request_record r;
+        r = outstanding[i];
+        if (r != null && r.after_wait && r.wait_miss == int'(l2_fill_id)) begin
+          if (driven_beat == 0 && cycle < r.accept_cycle + 2)
+            fail($sformatf("test: the refill that %s waits for began too early", r.describe()));
+          if (driven_beat == 3) r.wait_end = cycle;
+        end
+      end
       if (driven_beat == 3) begin
         miss_open[l2_fill_id] = 0;
         refill_log.push_back(miss_line[l2_fill_id]);
@@ -729,6 +741,16 @@ module fantail_l1d_tb;
         foreach (outstanding[i])
           if (outstanding[i] != null && outstanding[i].op inside {OP_INSERT, OP_REMOVE} && outstanding[i].order < r.order)
             fail($sformatf("%s answered before the older %s", r.describe(), outstanding[i].describe()));
+        if (r.after_wait) begin
+          waits_checked++;
+          if (r.cause_end() == 0)
+            fail($sformatf("%s answered in cycle %0d, before the store or miss it waits for has gone", r.describe(),
+                           cycle));
+          else if (cycle != r.answer_after_wait())
+            fail($sformatf("%s answered %0d cycles after its wait ended in cycle %0d (accepted in %0d), expected %0d",
+                           r.describe(), cycle - r.cause_end(), r.cause_end(), r.accept_cycle,
+                           r.answer_after_wait() - r.cause_end()));
+        end
         if (r.expect_hit) begin
           prompt_checked++;
           if (latency > max_prompt_latency) max_prompt_latency = latency;
@@ -767,6 +789,14 @@ module fantail_l1d_tb;
         request_record r;
         r = model.accept(lsu_req_op, lsu_req_id, lsu_req_addr, lsu_req_wdata, lsu_req_be, cycle);
         r.expect_hit = presented.prompt;
+        if (presented.after_wait) begin
+          r.after_wait = 1;
+          if (r.op == OP_LOAD)
+            for (int i = 0; i < 4; i++) if (miss_open[i] && miss_line[i] == r.line()) r.wait_miss = i;
+          if (r.op == OP_LOAD ? (r.stores_in_way == 1) == (r.wait_miss >= 0) : r.stores_in_way != 8)
+            fail($sformatf("test: %s has no single store or miss to wait for (%0d stores ahead)", r.describe(),
+                           r.stores_in_way));
+        end
         outstanding[lsu_req_id] = r;
         accepted_total++;
         if (waiting_first_accept) begin
@@ -908,6 +938,7 @@ module fantail_l1d_tb;
       lsu_req_wdata <= random_data();
       lsu_req_be <= 16'($urandom());
       presented.prompt = 0;
+      presented.after_wait = 0;
       return;
     end
     if (lsu_req_valid && !accepted_now && !presenting_noise) return;
@@ -946,6 +977,7 @@ module fantail_l1d_tb;
     int roll;
     logic [35:0] segment;
     next.prompt = 0;
+    next.after_wait = 0;
     next.wdata = '0;
     next.be = '0;
     if (int'($urandom_range(99)) < 8) return 0;
@@ -971,7 +1003,8 @@ module fantail_l1d_tb;
         default: begin next.op = OP_REMOVE; next.addr = {SEG_B, 28'h0}; end
       endcase
       if (next.op == OP_REMOVE && next.addr[63:28] == SEG_B) command_queue.push_back('{op: OP_INSERT,
-          addr: {SEG_B, 28'h0}, wdata: {81'd0, 1'b0, ($urandom_range(1) ? GSID_B : GSID_E)}, be: 16'h0, prompt: 0});
+          addr: {SEG_B, 28'h0}, wdata: {81'd0, 1'b0, ($urandom_range(1) ? GSID_B : GSID_E)}, be: 16'h0, prompt: 0,
+          after_wait: 0});
       return 1;
     end
     if (roll < 560) begin
@@ -988,6 +1021,7 @@ module fantail_l1d_tb;
   function automatic bit workload_command(output command_t next);
     int roll;
     next.prompt = 0;
+    next.after_wait = 0;
     next.wdata = '0;
     next.be = '0;
     roll = $urandom_range(999);
@@ -1164,8 +1198,8 @@ module fantail_l1d_tb;
   endtask
 
   task automatic offer(logic [1:0] op, logic [63:0] addr, logic [127:0] wdata = '0, logic [15:0] be = '0,
-                       bit prompt = 0);
-    command_queue.push_back('{op: op, addr: addr, wdata: wdata, be: be, prompt: prompt});
+                       bit prompt = 0, bit after_wait = 0);
+    command_queue.push_back('{op: op, addr: addr, wdata: wdata, be: be, prompt: prompt, after_wait: after_wait});
   endtask
 
   task automatic load(logic [63:0] addr, bit prompt = 0);
@@ -1174,6 +1208,19 @@ module fantail_l1d_tb;
 
   task automatic store(logic [63:0] addr, logic [127:0] data, logic [15:0] be, bit prompt = 0);
     offer(OP_STORE, addr, data, be, prompt);
+  endtask
+
+  // A load or store that must wait for one store or one miss, answered 5 cycles after that wait ends
+  task automatic waiting_load(logic [63:0] addr);
+    offer(OP_LOAD, addr, '0, '0, 0, 1);
+  endtask
+
+  task automatic waiting_store(logic [63:0] addr, logic [127:0] data, logic [15:0] be);
+    offer(OP_STORE, addr, data, be, 0, 1);
+  endtask
+
+  task automatic wait_offers_taken();
+    while (command_queue.size() > 0 || lsu_req_valid) @(negedge clk);
   endtask
 
   task automatic insert_segment(logic [35:0] segment, logic [45:0] gsid, bit shared);
@@ -2008,6 +2055,48 @@ module fantail_l1d_tb;
         settle();
         if (misses_on_line(line, from) != 2) fail($sformatf("a refill that should not install did (kind %0d)", kind));
       end
+
+    // replayed requests answered 5 cycles after the credit or last beat that ends their wait, which comes at
+    // a different distance from the acceptance each time
+    load(make_ea(SEG_A, 48, 0));
+    settle();
+    credit_delay_min = 0;
+    credit_delay_max = 0;
+    for (int delay = 0; delay < 12; delay++) begin
+      credit_hold = 1;
+      store(make_ea(SEG_A, 48, 0, delay % 4), random_data(), (delay % 2) ? 16'hFF00 : 16'h00FF);
+      waiting_load(make_ea(SEG_A, 48, 0, delay % 4, delay % 2));
+      wait_offers_taken();
+      cycles(delay);
+      credit_hold = 0;
+      settle();
+    end
+    for (int delay = 0; delay < 6; delay++) begin
+      credit_hold = 1;
+      for (int i = 0; i < 8; i++) store(make_ea(SEG_A, 49, 0, i % 4), random_data(), 16'hFFFF);
+      waiting_store(make_ea(SEG_A, 49, 1, delay % 4), random_data(), 16'hFFFF);
+      wait_offers_taken();
+      cycles(delay);
+      credit_hold = 0;
+      settle();
+    end
+    credit_delay_min = 1;
+    credit_delay_max = 4;
+    for (int delay = 0; delay < 6; delay++) begin
+      line = make_line(GSID_A, 50 + delay, 0);
+      refill_hold = 1;
+      fixed_gap = delay % 3;
+      from = miss_log.size();
+      load(make_ea(SEG_A, 50 + delay, 0, 0, 0));
+      wait_miss(line, from);
+      waiting_load(make_ea(SEG_A, 50 + delay, 0, 2, 1));
+      wait_offers_taken();
+      cycles(2 + delay);
+      refill_hold = 0;
+      settle();
+      fixed_gap = -1;
+    end
+    if (waits_checked != 24) fail($sformatf("%0d answers after a wait were timed, expected 24", waits_checked));
   endtask
 
   task automatic test_invalidate();
@@ -2788,7 +2877,7 @@ module fantail_l1d_tb;
       miss_due[i] = 0;
     end
     for (int i = 0; i < 16; i++) outstanding[i] = null;
-    presented = '{op: OP_LOAD, addr: '0, wdata: '0, be: '0, prompt: 0};
+    presented = '{op: OP_LOAD, addr: '0, wdata: '0, be: '0, prompt: 0, after_wait: 0};
     presenting_noise = 0;
     noise_driven = 0;
     waiting_first_accept = 0;
@@ -2812,6 +2901,7 @@ module fantail_l1d_tb;
     acks_total = 0;
     max_prompt_latency = 0;
     prompt_checked = 0;
+    waits_checked = 0;
     window_active = 0;
     window_cycles = 0;
     window_accepted = 0;
