@@ -171,6 +171,7 @@ module fantail_l1d_tb;
     longint hi [COUNTERS];
     longint fault_events;
     longint loads_waiting;
+    longint invalidations_waiting;
   } register_view_t;
 
   l1d_model model;
@@ -326,6 +327,13 @@ module fantail_l1d_tb;
   bit rdata_kept_valid;
   register_view_t mnt_snap0;
   register_view_t mnt_snap1;
+  register_view_t mnt_snap_taken;
+  realtime ack_rise_time;
+
+  // Register view at each of the last clk edges
+  localparam int VIEW_HISTORY = 64;
+  register_view_t view_history [VIEW_HISTORY];
+  realtime view_time [VIEW_HISTORY];
 
   // Reporting
 
@@ -457,12 +465,27 @@ module fantail_l1d_tb;
     end
     view.fault_events = fault_events;
     view.loads_waiting = loads_outstanding();
+    view.invalidations_waiting = inv_unacked.size();
+    return view;
+  endfunction
+
+  // The view at the last clk edge before a moment, or the present one where the history does not reach back
+  function automatic register_view_t view_before(realtime moment);
+    register_view_t view;
+    realtime latest;
+    view = take_view();
+    latest = 0.0;
+    for (int i = 0; i < VIEW_HISTORY; i++)
+      if (view_time[i] < moment && view_time[i] > latest) begin
+        latest = view_time[i];
+        view = view_history[i];
+      end
     return view;
   endfunction
 
   // Check a read against what the bench knows of the register
   function automatic void check_register_read(logic [7:0] addr, logic [31:0] value, register_view_t start_view,
-                                              register_view_t end_view);
+                                              register_view_t end_view, register_view_t taken_view);
     logic [31:0] expected;
     case (addr)
       REG_CONFIG: begin
@@ -496,11 +519,19 @@ module fantail_l1d_tb;
       REG_LOADS, REG_LOAD_MISSES, REG_STORES, REG_STORE_HITS, REG_REPLAYS, REG_INVALIDATIONS, REG_PARITY_ERRORS: begin
         int counter;
         longint span;
+        longint taken_span;
         logic [31:0] offset;
         counter = int'(addr) - 8;
         if (!count_unknown[counter] && !count_unbounded[counter]) begin
           span = end_view.hi[counter] - start_view.lo[counter];
           if (counter == CNT_LOAD_MISSES) span += (end_view.loads_waiting > 4) ? 4 : end_view.loads_waiting;
+
+          // The read is taken more than 20 ns before mnt_ack rises. A miss or an invalidation may be counted
+          // before the bench sees its miss request or acknowledge.
+          taken_span = taken_view.hi[counter] - start_view.lo[counter];
+          if (counter == CNT_LOAD_MISSES) taken_span += (taken_view.loads_waiting > 4) ? 4 : taken_view.loads_waiting;
+          if (counter == CNT_INVALIDATIONS) taken_span += taken_view.invalidations_waiting;
+          if (taken_span < span) span = taken_span;
           offset = value - 32'(start_view.lo[counter]);
           if (longint'(offset) > span)
             fail($sformatf("counter %h reads %0d, expected %0d to %0d", addr, value, 32'(start_view.lo[counter]),
@@ -836,6 +867,8 @@ module fantail_l1d_tb;
         outstanding[i] = null;
       end
     if (window_active) window_cycles++;
+    view_history[cycle % VIEW_HISTORY] = take_view();
+    view_time[cycle % VIEW_HISTORY] = $realtime;
 
     // random traffic of other agents
     if (!l2_reset && external_write_permille > 0 && random_lines.size() > 0 &&
@@ -1057,6 +1090,8 @@ module fantail_l1d_tb;
 
   // Maintenance master and its checks, on clk_mnt
 
+  always @(posedge mnt_ack) ack_rise_time = $realtime;
+
   always @(posedge clk_mnt) begin
     bit rise;
     bit fall;
@@ -1122,13 +1157,14 @@ module fantail_l1d_tb;
         M_REQ: begin
           if (rise) begin
             mnt_snap1 = take_view();
+            mnt_snap_taken = view_before(ack_rise_time - 20.0);
             mnt_result = mnt_rdata;
             mnt_rdata_seen = mnt_rdata;
             mnt_acked = 1;
             if (!mnt_we && $isunknown(mnt_rdata)) fail("mnt_rdata is unknown when mnt_ack rises");
             if (!mnt_overlap) begin
               if (mnt_we) apply_register_write(mnt_addr, mnt_wdata, mnt_snap0);
-              else if (mnt_cmd_check) check_register_read(mnt_addr, mnt_rdata, mnt_snap0, mnt_snap1);
+              else if (mnt_cmd_check) check_register_read(mnt_addr, mnt_rdata, mnt_snap0, mnt_snap1, mnt_snap_taken);
             end else if (mnt_we && mnt_addr >= REG_LOADS && mnt_addr <= REG_PARITY_ERRORS) begin
               count_unknown[int'(mnt_addr) - 8] = 1;
             end else if (mnt_we && mnt_addr == REG_MODE) begin
@@ -2424,6 +2460,13 @@ module fantail_l1d_tb;
     if (value !== 32'd0) fail($sformatf("PARITY_ERRORS is %0d", value));
     check_all_registers();
 
+    // reads of LOADS while a load hits in every cycle, so that the counter moves during the whole handshake
+    for (int i = 0; i < 512; i++) load(make_ea(SEG_A, 100, 0, (i / 2) % 4, i % 2));
+    cycles(8);
+    for (int i = 0; i < 6; i++) mnt_read(REG_LOADS, value);
+    if (command_queue.size() == 0) fail("test: the stream of hits ended before the last read of LOADS");
+    settle();
+
     // nothing counts with MODE bit 0 clear
     mnt_read(REG_STORE_HITS, hits_before);
     mnt_read(REG_INVALIDATIONS, invalidations_before);
@@ -2940,6 +2983,8 @@ module fantail_l1d_tb;
     mnt_rdata_seen = '0;
     rdata_kept = '0;
     rdata_kept_valid = 0;
+    ack_rise_time = 0.0;
+    foreach (view_time[i]) view_time[i] = 0.0;
 
     // pins at rest, both domains in reset
     rst_n = 1'b0;
