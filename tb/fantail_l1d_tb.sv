@@ -330,7 +330,7 @@ module fantail_l1d_tb;
   register_view_t mnt_snap_taken;
   realtime ack_rise_time;
 
-  // Register view at each of the last clk edges
+  // Register view at each of the last clk edges of a request
   localparam int VIEW_HISTORY = 64;
   register_view_t view_history [VIEW_HISTORY];
   realtime view_time [VIEW_HISTORY];
@@ -867,8 +867,10 @@ module fantail_l1d_tb;
         outstanding[i] = null;
       end
     if (window_active) window_cycles++;
-    view_history[cycle % VIEW_HISTORY] = take_view();
-    view_time[cycle % VIEW_HISTORY] = $realtime;
+    if (mnt_state == M_REQ) begin
+      view_history[cycle % VIEW_HISTORY] = take_view();
+      view_time[cycle % VIEW_HISTORY] = $realtime;
+    end
 
     // random traffic of other agents
     if (!l2_reset && external_write_permille > 0 && random_lines.size() > 0 &&
