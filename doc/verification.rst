@@ -79,6 +79,10 @@ response                                ID outstanding, answered once, fault and
 load hit latency                        4 cycles from acceptance to ``lsu_rsp_valid`` for the requests that
                                         ``test=basic`` marks (hits, stores and faults with nothing in flight), and
                                         for hits while unrelated stores wait for credits
+answer after a wait                     for the loads and stores that ``test=ordering`` marks, each waiting for
+                                        one store, a full store queue or one open miss, the answer exactly 5
+                                        cycles after the credit or last refill beat that ends the wait (4 cycles
+                                        after acceptance when the credit came in the cycle after it)
 store-through writes                    in program order, the oldest queued store each time, matching address, byte
                                         enables and enabled bytes, never more than 4 without a credit, never on a
                                         line between its miss request and the last beat of its refill
@@ -96,7 +100,9 @@ maintenance handshake                   ``mnt_ack`` rises only for a raised requ
                                         falls, and ``mnt_rdata`` stays steady while it is high
 registers                               ``CONFIG``, ``MODE`` and unlisted addresses exact, the fault log exact
                                         whenever no fault overlaps the read, counters within the range of events
-                                        between the rise of ``mnt_req`` and the rise of ``mnt_ack``
+                                        between the rise of ``mnt_req`` and the last ``clk`` edge more than 20 ns
+                                        before the rise of ``mnt_ack`` (misses and invalidations still open at
+                                        that edge may already be counted)
 victim choice                           no line evicted while a way is free, exactly one per refill into a full
                                         set, never one of the three lines used last, and in the sweep of every
                                         set exactly the lines in the ways that the pseudo-LRU tree predicts
@@ -139,11 +145,13 @@ run                                     cycles  what it covers
                                                 and 2 between beats, two misses on one set, four open misses on
                                                 one set with a fifth waiting, exact victims in every set over
                                                 six rounds of two refills
-``test=ordering``                        5,100  credits used up with loads and stores interleaved on one line,
+``test=ordering``                        5,700  credits used up with loads and stores interleaved on one line,
                                                 random sequences on one line, store queue full, a full queue
                                                 that must not hold unrelated hits or misses, credits back to
                                                 back, a load after an acknowledge while an old miss is open,
-                                                not-installed refills under a hit in every cycle
+                                                not-installed refills under a hit in every cycle, and 24
+                                                replayed loads and stores timed from the end of their wait,
+                                                which comes 2 to 18 cycles after acceptance
 ``test=invalidate``                      6,000  invalidations that hit, miss, match a sent or unsent miss, come
                                                 between refill beats, meet loads and stores at offsets -4 to +4,
                                                 meet a store waiting for credit, come back to back, random
@@ -152,8 +160,9 @@ run                                     cycles  what it covers
                                                 insert, a conflict with every entry, duplicates, replacement
                                                 wrapping the pointer, removes, shared and non-shared GSIDs in
                                                 every entry, remapping
-``test=maint``                          86,400  every register, unlisted and read-only addresses, counting of
-                                                known events, counters disabled, carries from 0xFFFFFFFE and
+``test=maint``                          87,000  every register, unlisted and read-only addresses, counting of
+                                                known events, ``LOADS`` read six times during a stream of one
+                                                hit per cycle, counters disabled, carries from 0xFFFFFFFE and
                                                 wrap, fault log fields and clear, the fault count read after
                                                 every 16,384 faulting loads up to its saturation and past it,
                                                 30 accesses during traffic
@@ -173,7 +182,7 @@ run                                     cycles  what it covers
 ``test=workload``                        9,600  sustained workload (see Throughput)
 ======================================  ======  ===============================================================
 
-All twelve take about 4.5 seconds of simulation in Verilator on the RTL.
+All twelve take about 5 seconds of simulation in Verilator on the RTL.
 
 Throughput
 ==========
@@ -234,8 +243,11 @@ Limits
 
 * A tag word with bad parity cannot be made from the ports once the sweep has run, so ``PARITY_ERRORS`` is only
   written, read and checked to stay still.
-* The exact ``REPLAYS`` count and the moment a maintenance access is performed inside its window are not
-  specified, and are checked only within the rules above.
+* The exact ``REPLAYS`` count and the moment within its window at which a maintenance access is performed are
+  not specified, and are checked only within the rules above.
+* The answer cycle of a replayed request is checked only where it waits for a single store or miss with no other
+  traffic, as the interface description gives it. Replays behind several stores or behind a tag write are checked
+  for their data and order only.
 * A ``FAULT_STATUS`` read during traffic is checked only when no fault is answered between the rise of
   ``mnt_req`` and the rise of ``mnt_ack``.
 * Scan shift is not simulated here (the scan shift simulation covers it).
@@ -243,12 +255,14 @@ Limits
 Mutants, netlists and the four-state run
 ========================================
 
-The sign-off draws mutants of the RTL and reruns the testbench on each. On the current RTL the runs catch 28 of
-30 mutants over all modules and 20 of 20 in control logic (whole sign-off run ``signoff_02``, third run), which meets both bars, and reach 100% of the RTL's
-lines and branches. The first draw caught 21 of 30. Most survivors were in the pseudo-LRU, where each mutant
-changes the tree of a single set, so the victim check was made to run in every set, and the checks of a full store
-queue, of counter carries and of the shared flag of every segment entry were added. That left six survivors, and
-four of them now fail a run:
+The sign-off draws mutants of the RTL and reruns the testbench on each. On the current RTL and testbench the runs
+catch 30 of 30 mutants over all modules and 20 of 20 in control logic, and reach 100% of the RTL's lines and
+branches (594 lines, 219 branches). Of the draw over all modules, one more mutant is proved equivalent and one (the
+read term of the tag SRAMs' chip enable stuck at 1) is set aside by the sign-off's rule for SRAM pins, and both are
+replaced. The first draw caught 21 of 30. Most survivors were in the pseudo-LRU, where each mutant changes the tree
+of a single set, so the victim check was made to run in every set, and the checks of a full store queue, of counter
+carries and of the shared flag of every segment entry were added. That left six survivors, and all six now fail a
+run:
 
 =====================================  ==============================================  =============================
 mutant                                 what it changes at the ports                    caught by
@@ -262,6 +276,13 @@ and write enable follow the pins       payload that the master drives after it  
 while a request crosses                lowered ``mnt_req``
 96, ``mnt_rdata`` loaded in every      ``mnt_rdata`` takes the next read's value       every run, ``mnt_rdata``
 ``clk_mnt`` cycle                      while ``mnt_ack`` is still low                  kept between reads
+15, ``replay_wait`` inverted in        a request that waits for a store or a miss is   ``test=ordering``, answers
+``replay_blocked``                     dispatched again every 3 cycles until the       after a wait
+                                       entry has gone, and is answered 3, 4 or 6
+                                       cycles after the end of its wait, not 5
+17, the read data register loaded in   a read returns the register as it stood in the  ``test=maint``, ``LOADS``
+every ``clk`` cycle but that of the    last ``clk`` cycle before ``mnt_ack`` rises     read during a stream of
+access                                                                                 hits, and both random runs
 =====================================  ==============================================  =============================
 
 Mutant 25 shows only when sets 59 and 123 hold different trees, and the three uses between the refills overwrite
@@ -278,23 +299,26 @@ clears it. The test therefore holds the request back with a core reset and asser
 the tag sweep, 4 cycles apart, so that the sweep ends inside that cycle in at least one of them. ``MODE`` must
 still read 1 afterwards.
 
-The other two change only what the interface description leaves free, so no test can catch them. The last
-column names the section of the interface description:
+Mutants 15 and 17 used to change only what the interface description left free, namely when a replayed request
+is answered and at which moment of the handshake a read is taken. The interface description now gives both as the
+frozen RTL has them (sections Latency and Handshake), and the testbench checks them.
 
-=====================================  ==============================================  =============================
-mutant                                 what it changes at the ports                    clause that leaves it free
-=====================================  ==============================================  =============================
-15, ``replay_wait`` inverted in        a load or store that waits for a store or a     Maintenance registers:
-``replay_blocked``                     miss is dispatched again at once and replays    ``REPLAYS`` counts replay
-                                       until the entry has gone, so ``REPLAYS``        events, with no number per
-                                       counts more and the requests behind it are      wait. Latency: no latency is
-                                       answered at other times                         given for a replayed request
-17, the read data register loaded in   a read returns the register as it stood a few   Handshake: the access
-every cycle but that of the access     cycles later, still before ``mnt_ack`` rises    happens in one ``clk`` cycle
-                                                                                       between the rise of
-                                                                                       ``mnt_req`` and the rise of
-                                                                                       ``mnt_ack``
-=====================================  ==============================================  =============================
+In the RTL a replayed request that waits for a store or a miss is not dispatched again until that entry has gone,
+which it sees in the second cycle after the credit or the last beat, so its answer comes exactly 5 cycles after
+that pin event. Mutant 15 lets the request go round the pipeline every 3 cycles while it waits, so where the end of
+the wait falls in that round decides the answer. The new part of ``test=ordering`` moves the credit or last beat
+over 2 to 18 cycles after acceptance, which meets every phase of the round. With the mutant the run fails 12 times,
+for example with ``load id 3 ea 0000000010000c18 answered 3 cycles after its wait ended in cycle 4259 (accepted in
+4252), expected 5``. A load that waits for an open miss and is dispatched between two beats of the refill meets the
+tag write of the last beat and is answered 6 cycles after it.
+
+In the RTL a read is taken when the access is performed, and the acknowledge then passes a two-flop synchronizer
+and the ``mnt_ack`` register, so the value read is more than 20 ns older than the rise of ``mnt_ack``. The
+testbench keeps its register view for the last 64 ``clk`` edges of a request and bounds every counter read by the
+view at the last edge more than 20 ns before ``mnt_ack`` rises. Mutant 17 loads the read holding register in every
+``clk`` cycle but that of the access, so the read returns the counter as it stood about 16 cycles later. During a
+stream of one hit per cycle each of the six reads of ``LOADS`` in ``test=maint`` is 15 above the bound, for example
+``counter 08 reads 56, expected 17 to 41``, and the random runs fail on reads during their traffic.
 
 Mutant 96 keeps ``mnt_rdata`` through every write, because the holding register on ``clk`` changes only when a
 read is performed, but it shows a read's value a few cycles before ``mnt_ack`` rises. The handshake rule of the
@@ -303,8 +327,11 @@ maintenance monitor now compares ``mnt_rdata`` in every ``clk_mnt`` cycle, outsi
 value taken at the last read's acknowledge. On a copy of the RTL with the mutant, ``test=basic`` fails with
 ``mnt_rdata changed from 04080828 to 00000001 between read acknowledges``.
 
-All twelve runs also pass on the synthesized and on the final netlist, each from three random starts and from all
-ones (96 runs), in the same sign-off run with the current testbench.
+The figures above come from a sign-off run of the design, bench, coverage and mutant checks on the current
+testbench, in which the twelve runs took 5.2 s of RTL simulation. That run did not include the netlists. With the
+testbench as it stood before the checks for mutants 15 and 17 were added, all twelve runs also passed on the
+synthesized and on the final netlist, each from three random starts and from all ones (96 runs), in the third whole
+sign-off run. They have not been run on the netlists with the current testbench.
 
 The testbench also runs in the four-state simulator named in ``tools/``, with the same file list. There every one of
 the twelve runs of the current testbench prints ``BENCH PASS``, and no control output is unknown once reset has

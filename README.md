@@ -44,12 +44,12 @@ outline and the pin order (`flow/pin_order.txt`), which the final RTL will share
 
 Closed: the specification, interface description and review table; Murphi models of the L2 link and the pipeline;
 the RTL at full size (SEG_ENTRIES = 40); the reference model and a testbench of twelve runs (coverage 100% of lines
-and branches, mutants 28 of 30 and 20 of 20); constraints by mode; the flow to a routed GDS; CI.
+and branches, mutants 30 of 30 and 20 of 20); constraints by mode; the flow to a routed GDS; CI.
 
 Open: the locked cell figure (94,000) is twice the requirements' 47,000 and stands as an own row in
 `signoff/pending`. The base synthesizes to 35,573 cells, below the requirements' estimate, because nothing is added
-to reach a size. Two mutants survive, both changing only what the interface leaves free (listed in the
-verification plan). Global routing leaves 22 edges one track
+to reach a size. The testbench's checks of replay timing and of the maintenance read window, which catch the last
+two mutants, have run on the RTL only, not yet on the netlists. Global routing leaves 22 edges one track
 over its reserve, which the detailed router closes. The IR drop is an estimate until the tile's landing points are
 known. A second access to a line whose miss is open waits for it (design review R16). The final RTL drop is not built
 yet.
