@@ -153,6 +153,7 @@ module fantail_l1d_tb;
     logic [127:0] wdata;
     logic [15:0] be;
     bit prompt;
+    bit after_wait;
   } command_t;
 
   typedef struct {
@@ -170,6 +171,7 @@ module fantail_l1d_tb;
     longint hi [COUNTERS];
     longint fault_events;
     longint loads_waiting;
+    longint invalidations_waiting;
   } register_view_t;
 
   l1d_model model;
@@ -279,6 +281,7 @@ module fantail_l1d_tb;
   longint acks_total;
   longint max_prompt_latency;
   longint prompt_checked;
+  longint waits_checked;
 
   // Workload window
   bit window_active;
@@ -324,6 +327,13 @@ module fantail_l1d_tb;
   bit rdata_kept_valid;
   register_view_t mnt_snap0;
   register_view_t mnt_snap1;
+  register_view_t mnt_snap_taken;
+  realtime ack_rise_time;
+
+  // Register view at each of the last clk edges of a request
+  localparam int VIEW_HISTORY = 64;
+  register_view_t view_history [VIEW_HISTORY];
+  realtime view_time [VIEW_HISTORY];
 
   // Reporting
 
@@ -335,6 +345,7 @@ module fantail_l1d_tb;
              beats_total, writes_total, invalidations_total, acks_total);
     if (prompt_checked > 0)
       $display("prompt responses checked: %0d, longest %0d cycles", prompt_checked, max_prompt_latency);
+    if (waits_checked > 0) $display("answers after a wait checked: %0d", waits_checked);
     $display("FIGURE cycles %0d", cycle);
     if (error_count == 0) $display("BENCH PASS");
     else $display("BENCH FAIL (%0d errors)", error_count);
@@ -454,12 +465,27 @@ module fantail_l1d_tb;
     end
     view.fault_events = fault_events;
     view.loads_waiting = loads_outstanding();
+    view.invalidations_waiting = inv_unacked.size();
+    return view;
+  endfunction
+
+  // The view at the last clk edge before a moment, or the present one where the history does not reach back
+  function automatic register_view_t view_before(realtime moment);
+    register_view_t view;
+    realtime latest;
+    view = take_view();
+    latest = 0.0;
+    for (int i = 0; i < VIEW_HISTORY; i++)
+      if (view_time[i] < moment && view_time[i] > latest) begin
+        latest = view_time[i];
+        view = view_history[i];
+      end
     return view;
   endfunction
 
   // Check a read against what the bench knows of the register
   function automatic void check_register_read(logic [7:0] addr, logic [31:0] value, register_view_t start_view,
-                                              register_view_t end_view);
+                                              register_view_t end_view, register_view_t taken_view);
     logic [31:0] expected;
     case (addr)
       REG_CONFIG: begin
@@ -493,11 +519,19 @@ module fantail_l1d_tb;
       REG_LOADS, REG_LOAD_MISSES, REG_STORES, REG_STORE_HITS, REG_REPLAYS, REG_INVALIDATIONS, REG_PARITY_ERRORS: begin
         int counter;
         longint span;
+        longint taken_span;
         logic [31:0] offset;
         counter = int'(addr) - 8;
         if (!count_unknown[counter] && !count_unbounded[counter]) begin
           span = end_view.hi[counter] - start_view.lo[counter];
           if (counter == CNT_LOAD_MISSES) span += (end_view.loads_waiting > 4) ? 4 : end_view.loads_waiting;
+
+          // The read is taken more than 20 ns before mnt_ack rises. A miss or an invalidation may be counted
+          // before the bench sees its miss request or acknowledge.
+          taken_span = taken_view.hi[counter] - start_view.lo[counter];
+          if (counter == CNT_LOAD_MISSES) taken_span += (taken_view.loads_waiting > 4) ? 4 : taken_view.loads_waiting;
+          if (counter == CNT_INVALIDATIONS) taken_span += taken_view.invalidations_waiting;
+          if (taken_span < span) span = taken_span;
           offset = value - 32'(start_view.lo[counter]);
           if (longint'(offset) > span)
             fail($sformatf("counter %h reads %0d, expected %0d to %0d", addr, value, 32'(start_view.lo[counter]),
@@ -701,12 +735,21 @@ module fantail_l1d_tb;
       if (model.uncredited.size() > 0 && model.uncredited[0].order != credit_order)
         fail($sformatf("bench L2: credit for store %0d while store %0d is the oldest written", credit_order,
                        model.uncredited[0].order));
-      problem = model.credit_returned();
+      problem = model.credit_returned(cycle);
       if (problem != "") fail({"bench L2: ", problem});
     end
     if (l2_fill_valid && !l2_reset && !noise_driven) begin
       beats_total++;
       if (window_active) window_beats++;
+      foreach (outstanding[i]) begin
+        request_record r;
+        r = outstanding[i];
+        if (r != null && r.after_wait && r.wait_miss == int'(l2_fill_id)) begin
+          if (driven_beat == 0 && cycle < r.accept_cycle + 2)
+            fail($sformatf("test: the refill that %s waits for began too early", r.describe()));
+          if (driven_beat == 3) r.wait_end = cycle;
+        end
+      end
       if (driven_beat == 3) begin
         miss_open[l2_fill_id] = 0;
         refill_log.push_back(miss_line[l2_fill_id]);
@@ -729,6 +772,16 @@ module fantail_l1d_tb;
         foreach (outstanding[i])
           if (outstanding[i] != null && outstanding[i].op inside {OP_INSERT, OP_REMOVE} && outstanding[i].order < r.order)
             fail($sformatf("%s answered before the older %s", r.describe(), outstanding[i].describe()));
+        if (r.after_wait) begin
+          waits_checked++;
+          if (r.cause_end() == 0)
+            fail($sformatf("%s answered in cycle %0d, before the store or miss it waits for has gone", r.describe(),
+                           cycle));
+          else if (cycle != r.answer_after_wait())
+            fail($sformatf("%s answered %0d cycles after its wait ended in cycle %0d (accepted in %0d), expected %0d",
+                           r.describe(), cycle - r.cause_end(), r.cause_end(), r.accept_cycle,
+                           r.answer_after_wait() - r.cause_end()));
+        end
         if (r.expect_hit) begin
           prompt_checked++;
           if (latency > max_prompt_latency) max_prompt_latency = latency;
@@ -767,6 +820,14 @@ module fantail_l1d_tb;
         request_record r;
         r = model.accept(lsu_req_op, lsu_req_id, lsu_req_addr, lsu_req_wdata, lsu_req_be, cycle);
         r.expect_hit = presented.prompt;
+        if (presented.after_wait) begin
+          r.after_wait = 1;
+          if (r.op == OP_LOAD)
+            for (int i = 0; i < 4; i++) if (miss_open[i] && miss_line[i] == r.line()) r.wait_miss = i;
+          if (r.op == OP_LOAD ? (r.stores_in_way == 1) == (r.wait_miss >= 0) : r.stores_in_way != 8)
+            fail($sformatf("test: %s has no single store or miss to wait for (%0d stores ahead)", r.describe(),
+                           r.stores_in_way));
+        end
         outstanding[lsu_req_id] = r;
         accepted_total++;
         if (waiting_first_accept) begin
@@ -806,6 +867,10 @@ module fantail_l1d_tb;
         outstanding[i] = null;
       end
     if (window_active) window_cycles++;
+    if (mnt_state == M_REQ) begin
+      view_history[cycle % VIEW_HISTORY] = take_view();
+      view_time[cycle % VIEW_HISTORY] = $realtime;
+    end
 
     // random traffic of other agents
     if (!l2_reset && external_write_permille > 0 && random_lines.size() > 0 &&
@@ -908,6 +973,7 @@ module fantail_l1d_tb;
       lsu_req_wdata <= random_data();
       lsu_req_be <= 16'($urandom());
       presented.prompt = 0;
+      presented.after_wait = 0;
       return;
     end
     if (lsu_req_valid && !accepted_now && !presenting_noise) return;
@@ -946,6 +1012,7 @@ module fantail_l1d_tb;
     int roll;
     logic [35:0] segment;
     next.prompt = 0;
+    next.after_wait = 0;
     next.wdata = '0;
     next.be = '0;
     if (int'($urandom_range(99)) < 8) return 0;
@@ -971,7 +1038,8 @@ module fantail_l1d_tb;
         default: begin next.op = OP_REMOVE; next.addr = {SEG_B, 28'h0}; end
       endcase
       if (next.op == OP_REMOVE && next.addr[63:28] == SEG_B) command_queue.push_back('{op: OP_INSERT,
-          addr: {SEG_B, 28'h0}, wdata: {81'd0, 1'b0, ($urandom_range(1) ? GSID_B : GSID_E)}, be: 16'h0, prompt: 0});
+          addr: {SEG_B, 28'h0}, wdata: {81'd0, 1'b0, ($urandom_range(1) ? GSID_B : GSID_E)}, be: 16'h0, prompt: 0,
+          after_wait: 0});
       return 1;
     end
     if (roll < 560) begin
@@ -988,6 +1056,7 @@ module fantail_l1d_tb;
   function automatic bit workload_command(output command_t next);
     int roll;
     next.prompt = 0;
+    next.after_wait = 0;
     next.wdata = '0;
     next.be = '0;
     roll = $urandom_range(999);
@@ -1022,6 +1091,8 @@ module fantail_l1d_tb;
   endfunction
 
   // Maintenance master and its checks, on clk_mnt
+
+  always @(posedge mnt_ack) ack_rise_time = $realtime;
 
   always @(posedge clk_mnt) begin
     bit rise;
@@ -1088,13 +1159,14 @@ module fantail_l1d_tb;
         M_REQ: begin
           if (rise) begin
             mnt_snap1 = take_view();
+            mnt_snap_taken = view_before(ack_rise_time - 20.0);
             mnt_result = mnt_rdata;
             mnt_rdata_seen = mnt_rdata;
             mnt_acked = 1;
             if (!mnt_we && $isunknown(mnt_rdata)) fail("mnt_rdata is unknown when mnt_ack rises");
             if (!mnt_overlap) begin
               if (mnt_we) apply_register_write(mnt_addr, mnt_wdata, mnt_snap0);
-              else if (mnt_cmd_check) check_register_read(mnt_addr, mnt_rdata, mnt_snap0, mnt_snap1);
+              else if (mnt_cmd_check) check_register_read(mnt_addr, mnt_rdata, mnt_snap0, mnt_snap1, mnt_snap_taken);
             end else if (mnt_we && mnt_addr >= REG_LOADS && mnt_addr <= REG_PARITY_ERRORS) begin
               count_unknown[int'(mnt_addr) - 8] = 1;
             end else if (mnt_we && mnt_addr == REG_MODE) begin
@@ -1164,8 +1236,8 @@ module fantail_l1d_tb;
   endtask
 
   task automatic offer(logic [1:0] op, logic [63:0] addr, logic [127:0] wdata = '0, logic [15:0] be = '0,
-                       bit prompt = 0);
-    command_queue.push_back('{op: op, addr: addr, wdata: wdata, be: be, prompt: prompt});
+                       bit prompt = 0, bit after_wait = 0);
+    command_queue.push_back('{op: op, addr: addr, wdata: wdata, be: be, prompt: prompt, after_wait: after_wait});
   endtask
 
   task automatic load(logic [63:0] addr, bit prompt = 0);
@@ -1174,6 +1246,19 @@ module fantail_l1d_tb;
 
   task automatic store(logic [63:0] addr, logic [127:0] data, logic [15:0] be, bit prompt = 0);
     offer(OP_STORE, addr, data, be, prompt);
+  endtask
+
+  // A load or store that must wait for one store or one miss, answered 5 cycles after that wait ends
+  task automatic waiting_load(logic [63:0] addr);
+    offer(OP_LOAD, addr, '0, '0, 0, 1);
+  endtask
+
+  task automatic waiting_store(logic [63:0] addr, logic [127:0] data, logic [15:0] be);
+    offer(OP_STORE, addr, data, be, 0, 1);
+  endtask
+
+  task automatic wait_offers_taken();
+    while (command_queue.size() > 0 || lsu_req_valid) @(negedge clk);
   endtask
 
   task automatic insert_segment(logic [35:0] segment, logic [45:0] gsid, bit shared);
@@ -2008,6 +2093,48 @@ module fantail_l1d_tb;
         settle();
         if (misses_on_line(line, from) != 2) fail($sformatf("a refill that should not install did (kind %0d)", kind));
       end
+
+    // replayed requests answered 5 cycles after the credit or last beat that ends their wait, which comes at
+    // a different distance from the acceptance each time
+    load(make_ea(SEG_A, 48, 0));
+    settle();
+    credit_delay_min = 0;
+    credit_delay_max = 0;
+    for (int delay = 0; delay < 12; delay++) begin
+      credit_hold = 1;
+      store(make_ea(SEG_A, 48, 0, delay % 4), random_data(), (delay % 2) ? 16'hFF00 : 16'h00FF);
+      waiting_load(make_ea(SEG_A, 48, 0, delay % 4, delay % 2));
+      wait_offers_taken();
+      cycles(delay);
+      credit_hold = 0;
+      settle();
+    end
+    for (int delay = 0; delay < 6; delay++) begin
+      credit_hold = 1;
+      for (int i = 0; i < 8; i++) store(make_ea(SEG_A, 49, 0, i % 4), random_data(), 16'hFFFF);
+      waiting_store(make_ea(SEG_A, 49, 1, delay % 4), random_data(), 16'hFFFF);
+      wait_offers_taken();
+      cycles(delay);
+      credit_hold = 0;
+      settle();
+    end
+    credit_delay_min = 1;
+    credit_delay_max = 4;
+    for (int delay = 0; delay < 6; delay++) begin
+      line = make_line(GSID_A, 50 + delay, 0);
+      refill_hold = 1;
+      fixed_gap = delay % 3;
+      from = miss_log.size();
+      load(make_ea(SEG_A, 50 + delay, 0, 0, 0));
+      wait_miss(line, from);
+      waiting_load(make_ea(SEG_A, 50 + delay, 0, 2, 1));
+      wait_offers_taken();
+      cycles(2 + delay);
+      refill_hold = 0;
+      settle();
+      fixed_gap = -1;
+    end
+    if (waits_checked != 24) fail($sformatf("%0d answers after a wait were timed, expected 24", waits_checked));
   endtask
 
   task automatic test_invalidate();
@@ -2334,6 +2461,13 @@ module fantail_l1d_tb;
     mnt_read(REG_PARITY_ERRORS, value);
     if (value !== 32'd0) fail($sformatf("PARITY_ERRORS is %0d", value));
     check_all_registers();
+
+    // reads of LOADS while a load hits in every cycle, so that the counter moves during the whole handshake
+    for (int i = 0; i < 512; i++) load(make_ea(SEG_A, 100, 0, (i / 2) % 4, i % 2));
+    cycles(8);
+    for (int i = 0; i < 6; i++) mnt_read(REG_LOADS, value);
+    if (command_queue.size() == 0) fail("test: the stream of hits ended before the last read of LOADS");
+    settle();
 
     // nothing counts with MODE bit 0 clear
     mnt_read(REG_STORE_HITS, hits_before);
@@ -2788,7 +2922,7 @@ module fantail_l1d_tb;
       miss_due[i] = 0;
     end
     for (int i = 0; i < 16; i++) outstanding[i] = null;
-    presented = '{op: OP_LOAD, addr: '0, wdata: '0, be: '0, prompt: 0};
+    presented = '{op: OP_LOAD, addr: '0, wdata: '0, be: '0, prompt: 0, after_wait: 0};
     presenting_noise = 0;
     noise_driven = 0;
     waiting_first_accept = 0;
@@ -2812,6 +2946,7 @@ module fantail_l1d_tb;
     acks_total = 0;
     max_prompt_latency = 0;
     prompt_checked = 0;
+    waits_checked = 0;
     window_active = 0;
     window_cycles = 0;
     window_accepted = 0;
@@ -2850,6 +2985,8 @@ module fantail_l1d_tb;
     mnt_rdata_seen = '0;
     rdata_kept = '0;
     rdata_kept_valid = 0;
+    ack_rise_time = 0.0;
+    foreach (view_time[i]) view_time[i] = 0.0;
 
     // pins at rest, both domains in reset
     rst_n = 1'b0;
