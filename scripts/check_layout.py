@@ -420,7 +420,7 @@ def check_scan(report, design, masters):
         return port
 
     # Scan inputs and scan output ports reached from a net, through the buffers and inverters that repair
-    # puts on long chain links
+    # puts on long chain links. Repair also uses the kit's clock inverters and buffers as plain drivers.
     def reached(net, seen=None):
         seen = seen if seen is not None else set()
         flops_reached, ports = [], []
@@ -435,7 +435,7 @@ def check_scan(report, design, masters):
             master = components[instance]["master"]
             if pin == "SI":
                 flops_reached.append(instance)
-            elif pin == "A" and re.match(r"^(BUF|INV|HB)", master):
+            elif pin == "A" and re.match(r"^(BUF|INV|HB|CKINV|CKBUF)", master):
                 more_flops, more_ports = reached(net_of.get((instance, "Y")), seen)
                 flops_reached += more_flops
                 ports += more_ports
