@@ -76,7 +76,7 @@
   "flow": {
     "config": "build/final/tree/flow/config.mk",
     "sdc": [
-      "build/final/tree/constraints/fantail_l1d_func.sdc"
+      "constraints/fantail_l1d_func.sdc"
     ]
   },
   "goal": {
