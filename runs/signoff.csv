@@ -2,16 +2,16 @@ name,figure,value
 fantail_l1d,bench_access_rate_pct,99.98
 fantail_l1d,bench_cycles,9583
 fantail_l1d,bench_load_gbps,3.199
-fantail_l1d,cell_area_um2,7636.55
+fantail_l1d,cell_area_um2,7668.32
 fantail_l1d,core_area_um2,42614.2
 fantail_l1d,die_area_um2,43761.9
 fantail_l1d,excepted_endpoints,1280
 fantail_l1d,exceptions,14
-fantail_l1d,hold_slack_ns,0.013893
+fantail_l1d,hold_slack_ns,0.013795
 fantail_l1d,max_delays_ns,1.25
 fantail_l1d,period_ns,1.25
-fantail_l1d,power_mw,145.624
-fantail_l1d,setup_slack_ns,0.1742
+fantail_l1d,power_mw,145.633
+fantail_l1d,setup_slack_ns,0.175688
 fantail_l1d,synth_cells,35573
 fantail_l1d,timed_endpoints,49006
-fantail_l1d,wire_length_um,710281
+fantail_l1d,wire_length_um,707419
