@@ -332,7 +332,7 @@ Hand-off views
 ==============
 
 ``make handoff`` writes the views that the tile integrates into ``build/handoff/``: the GDS, an abstract LEF, a
-Liberty timing model for SS and one for FF, the netlist and the extracted SPEF (``flow/handoff.tcl``), and a
+Liberty timing model for SS, TT and FF, the pin order, the netlist and the extracted SPEF (``flow/handoff.tcl``), and a
 stand-alone SDC of each mode (``flow/handoff_sdc.tcl``, described in Clocks and constraints, section Hand-off
 constraints). ``make handoff_check`` reads each SDC back on the netlist and SPEF at both corners. Each model is
 written in a session that loads only its own corner, because with both loaded the fast model can take the slow
@@ -340,6 +340,22 @@ corner's delays. The models are written without the SDC's driving cells, which w
 every arc, and without source latency, which the tile's tree supplies. A check of the output delay of
 ``lsu_rsp_valid`` reads 534 ps in the SS model against 311 ps in the FF model. The models leave out path exceptions
 with ``-through`` or ``-to``, so they may be a little too tight, and they rest on the typical-only SRAM views.
+
+Final revision
+==============
+
+The final revision (store-to-load forwarding) is built from the same scripts in the same floorplan. ``eco/final.patch``
+holds its RTL, testbench and reference-model changes. ``make final_tree`` copies the sources to
+``build/final/tree/``, applies the patch there and syncs the copy by content, so that files the patch leaves alone
+keep their dates. The copy's ``build/`` points back at ``build/final/``, so ``make final-TARGET`` runs any target of
+the base on the final (``make final-synth``, ``make final-final``, ``make final-handoff`` and so on) and writes into
+``build/final/``. ``make final-layout_check`` and ``make final-final_check`` also hold the final's macros to the
+places and orientations of the base's DEF (``--reference``). The final's sign-off configuration,
+``signoff/fantail_l1d_final.toml``, includes the same locked limits and freezes the ports, pin shapes, pin order and
+outline against the base's routed DEF.
+
+The base's RTL, scripts and targets are unchanged by the final, so ``make`` still rebuilds the base's database.
+The final's figures are in its run records in ``runs/``.
 
 Open items
 ==========
