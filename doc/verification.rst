@@ -210,6 +210,223 @@ load_gbps           3.199
 
 In the run shown, 4,363 requests were accepted in 6,000 cycles with 272 refill beats and 1,364 store hits.
 
+Store-to-load forwarding (final revision)
+=========================================
+
+The final revision answers a load from the store queue when older stores that are not yet credited cover all
+eight of its bytes, taking each byte from the youngest of them. The same testbench checks both revisions. With
+``+forwarding=1`` (the default) the reference model forwards as the specification's section Final RTL drop
+describes, and ``+forwarding=0`` turns that off for the base RTL. The final uses the twelve runs of the base with
+the same plusargs, listed one per line in ``tests/cases/final_bench_runs.txt``. Forwarding adds directed cases to
+seven of them and a phase of heavy overlap to both random runs, and every check of the base stays.
+
+What the model predicts
+-----------------------
+
+When a load is accepted, the model looks at the youngest older store of each of its eight bytes. The load
+*overlaps* when at least one of these stores is not yet credited, and it is *covered* when all eight are not. A
+store with no byte enabled matches nothing. With forwarding on, a covered load that the test offered as covered
+must be answered exactly 4 cycles after acceptance and must not send a miss request, the same check as for the
+prompt hits of ``test=basic``. In the base mode such a load is not timed, because it replays.
+
+Forwarding changes when a load returns, never what it may return. The bench's L2 performs each store write in
+the cycle it arrives and returns the credit later, or holds it for as long as a case needs. Another agent's write
+is performed in the L2 before its invalidation is offered. The interface description orders our stores where the
+L2 performs them, so a store written before that other write is the older one, and a load accepted after the
+acknowledge must return the other agent's bytes.
+
+This is why the block marks, when it accepts an invalidation, every queue entry already written to the L2. The
+model keeps the same mark on its stores. A load that matches a marked store is not covered, even when other
+stores cover all its bytes, so it is neither timed nor counted as forwarded, and it waits for the marked
+store's credit like a partly covered load. A store still waiting to be sent at the invalidation is not marked
+and still forwards, because it reaches the L2 after the other write.
+
+Only a load's own lookup is compared. A load that missed is answered from its refill, so a younger store that
+enters the queue during the refill never changes the answer. The model needs no special rule for this, since a
+load never observes a store accepted after it.
+
+Checks
+------
+
+======================================  =============================================================================
+check                                   rule
+======================================  =============================================================================
+forwarded latency                       a load offered as covered and covered at acceptance is answered after 4
+                                        cycles with no miss request, and every load offered as covered is timed so,
+                                        but for those that a case leaves uncovered on purpose
+answered with credits held              with every credit held, all covered loads are answered within 400 cycles,
+                                        and in the random probes no covered load holds the LSU port for 40 cycles
+counters                                in the directed cases ``LOAD_MISSES`` moves by exactly the misses of the
+                                        loads that were not covered, and ``REPLAYS`` stays still unless a load was
+                                        partly covered or matched a marked store (in the base mode it must move)
+miss requests                           none for the line of a covered load, absent, the victim of a refill or
+                                        invalidated
+partly covered loads                    not answered while every store that they match waits 40 cycles for its
+                                        credit, and the same for a load that matches a marked store
+answer after a wait                     the covered loads of the timed part of ``test=ordering`` are not replayed
+                                        and are answered after 4 cycles. Partly covered loads, covered loads
+                                        whose store is marked, loads on a line with an open miss and stores
+                                        behind a full queue are answered exactly 5 cycles after the credit or
+                                        last beat that ends their wait, as in the base
+full queue                              a store that finds 8 entries in use at the start of its S3 cycle is
+                                        answered later than 4 cycles and ``REPLAYS`` moves, even when a credit
+                                        frees the head in that cycle. With the head freed a cycle earlier, the
+                                        store and the covered load behind it are answered after 4 cycles
+stimulus                                acceptance spacing of store and load, the cycle of the credit against the
+                                        load, the victim that the tree predicts for the refill cases, and no load
+                                        after ``rst_n`` overlapping a store from before it
+======================================  =============================================================================
+
+The directed cases run with ``l2_st_credit`` held (the L2 slice's ``credit_hold``), so that the covering stores
+stay in the queue for as long as the case needs. A load is timed only where the latency conditions of the
+interface description hold. A load accepted 3 cycles after a store that hits loses its first array cycle to the
+merge write and is therefore never timed, and a gap follows every store in the random probes for the same reason.
+
+The testbench reads three points of the specification in a particular way:
+
+* The specification counts the head entry whose credit returns in the load's S2 cycle as still queued. We take
+  that cycle to be the one in which the credit sits in the block's input register, so a credit sampled at the pins
+  by the edge that accepts the load has freed its entry before the compare, and one sampled by a later edge has
+  not. The credit race case is timed at every offset on a cached line, since a hit and a forwarded load both take
+  4 cycles. On an absent line the miss request is judged at every offset but that boundary (a credit sampled by
+  the accepting edge). In the base mode the cached line at the boundary hit in 4 cycles, so there the store had
+  left before the compare, as read here.
+* A covered load of a line with an open miss, or with all four miss entries open, is answered from the stores as
+  a hit would be, so it is timed at 4 cycles.
+* The mark follows the same convention as the credit. An invalidation sampled at the pins by the edge that
+  accepts the load, or by an earlier one, marks the written stores before the load's compare. One sampled by the
+  next edge may or may not, and a store written in the edge after the invalidation may or may not be marked. A
+  load that is still waiting when a mark is set may also meet it after a replay (the invalidation's own tag write
+  replays the loads of its set). The model treats all these loads as neither covered nor held: they are not
+  timed, and the number of miss requests on their line is not judged.
+* The store in S3 sees the queue as it stood at the start of its cycle. A credit sampled two edges after the
+  store's acceptance sits in the input register during the store's S3 cycle, so that is the credit that frees the
+  head "in that cycle".
+* A load that faults for its segment is timed as in the base, ahead of any forwarding.
+
+Runs
+----
+
+=======================================  =====================================================================
+run                                      forwarding cases added
+=======================================  =====================================================================
+``test=store_chunk``                     one store covering the doubleword on a cached and an absent line,
+                                         written to the L2 or still waiting behind four others, with three
+                                         byte masks; several stores covering it, the youngest on top of each
+                                         byte, starting with the example of the interface description;
+                                         partial overlap, which replays; the covering store's credit at the
+                                         pins from 2 cycles before to 3 cycles after the load's acceptance; a
+                                         store in S3 and in its merge write; covered loads of a line with an
+                                         open miss and with all four miss entries open; a full queue whose
+                                         head is credited from 1 cycle before to 3 cycles after a ninth store
+                                         to its chunk, with a load of the chunk one cycle behind (R22)
+``test=refill_race``                     covered loads of the victim, of another cached line and of an absent
+                                         line around each of the four beats of a refill into their set, so
+                                         that they meet the data writes and both tag writes; a load that
+                                         misses and a younger store covering it that enters the queue while
+                                         the refill is held before each beat, then a covered load (R21)
+``test=invalidate``                      a store performed in the L2 with its credit held, another agent's
+                                         write of the same bytes and its acknowledge, then loads of those
+                                         bytes, which wait for the credit and return the other agent's bytes
+                                         (R20); the same with the store still queued behind four others at
+                                         the invalidation, which forwards; loads at offsets -4 to +4 from an
+                                         invalidation of their line, with the stores already written
+``test=segments``                        a remove between the stores and their loads, a load through another
+                                         segment of the same GSID, a load of the removed segment (a fault), a
+                                         store still in the pipeline when the remove arrives, and a GSID mapped
+                                         again
+``test=reset_core``                      ``rst_n`` alone three times in heavy-overlap traffic, an insert taken
+                                         in the first cycle of ready, then a store and a load that it covers,
+                                         and loads that only stores from before the reset had covered
+``test=reset_mnt``                       ``rst_mnt_n`` alone during covered loads and a read in flight, a
+                                         covered load in the first ``clk`` cycle after it and a read in the
+                                         first ``clk_mnt`` cycle after it
+``test=random +seed=1``, ``+seed=2``     four rounds of heavy overlap (six chunks of three lines, one line
+                                         reached through two segments, stores with random byte enables,
+                                         loads behind them, credits held at times, other agents' writes),
+                                         each followed by six probes of timed covered loads, some one or two
+                                         cycles behind a store
+``test=ordering``                        in the timed part, the 12 covered loads of the base are forwarded,
+                                         and 12 partly covered loads and 6 covered loads whose store was
+                                         marked by an invalidation of another line are timed from their
+                                         credit, which is let go 0 to 11 cycles after the load is taken
+=======================================  =====================================================================
+
+``test=basic``, ``test=maint`` and ``test=workload`` are those of the base. With forwarding on, the store ahead of
+the waiting loads in ``test=basic`` (shared mappings) and ``test=maint`` (``REPLAYS``) enables only bytes 4 to 11,
+so the loads are partly covered and still wait. With all 16 bytes enabled the final answered them from the queue,
+so the line was never installed and the later timed hits missed, and ``REPLAYS`` did not move. With
+``+forwarding=0`` these stores enable all 16 bytes as in the base. The
+workload run still sends no load while a store to its doubleword is queued, so it measures the same traffic in
+both revisions and prints ``FIGURE access_rate_pct`` as before.
+
+Results
+-------
+
+The final RTL was run at commit 2332b9f of its branch with forwarding on, and the base RTL (commit 8f37af4) with
+``+forwarding=0`` and the plusargs of the base's ``design.json``. Both were run in Verilator, built with the
+sign-off's options, and in the four-state simulator, with the testbench that includes the base's checks of the
+answer after a wait and of the counter read window. The cycles and seconds below are those of Verilator. The two
+simulators draw different random streams, so their cycle counts differ by a few percent.
+
+=======================================  =======  =======  =======  =======  =======  =======
+run                                      final                      base, ``+forwarding=0``
+---------------------------------------  -------------------------  -------------------------
+\                                        cycles   seconds  result   cycles   seconds  result
+=======================================  =======  =======  =======  =======  =======  =======
+``test=basic``                            1,671   0.0      pass      1,671   0.0      pass
+``test=store_chunk``                     13,367   0.3      pass     14,143   0.2      pass
+``test=refill_race``                     47,383   1.6      pass     47,431   1.2      pass
+``test=ordering``                         5,871   0.2      pass      5,663   0.1      pass
+``test=invalidate``                       7,519   0.2      pass      7,535   0.1      pass
+``test=segments``                         3,927   0.1      pass      3,967   0.1      pass
+``test=maint``                           86,999   2.0      pass     86,999   1.0      pass
+``test=reset_core``                      16,679   0.3      pass     16,351   0.2      pass
+``test=reset_mnt``                       21,231   0.4      pass     21,247   0.2      pass
+``test=random +seed=1``                  32,135   0.9      pass     32,727   0.5      pass
+``test=random +seed=2 +alloc_off=1``     33,119   0.9      pass     39,447   0.6      pass
+``test=workload``                         9,583   0.4      pass      9,583   0.3      pass
+=======================================  =======  =======  =======  =======  =======  =======
+
+Every run also passes in the four-state simulator on both. The twelve runs take about 7 seconds together in
+Verilator, against 40 for the sign-off, and about 14 seconds in the four-state simulator. The workload prints
+``access_rate_pct`` 99.98 on both. On the final, ``test=ordering`` times 30 answers after a wait and 12 forwarded
+loads, and the base 24 answers after a wait. The random runs time 416 and 406 covered loads as forwarded, and the
+directed cases of ``test=store_chunk`` 95.
+
+In the base mode ``test=ordering`` and ``test=maint`` take exactly the cycles that the base's own testbench takes
+(5,663 and 86,999), since the forwarding cases are left out of both runs and the base's stimulus is kept.
+
+Mutants 15 and 17 of the base's mutant check were applied by hand to copies of the base RTL and run with
+``+forwarding=0``. Mutant 15 fails ``test=ordering`` 12 times, for example with ``load id 3 ea 0000000010000c18
+answered 3 cycles after its wait ended in cycle 4259 (accepted in 4252), expected 5``. Mutant 17 fails
+``test=maint`` 9 times (``counter 08 reads 56, expected 17 to 41``) and the two random runs 7 and 2 times. Every
+other run passes on both, as on the base's testbench. The mutants were not run on the final RTL.
+
+The testbench of the previous revision failed on the final RTL in three runs. In ``test=invalidate`` (24 errors)
+the loads after an acknowledge waited for the credit of a store written before the other agent's write, and the
+testbench still expected them forwarded. That is the rule of review case R20, and the checks now expect the wait.
+In ``test=basic`` and ``test=maint`` the waiting loads of the base were covered, so the final answered them from the
+queue as it should (see Runs above).
+
+The base with forwarding on still fails ten of the twelve runs on the timing, counters and miss requests of covered
+loads (in ``test=ordering`` its 12 covered loads are answered after 10 cycles, not 4), and no load returns a wrong
+value. The new checks were each seen to fail on a copy of the testbench made
+wrong on purpose:
+
+=====================================================  ==========================================================
+copy                                                   what failed
+=====================================================  ==========================================================
+R20 case with the credit let go before the 40 cycles   ``store performed before the other write: load id 4 ...
+                                                       answered while the marked store waited for its credit``
+R21 refill carrying the younger store's bytes          the fill answer's bytes, ``byte 0 is d5, allowed 40``
+R22 offset counted one cycle late                      ``store ... was not replayed with 8 entries in use at the
+                                                       start of its S3 cycle``, ``REPLAYS did not move``
+=====================================================  ==========================================================
+
+Review case R24 (a partly covered load whose stores have all left by its S3 cycle) has no directed case. Such a
+load can occur in the credit and invalidation cases, and its data are checked there like those of any load.
+
 Review cases and protocol-model counterexamples
 ===============================================
 
@@ -227,6 +444,10 @@ R12, load after an acknowledge joins an open miss          ``test=ordering``, se
 R13, credits without ID                                    ``test=ordering``, where the L2 slice checks that each
                                                            credit completes its oldest written store
 R14, request held through a ``clk_mnt`` reset              ``test=reset_mnt``, last phase
+R20, a load after an acknowledge matching a store          ``test=invalidate``, store performed before the other
+performed before the other agent's write                   write, with the credit held
+R21, a younger store entering the queue during a refill    ``test=refill_race``, store held before each beat
+R22, a credit freeing the head in the S3 store's cycle     ``test=store_chunk``, full queue
 murphi_miss_waits_older_store                              ``test=ordering``, older store to another chunk
 murphi_younger_store_marks_waiting_miss                    ``test=ordering``, younger store on an unsent miss
 murphi_miss_store_no_deadlock                              ``test=ordering``, same part
@@ -347,4 +568,5 @@ Build from the project's root with Verilator::
      --Mdir build/tb/obj -o tb_sim
    build/tb/obj/tb_sim +test=ordering +period_ns=1.25
 
-A failing check prints a line with ``ERROR``, the simulation time and the cycle. After 25 errors the run stops.
+Add ``+forwarding=0`` to run the base mode. A failing check prints a line with ``ERROR``, the simulation time
+and the cycle. After 25 errors the run stops, or after the number that ``+max_errors=N`` gives.
