@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# Checks of every landing: the bench and its mutants, then the flow through global placement
+# Checks of every landing for the base and the final revision: the bench and its mutants, then the flow
+# through global placement
 set -u
 cd "$(dirname "$0")/.."
 
@@ -33,6 +34,16 @@ step placement make place_global
 step layout_check make layout_check
 step equivalence make equivalence
 step early make early
+
+# the final revision: the same checks on the patched copy, its macros held to the base's places
+step final_tree make final_tree
+step final_function signoff run signoff/fantail_l1d_final.toml --only lock,design,bench,mutants,coverage \
+  --out build/signoff/ci_final_function -j 8
+step final_four_state make final-fourstate
+step final_placement make final-place_global
+step final_layout_check make final-layout_check
+step final_equivalence make final-equivalence
+step final_early make final-early
 
 if [ ${#failures[@]} -gt 0 ]; then
   echo "failed: ${failures[*]}"

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Full build to GDS, the whole sign-off run and the own checks of the routed design
+# Both revisions built to GDS, each with the whole sign-off run and the own checks of its routed design
 set -u
 cd "$(dirname "$0")/.."
 
@@ -22,24 +22,35 @@ step() {
   fi
 }
 
-# Layout
-# Without a final layout there is nothing to judge, so a failed build ends the run here.
+record=()
+if [ "${SIGNOFF_RECORD:-0}" = 1 ]; then
+  record=(--record)
+fi
+
+# Base
+# Without a routed base there is nothing to judge, and the final's frozen check starts from it, so a failed
+# build ends the run here.
 step layout make final
 if [ "$failed" -ne 0 ]; then
   echo "0 passed, 1 failed"
   exit 1
-fi
-
-# Sign-off, then the targets it doesn't measure
-record=()
-if [ "${SIGNOFF_RECORD:-0}" = 1 ]; then
-  record=(--record)
 fi
 step signoff signoff run signoff/fantail_l1d.toml -j "${SIGNOFF_THREADS:-8}" "${record[@]}"
 step layout_targets make final_check
 step clock_report make clock_report
 step scan_shift make scan_shift
 step four_state make fourstate
+
+# Final revision, from the patched copy, in the base's floorplan
+failed_before=$failed
+step final_layout make final-final
+if [ "$failed" -eq "$failed_before" ]; then
+  step final_signoff signoff run signoff/fantail_l1d_final.toml -j "${SIGNOFF_THREADS:-8}" "${record[@]}"
+  step final_layout_targets make final-final_check
+  step final_clock_report make final-clock_report
+  step final_scan_shift make final-scan_shift
+  step final_four_state make final-fourstate
+fi
 
 if [ ${#failures[@]} -gt 0 ]; then
   echo "failed: ${failures[*]}"
