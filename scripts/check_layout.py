@@ -19,6 +19,7 @@ LEFS = [
 
 # Targets
 UTILIZATION_RANGE = (40.0, 50.0)
+UTILIZATION_TOLERANCE = 1.0
 SLVT_SHARE_MAX = 35.0
 WAY_CHANNEL_UM = (5.5, 7.0)
 TAG_CHANNEL_UM = (4.5, 6.0)
@@ -508,6 +509,8 @@ def main():
     parser.add_argument("--def", dest="def_path", default=os.path.join(ROOT, "build/flow/place_global/fantail_l1d.def"))
     parser.add_argument("--config", default=os.path.join(ROOT, "flow/config.mk"))
     parser.add_argument("--reference", help="DEF of the base, whose macro places a later revision keeps")
+    parser.add_argument("--utilization-target", type=float,
+                        help="utilization in percent that a routed revision must reach, within 1 point")
     args = parser.parse_args()
 
     report = Report()
@@ -535,6 +538,11 @@ def main():
         report.item(UTILIZATION_RANGE[0] <= utilization <= UTILIZATION_RANGE[1], "utilization",
                     f"{utilization:.1f}% ({cell_area:.0f} um2 of cells in {core_area - macro_area:.0f} um2 left free "
                     f"by {len(macros)} macros; target 44% base, 48% final)")
+
+        if args.utilization_target is not None:
+            target = args.utilization_target
+            report.item(abs(utilization - target) <= UTILIZATION_TOLERANCE, "utilization/target",
+                        f"{utilization:.1f}% against {target:.0f}% (within {UTILIZATION_TOLERANCE:.0f} point)")
 
         geometry = check_macros(report, design, masters, core)
         if geometry:
