@@ -26,6 +26,10 @@ record=()
 if [ "${SIGNOFF_RECORD:-0}" = 1 ]; then
   record=(--record)
 fi
+# SIGNOFF_RELEASE=1 applies the release bars, under which nothing may be open
+if [ "${SIGNOFF_RELEASE:-0}" = 1 ]; then
+  record+=(--release)
+fi
 
 # Base
 # Without a routed base there is nothing to judge, and the final's frozen check starts from it, so a failed
