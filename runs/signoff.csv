@@ -15,3 +15,19 @@ fantail_l1d,setup_slack_ns,0.175688
 fantail_l1d,synth_cells,35573
 fantail_l1d,timed_endpoints,49006
 fantail_l1d,wire_length_um,707419
+fantail_l1d_final,bench_access_rate_pct,99.98
+fantail_l1d_final,bench_cycles,9583
+fantail_l1d_final,bench_load_gbps,3.199
+fantail_l1d_final,cell_area_um2,7791.48
+fantail_l1d_final,core_area_um2,42614.2
+fantail_l1d_final,die_area_um2,43761.9
+fantail_l1d_final,excepted_endpoints,1280
+fantail_l1d_final,exceptions,14
+fantail_l1d_final,hold_slack_ns,0.009574
+fantail_l1d_final,max_delays_ns,1.25
+fantail_l1d_final,period_ns,1.25
+fantail_l1d_final,power_mw,145.868
+fantail_l1d_final,setup_slack_ns,0.113212
+fantail_l1d_final,synth_cells,37016
+fantail_l1d_final,timed_endpoints,49298
+fantail_l1d_final,wire_length_um,741425
