@@ -8,10 +8,10 @@ Fantail-L1D comes to the core tile as one hard block, ``fantail_l1d``, a strip o
 M8 and above only, because the abstract blocks M1 to M7 over the whole outline. What the ports do is given in the
 interface description, and the block itself in the specification.
 
-Unless a figure names another source, it comes from the whole sign-off run on the frozen outline (run
-``signoff_02``, layout of commit 02a9504), as recorded in the run record "Sign-off of the frozen outline". The
-later whole runs on that layout changed only documents and the testbench, and gave the same timing, IR-drop and
-power figures. Pin and strap positions are read from the hand-off abstract and agree with the routed DEF. All
+The block comes in two revisions, the base and the final (store-to-load forwarding), with the same outline, pins,
+supply straps and view names. Unless a figure names another source, base figures come from the whole sign-off run
+``signoff_03`` on the offset strap grid and final figures from ``signoff_04``, as recorded in the run records "Base
+sign-off on the offset strap grid" and "Final revision: layout and sign-off". Pin and strap positions are read from the hand-off abstract and agree with the routed DEF. All
 positions are in um from the lower left corner of the die.
 
 Signal pins
@@ -70,24 +70,26 @@ with, and the largest offset of a port register from that mean. The arrivals cou
 assumed driver of the clock pin (a ``BUFx2_ASAP7_75t_L``, which adds about 17 ps at SS), with extracted wires and
 midway between the early and late arrival under the 5% derate.
 
-==================  ===========  ===========  ===============  ===============
-corner              ``clk``      ``clk``      ``clk_mnt``      ``clk_mnt``
-                    arrival      port skew    arrival          port skew
-==================  ===========  ===========  ===============  ===============
-SS, 0.63 V, 100 C   385 ps       12.3 ps      285 ps           4.6 ps
-TT                  290 ps       8.3 ps       210 ps           3.6 ps
-FF, 0.77 V, 0 C     236 ps       7.4 ps       166 ps           2.8 ps
-==================  ===========  ===========  ===============  ===============
+=========  ==================  ===========  ===========  ===============  ===============
+revision   corner              ``clk``      ``clk``      ``clk_mnt``      ``clk_mnt``
+                               arrival      port skew    arrival          port skew
+=========  ==================  ===========  ===========  ===============  ===============
+base       SS, 0.63 V, 100 C   363 ps       13.5 ps      319 ps           4.4 ps
+base       TT, 0.70 V, 25 C    272 ps       10.8 ps      235 ps           3.9 ps
+base       FF, 0.77 V, 0 C     220 ps       9.9 ps       187 ps           3.8 ps
+final      SS, 0.63 V, 100 C   388 ps       9.1 ps       370 ps           2.1 ps
+final      TT, 0.70 V, 25 C    289 ps       7.5 ps       273 ps           2.0 ps
+final      FF, 0.77 V, 0 C     233 ps       7.3 ps       216 ps           1.9 ps
+=========  ==================  ===========  ===========  ===============  ===============
 
-The skew over all registers of ``clk`` is 24 ps and the worst clock slew 34 ps. The port budgets below count from
-the mean arrival of the same row, so the insertion delay of the block does not eat into them. The tile should
-therefore balance the clock of the LSU and L2 registers against these arrivals, and any difference comes out of
-the budget.
+The port budgets below count from the mean arrival of the same row, so the insertion delay of the block does not
+eat into them. The tile should therefore balance the clock of the LSU and L2 registers against these arrivals, and
+any difference comes out of the budget. The two revisions differ by 25 ps in ``clk`` arrival at SS and by 51 ps in
+``clk_mnt``, so a tile that swaps the base for the final must take the final's figures from its own views and
+balance again.
 
-The flow's own clock report (``make clock_report``) reads lower arrivals, 217 ps at SS and 128 ps at FF, because
-its extraction does not reach the timer and it times the tree without wires. The register that the sign-off takes
-as its reference at SS (``s2_addr[54]``) arrives at 212 ps without wires and at 385 ps with the extracted wires
-of the sign-off. Only the sign-off figures above are meant for the tile.
+The flow's own clock report (``make clock_report``) reads the same tree with the extracted wires and agrees with
+the sign-off's mean arrival (363 ps at SS on the base) within a picosecond.
 
 Port budgets
 ============
@@ -192,12 +194,15 @@ chain  clock         flops  inversions, scan_in to     bit at ``scan_out``
 =====  ============  =====  =========================  ========================
 
 The 10,623 flops of the base are all on a chain. Chains 0 to 6 each cover one band of the strip and begin and end
-near the east edge. The final revision will change the lengths, but not the ports or the clocks of the chains.
+near the east edge. The final's 10,696 flops lie on the same chains with the same ports and clocks, chains 0 to 6
+holding 1,516 or 1,517 flops each and chain 7 82 flops. The final's inversion counts differ, so its scan patterns
+come from its own netlist.
 
 Hand-off views
 ==============
 
-``make handoff`` writes the views of the routed layout into ``build/handoff/``. The three Liberty models are written
+``make handoff`` writes the views of the routed base into ``build/handoff/`` and ``make final-handoff`` those of
+the routed final into ``build/final/handoff/``, under the same names. The three Liberty models are written
 from the functional constraints, without the assumed input drivers and with zero source latency, since the tile's
 tree supplies that. Each model is written in a session that loads only its own corner, because with both corners
 loaded the fast model can take the slow corner's delays.
@@ -223,10 +228,11 @@ The Liberty models all name their library ``fantail_l1d``, so a timing run loads
 models leave out path exceptions with ``-through`` or
 ``-to``, so they may be a little tight at the crossings of the maintenance port.
 
-The base and the final revision (store-to-load forwarding) share the outline, the pin order
-and placement, the supply straps and the names of every view. The final adds about 8% of logic and no pins. Its
-views will replace the base's under the same names, with new timing models, netlist, SPEF and GDS, so the tile can
-integrate the base now and swap the files later.
+The base and the final revision (store-to-load forwarding) share the outline, the pin order and placement, the
+supply straps, the macro places and the names of every view, which sign-off's frozen check and the layout check
+hold. The final adds 4.1% of logic and no pins. Its views replace the base's under the same names, with new timing
+models, netlist, SPEF and GDS, so the tile can integrate the base and swap the files later. Its clock arrivals
+differ (see Clocks), so the tile's clock balance must be redone with the final's views.
 
 Hand-off SDC
 ------------
@@ -242,17 +248,20 @@ Every port budget (LSU 500 ps, L2 625 ps, maintenance 4,500 ps, scan 500 ps) cou
 register, named with ``-reference_pin``: the register whose clock arrives nearest the mean arrival at all registers
 of that clock, at both corners. It does not count from the block's clock pin.
 
-=========  ==============================================  ====================  ====================
-clock      reference pin                                   SS arrival (mean)     FF arrival (mean)
-=========  ==============================================  ====================  ====================
-clk        ``u_maint.g_counter[5].value[0]$_DFF_P_/CLK``   383.6 ps (383.6)      233.4 ps (233.4)
-clk_mnt    ``u_maint.write_data_held[8]$_DFFE_PP_/CLK``    279.5 ps (280.7)      162.4 ps (162.9)
-=========  ==============================================  ====================  ====================
+========  =========  ====================================================  =================  =================
+revision  clock      reference pin                                         SS arrival (mean)  FF arrival (mean)
+========  =========  ====================================================  =================  =================
+base      clk        ``u_miss_unit.g_entry[0].line[32]$_DFF_P_/CLK``       362.3 ps (362.2)   217.0 ps (217.0)
+base      clk_mnt    ``u_maint.mnt_rdata[29]$_DFFE_PP_/CLK``               319.3 ps (317.4)   185.6 ps (184.3)
+final     clk        ``u_segment_buffer.g_entry[37].gsid[18]$_DFF_P_/CLK``  389.6 ps (389.7)   232.3 ps (232.2)
+final     clk_mnt    ``u_maint.write_data_held[19]$_DFFE_PP_/CLK``         369.8 ps (369.7)   215.0 ps (215.1)
+========  =========  ====================================================  =================  =================
 
-Arrivals count from the clock port, midway between early and late, on the routed base. To express a budget from the
-clock port, add the reference's arrival at that corner. For example, an LSU input may reach its pin up to 883.6 ps
-after the ``clk`` edge at SS (733.4 ps at FF), and an LSU output is valid by 1,250 + 383.6 - 500 = 1,133.6 ps at
-SS, before the 40 ps of uncertainty.
+Arrivals count from the clock port, midway between early and late, on each revision's routed layout (``make
+handoff`` and ``make final-handoff``). To express a budget from the clock port, add the reference's arrival at that
+corner. For example, on the base an LSU input may reach its pin up to 862.3 ps after the ``clk`` edge at SS (717.0
+ps at FF), and an LSU output is valid by 1,250 + 362.3 - 500 = 1,112.3 ps at SS, before the 40 ps of uncertainty.
+``make handoff_check`` passed on both revisions' views.
 
 In ``shift`` the file holds ``scan_en`` at 1 on the 72 pins of its buffer tree that lead to no clock gate (0 behind
 an inverter) rather than on the port. With the kit's own Liberty, the timer passes no clock edge through a clock
@@ -269,4 +278,4 @@ These figures rest on models or assumptions that the tile may replace:
   hold at the SRAM inputs and the SRAM arcs inside the hand-off Liberty models are therefore estimates.
 * The IR drop takes the 4 mW of each data SRAM and the 2 mW of each tag SRAM as stated in the requirements, with the
   cell power from the activity of the workload run, and feeds the grid at every M7 strap (see Supply pins).
-* The final revision's utilization (47.8%) is estimated from the routed base and 8% more logic.
+* Neither revision's SRAM macros carry a timing view other than the typical one, in the final as in the base.
