@@ -7,8 +7,8 @@ import sys
 from collections import defaultdict
 
 SCAN_FLOP = re.compile(r"^SDF")
-BUFFER = re.compile(r"^(BUF|HB)")
-INVERTER = re.compile(r"^INV")
+BUFFER = re.compile(r"^(BUF|HB|CKBUF)")
+INVERTER = re.compile(r"^(INV|CKINV)")
 CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(\\\S+|[^\s()]+)\s*\)")
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*)\)\s*$", re.S)
 ASSIGN = re.compile(r"^\s*assign\s+(\\\S+|[^\s=]+)\s*=\s*(\\\S+|[^\s;]+)\s*$")
