@@ -22,8 +22,11 @@ ci:
 signoff:
 	bash scripts/signoff.sh
 
-# Each hand-off SDC read back on the hand-off netlist and SPEF at SS and FF, after make handoff.
-# HANDOFF_CHECK_EXTRA names SDC files to read after each mode's own.
+# Each hand-off SDC read back on the hand-off netlist and SPEF at SS and FF, after make handoff, and the three
+# timing views held to their own corners. HANDOFF_CHECK_EXTRA names SDC files to read after each mode's own.
 .PHONY: handoff_check
 handoff_check:
-	bash scripts/handoff_check.sh $(HANDOFF_DIR) $(HANDOFF_CHECK_EXTRA)
+	status=0; \
+	bash scripts/handoff_check.sh $(HANDOFF_DIR) $(HANDOFF_CHECK_EXTRA) || status=1; \
+	python3 scripts/handoff_views.py $(HANDOFF_DIR) || status=1; \
+	exit $$status

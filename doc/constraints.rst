@@ -138,7 +138,8 @@ netlist and SPEF and the kit's LVT and SLVT Liberty and SRAM views, and nothing 
 fails on any warning or error (the kit's note about timing groups on output pins aside), on an unconstrained
 endpoint or unclocked register from ``check_setup``, and when it does not run to its end. ``HANDOFF_CHECK_EXTRA``
 names further SDC files to read after the mode's own. ``tests/cases/handoff_misspelt_port.sdc`` is such a file,
-and the check fails on it.
+and the check fails on it. The same target also holds the three timing models to their own corners (Fantail-L1D
+integration notes, Hand-off views).
 
 The check passes on the routed base. Its slack is close to that of the sign-off run on the same layout, which
 extracts its own parasitics and chooses the reference at each corner alone:

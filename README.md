@@ -94,7 +94,7 @@ Open:
 | `make cts`, `make route`, `make final` | clock tree, routing, fill, GDS and the final DEF in `build/flow/final/` |
 | `make final_check`, `make clock_report`, `make scan_shift` | own checks of the routed design |
 | `make handoff` | hand-off views of the routed base in `build/handoff/`: GDS, abstract LEF, Liberty for SS, TT and FF, netlist, SPEF, a stand-alone SDC of each mode, the pin order |
-| `make handoff_check` | each hand-off SDC read back on the hand-off netlist and SPEF at SS and FF; fails on any warning or unconstrained endpoint |
+| `make handoff_check` | each hand-off SDC read back on the hand-off netlist and SPEF at SS and FF, failing on any warning or unconstrained endpoint, and the SS, TT and FF timing models held to their own corners |
 | `make final_tree`, `make final-TARGET` | the final revision: `eco/final.patch` applied to a copy in `build/final/tree/`, then any target above run on it into `build/final/` (for example `make final-final`, `make final-handoff`) |
 | `make final-layout_check`, `make final-final_check`, `make final-early` | the final's layout check (macros held to the base's places) and early sign-off |
 | `make signoff` | both revisions from the sources to GDS, the whole sign-off run of each and their own checks (`SIGNOFF_RECORD=1` writes `runs/signoff.csv`, `SIGNOFF_RELEASE=1` applies the release bars); about 80 minutes on 8 cores |
