@@ -39,3 +39,5 @@ final_01_route,6_final,0.099,0.000,0.011,9,0,7791,45.2,c0456b6
 signoff_04_final,signoff,0.113,0.000,0.010,9,0,7792,45.2,a33e45b
 release_1_0 base,signoff,0.176,0.000,0.014,2,0,7668,44.4,46c2e96
 release_1_0 final,signoff,0.113,0.000,0.010,9,0,7792,45.2,46c2e96
+signoff_05_clean_clone base,signoff,0.176,0.000,0.014,2,0,7668,44.4,5d91fdd
+signoff_05_clean_clone final,signoff,0.113,0.000,0.010,9,0,7791,45.2,5d91fdd

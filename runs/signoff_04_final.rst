@@ -14,7 +14,7 @@ order or outline. The die-area goal was judged (43,762 um², at most 43,762).
 =================================  ===========================  ===========================
 figure                             base (signoff_03)            final (this run)
 =================================  ===========================  ===========================
-func setup WNS, SS / TT / FF       +175.7 / +297.5 / +356.6 ps  +113.2 / +299.9 / +357.7 ps
+func setup WNS, SS / TT / FF       +175.7 / +297.5 / +356.6 ps  +113.2 / +283.5 / +350.3 ps
 func hold WNS, SS / TT / FF        +31.9 / +20.8 / +13.8 ps     +32.6 / +18.2 / +9.6 ps
 shift setup WNS, SS / TT / FF      +482.4 / +698.8 / +818.9 ps  +528.4 / +747.2 / +869.6 ps
 TNS, both modes, every corner      0                            0
@@ -30,6 +30,10 @@ power (workload, TT)               145.6 mW                     145.9 mW
 access_rate_pct, load_gbps         99.98, 3.199                 99.98, 3.199
 mutants, coverage                  30 of 30, 20 of 20, 100%     30 of 30, 20 of 20, 100%
 =================================  ===========================  ===========================
+
+The final's func setup WNS at TT and FF lies on the output ``l2_st_data[124]`` (+283.5 and +350.3 ps). This table
+first gave the register endpoints' slack there (+299.9 and +357.7 ps); it was corrected when the clean-clone run of
+``signoff_05_clean_clone`` showed the difference, on the same layout.
 
 The function checks ran on the final's own testbench (the patched copy): twelve runs pass, lines 619 of 619 and
 branches 228 of 228 covered. The layout check holds the final's 24 macros to the base's places and orientations and

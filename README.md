@@ -23,7 +23,7 @@ a54db49), final figures from the final's whole run (`runs/signoff_04_final.rst`,
 | target | required | base | final |
 |---|---|---|---|
 | core clock, setup at SS | 800 MHz, 0.63 V, 100 C | +175.7 ps, TNS 0 | +113.2 ps, TNS 0 |
-| setup at TT and FF (func) | met | +297.5, +356.6 ps | +299.9, +357.7 ps |
+| setup at TT and FF (func) | met | +297.5, +356.6 ps | +283.5, +350.3 ps |
 | hold at SS, TT and FF (func and shift) | met | +31.9, +20.8, +13.8 ps | +32.6, +18.2, +9.6 ps |
 | scan shift, both clocks | 100 MHz | setup +482.4 ps at SS | setup +528.4 ps at SS |
 | maintenance clock | 100 MHz, asynchronous | timed, crossings pass | timed, crossings pass |
@@ -51,14 +51,18 @@ estimates.
 ## Status
 
 Release 1.0 is commit 46c2e96, tagged `v1.0` (`runs/release_1_0.rst`). At that commit `signoff run --release`
-gave SIGNOFF PASS for the base (29 checks passed) and for the final (30 passed, with the frozen check), and
-`make signoff` on a clean clone rebuilt both revisions to GDS and ran both sign-off runs and every own check:
-both sign-off runs passed and every own check of the base passed. Of the final's own checks, the clock report and
-the four-state simulation passed, the layout check failed on the utilization target (below), and the scan shift
-failed on a fault of its own chain trace, which has since been fixed and then passed on the same netlist (the
-clean-clone run was not repeated). The base's RTL is frozen as of commit 8f37af4; the final is that RTL with
-`eco/final.patch`. The figures above come from commits a54db49 (base) and a33e45b (final), whose layouts the
-release rebuilt unchanged.
+gave SIGNOFF PASS for the base (29 checks passed) and for the final (30 passed, with the frozen check). The scan
+shift of the final then failed in `make signoff` on a fault of its own chain trace, fixed after the release in
+commit 5af105b.
+
+`make signoff` on a clean clone of commit 5d91fdd (`runs/signoff_05_clean_clone.rst`, 71 minutes on 8 cores)
+rebuilt both revisions to GDS and gave SIGNOFF PASS for the base (29 passed) and the final (30 passed, frozen check
+and record included), with every recorded figure equal to its record. Every own check of the base passed. Of the
+final's own checks, the clock report, the scan shift and the four-state simulation passed, and the layout check
+failed on one item, the utilization target (below). The base's RTL is frozen as of commit 8f37af4; the final is
+that RTL with `eco/final.patch`. The figures above come from commits a54db49 (base) and a33e45b (final), whose
+layouts the release and the clean clone rebuilt unchanged; the final's TT and FF setup figures are those of the
+clean clone's run, which counts the output endpoints.
 
 Closed: the specification, interface description and design review (R1 to R24, forwarding reviewed before its
 RTL); Murphi models of the L2 link and the pipeline of both revisions (`make model`); the base RTL (frozen as of
