@@ -55,4 +55,4 @@ min = 99.5
 
 [[goal]]
 figure = "die_area_um2"
-max = 43762
+max = 42829
