@@ -10,6 +10,9 @@ one stage after the compare, one waiting load for each miss entry), so it was re
 reviewer who had only the requirements and the specification. That review found R15 to R19.
 Store-to-load forwarding, the final RTL drop, changes the architecture, so its rules were reviewed the same way
 before the model and the RTL were written. That review found R20 to R24.
+For release 1.1 the outline was derived again from the routed final, 359 rows in place of 367. One reviewer who had
+only the requirements and the changed floorplan section worked its cases while the first layout in that outline
+ran, and found R25 to R32. None of them called for a change to that layout.
 Severity is high where a function or a target breaks, medium where a redesign or a missed closure is likely, and
 low where a rule of the PDK or the flow is broken without a functional effect.
 
@@ -198,3 +201,58 @@ low where a rule of the PDK or the flow is broken without a functional effect.
      - low
      - Stated: such a load completes from the arrays as in the base. ``CONFIG`` is given as 0x04080828.
      - final bench runs, ``test=maint``
+   * - R25
+     - Outline of 359 rows. The final's routed cell area is 1.016 times the base's (7,792 against 7,668 um²), while
+       48% and about 44% need 1.091, so no outline meets both. At 359 rows the final takes 47.7% and the base
+       47.0%, and at 367 rows the base 44.4% and the final 45.2%. The floorplan section still said that the two
+       targets agree.
+     - high
+     - No change to the outline, which follows the requirements' sizing by the final RTL. The section now states
+       the conflict and both options, and the base's figure stands as a listed miss (``base_utilization``) for the
+       block owner to decide.
+     - the layout check (utilization against 48% and 44%) on both routed revisions in ``make signoff``
+   * - R26
+     - The plan puts the segment buffer north of the tag block, where the shorter north band takes 8% of the
+       area, and 40 entries of scan flops and comparators need at least 1,760 um² there (62%). In release 1.0 the
+       final's worst path already started east of the tag block and ended in way 5's channel.
+     - medium
+     - No region is added. The section now says where the placer puts the buffer (a third east of the tag block, a
+       third over ways 4 to 6, the rest north and south of it), and its paths are timed in the new outline.
+     - sign-off ``slack`` of both revisions in the outline of 359 rows, run ``signoff_06``
+   * - R27
+     - No keep-out around the SRAMs was stated, and the free area of 16,324 um² holds only if the keep-out counts
+       as free. With a 1 um keep-out the cells fill about 57% of what can be placed.
+     - medium
+     - Stated: rows stop 1.0 um short of an SRAM at the sides and 1.08 um above and below, utilization counts the
+       keep-out as free as the requirements define it, and the rows hold 13,413 um² (the final at about 58%).
+     - the layout check (keep-outs, utilization), global and detailed routing of both revisions, run ``route_03``
+   * - R28
+     - The clocks at y = 20 um were said to be level with the south end of the tag block, which is at y = 28 um,
+       8 pin pitches further north.
+     - low
+     - Corrected: ``clk`` at y = 19.7 um and ``clk_mnt`` at 20.8 um, over way 7's east SRAM, with the first
+       buffers in way 7's channel and the south band.
+     - the clock report (port registers and SRAM clock pins against the mean arrival) on both revisions
+   * - R29
+     - The region table still gave the free areas of a 98 um outline (8,400 um² in the spine, 1,060 um² a way).
+     - low
+     - Recomputed for 96.93 um: 8,190 um² in the spine and 1,015 um² a way, 35% on average outside the spine.
+     - global-route congestion of both revisions, run ``route_03``
+   * - R30
+     - The history of the 363-row outline gave 41.8% for the base, which does not follow from 7,173 um², and did
+       not say that the row count was rounded down.
+     - low
+     - Corrected: 41.8% was the base placed at 7,013 um² in that outline, and the count was rounded down.
+     - run ``place_04`` (figures of that outline)
+   * - R31
+     - The cell ceiling of 77,000 was called twice the planned size of the final, which is neither the
+       requirements' 51,000 nor the 37,016 cells synthesized.
+     - low
+     - Named: twice the corrected plan of about 38,500 cells for the final.
+     - sign-off ``size``
+   * - R32
+     - The floorplan section gave no IR-drop figure for its 2% share, and the same cell power in 5.4% less free
+       area raises the current on each rail between straps.
+     - low
+     - The power-grid section gives the strap layout, and the drop of each rail is read again in the new outline.
+     - sign-off ``ir`` and its goal on ``ir_drop_pct`` for both revisions, run ``signoff_06``

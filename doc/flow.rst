@@ -27,30 +27,28 @@ Each data way is two SRAMs of 16.72 um with a channel of 6.01 um between them. W
 for the core width, which leaves a spine of 114.3 um. The tag block is 77.0 um wide, so the spine keeps 18.6 um of
 rows on either side of it.
 
-The height was first estimated, then computed from the first placement, and computed once more at RTL freeze from
-the routed base, whose cell area includes the clock tree, the hold buffers and the repairs. A first routed layout
-in the gapped floorplan, in a trial outline of 100.44 um, had 7,643 um² of cells. The final RTL is expected to add
-8%, so
+The height was first estimated, then computed from the first placement, and computed again at RTL freeze from the
+routed base with 8% more for the final. That outline (367 rows, 99.09 um) is the one of release 1.0. The forwarding
+drop then added only 1.6% of routed cell area, and the routed final took 45.2% of that outline. For release 1.1 the
+height is computed from the routed final itself, A = 7,792 um²:
 
-   A = 1.08 x 7,643 = 8,254 um²
+   H = (25,361 + A / 0.48) / W = (25,361 + 16,233) / 430.056 = 96.72 um
 
-   H = (25,361 + A / 0.48) / W = (25,361 + 17,196) / 430.056 = 98.96 um
-
-which rounds up to 367 rows of 0.27 um.
+which rounds up to 359 rows of 0.27 um.
 
 ==========================  ====================  ===============================================
 figure                      value                 note
 ==========================  ====================  ===============================================
-core                        430.056 x 99.09 um    7964 sites by 367 rows
-die                         432.216 x 101.25 um   core plus 1.08 um (4 rows) on every side
-free core area              17,253 um²            core less 25,361 um² of SRAMs
-base cells, routed          7,637 um²             35,573 cells from synthesis, 47,938 routed
-base utilization            44.3%                 target about 44%
-final estimate              47.8%                 A = 8,254 um²
-aspect                      4.3 to 1
+core                        430.056 x 96.93 um    7964 sites by 359 rows
+die                         432.216 x 99.09 um    core plus 1.08 um (4 rows) on every side, 42,828 um²
+free core area              16,324 um²            core less 25,361 um² of SRAMs
+final utilization           47.7%                 at the routed cell area of release 1.0
+base utilization            47.0%                 the same, against the requirements' about 44%
+aspect                      4.4 to 1
 ==========================  ====================  ===============================================
 
-The outline and the pin order are frozen with the RTL and serve the final RTL as well.
+Both revisions use this outline and the pin order of RTL freeze. The base's utilization misses "about 44%" by three
+points, which stays a listed miss, since the outline is sized for the final.
 
 Macros
 ======
@@ -58,9 +56,10 @@ Macros
 ``flow/floorplan.tcl`` finds the SRAMs by instance name and places them. Every corner lies on the site grid in x,
 and in y on a multiple of 2.16 um, which is both a whole number of rows and of M4 tracks, so that the SRAM pins
 (all on M4) land on tracks in either orientation. The data row is centred in the core height and rounded up to that
-grid, which puts it at y = 8.64 um, with a band of 7.56 um to the south and 7.53 um to the north. Rounding up gives
+grid, which puts it at y = 8.64 um, with a band of 7.56 um to the south and 5.37 um to the north. Rounding up gives
 the south band the larger share, because the L2 port brings 490 pins against 287 from the LSU, and the refill
-buffer and store data sit there.
+buffer and store data sit there. In global routing of release 1.0 the south band's M4 tracks over the spine were
+94% used against 48% in the north band, so the eight rows that the shorter outline gives up come from the north.
 
 ============================  ===========  ====================================================
 SRAMs                         orientation  position
@@ -79,8 +78,8 @@ The two SRAMs of a way face each other across their channel, which holds that wa
 and hit register. No two SRAMs abut. Neighbouring ways, and tag columns 1 and 2, stand back to back at least 0.1
 um apart, and the two SRAMs of a tag column 2.16 um apart. In the first routed layout the SRAMs touched, and the
 router left M4 spacing markers wherever a wire reached a pin next to the seam (see ``runs/route_02_outline.rst``).
-The tag block (28.08 to 73.44 um high) is centred in the spine, and each of its channels takes the comparators of
-four ways.
+The tag block (28.08 to 73.44 um high) is centred on the data row in the spine, and each of its channels takes the
+comparators of four ways.
 
 Rows stop 1.0 um short of an SRAM at the sides and 1.08 um at the top and bottom. That is the only keep-out. We
 set the macro placer's own halo to zero, because it turns a halo into soft blockages that fill the channels, and a
@@ -101,13 +100,13 @@ north  M5     101.6 to 330.6                287    store data, byte enables, add
                                                    ready, response valid, ID, fault, load data
 south  M5     101.6 to 330.6                490    refill data, ID and valid, miss, invalidate,
                                                    store valid, credit, address, byte enables, data
-east   M6     1.08 to 100.17                96     scan in and out, scan enable, rst_n, clk, clk_mnt,
+east   M6     1.08 to 98.01                 96     scan in and out, scan enable, rst_n, clk, clk_mnt,
                                                    rst_mnt_n, maintenance request, address, data,
                                                    acknowledge, read data
 =====  =====  ============================  =====  ===================================================
 
 The north and south stretches are twice the spine's width, centred on it, which gives a pitch of 0.80 um for the
-LSU and 0.47 um for the L2. The east pins use M6 because the SRAM of way 7 stands flush with the east core edge and
+LSU and 0.47 um for the L2, and 1.01 um for the east pins. The east pins use M6 because the SRAM of way 7 stands flush with the east core edge and
 blocks M1 to M4 there.
 
 Power grid

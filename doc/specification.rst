@@ -379,10 +379,10 @@ Outline
 -------
 
 The strip is about four times as wide (east to west) as it is tall, and the core tile fixes its width. We define
-utilization as the standard-cell area over the core area that the macros leave free. This is the only reading under
-which the two targets agree, 48% with the final RTL and about 44% with the base, since the final adds about 8% of
-logic. The outline is sized for the final RTL at 48% and frozen with the RTL, and the base is built in the same
-outline.
+utilization as the standard-cell area over the core area that the macros leave free, so the keep-out around the
+SRAMs counts as free area. Under that reading the two targets, 48% with the final RTL and about 44% with the base,
+agree only if the final adds about 8% of logic. The outline is sized for the final RTL at 48%, and the base is built
+in the same outline.
 
 The macro row sets the width. Each way is two data SRAMs of 16.72 um with a channel of about 6 um between them, 39.4
 um in all, and the eight ways take 315 um. The central spine is about 115 um wide, so
@@ -402,20 +402,46 @@ about 7 um each at this estimate. The south band gets the larger share, because 
 
 The first placement at 40 segment entries replaced these estimates. The base placed at 7,173 um² of cells. With
 300 um² more for the clock tree and the hold buffers at the SRAM inputs, and 8% more logic for the final, *A* =
-1.08 x 7,473 = 8,070 um², so H = (25,361 + 16,813) / 430.056 = 98.07 um, which we round to 363 rows of 0.27 um,
-98.01 um. The core is therefore 430.056 x 98.01 um (4.4 to 1) with 16,789 um² free, and the base placed in it at
+1.08 x 7,473 = 8,070 um², so H = (25,361 + 16,813) / 430.056 = 98.07 um, which we rounded down to 363 rows of
+0.27 um, 98.01 um. In that core of 430.056 x 98.01 um (4.4 to 1, 16,789 um² free) the base placed at 7,013 um², or
 41.8%.
 
 At RTL freeze the outline was computed once more, from the routed base. A first routed layout in a trial outline
 of 100.44 um (SRAMs apart, as described under Macros) had 7,643 um² of cells with the clock tree, the hold buffers
 and the repairs. With 8% more for the final, *A* = 1.08 x 7,643 = 8,254 um², so H = (25,361 + 17,196) / 430.056 =
-98.96 um, which we round up to 367 rows, 99.09 um. The frozen core is 430.056 x 99.09 um and the die 432.216 x
-101.25 um (4.3 to 1), with 17,253 um² free. The routed base should then fill about 44.3% and the final about 47.8%.
-Both revisions use this outline and the pin order in ``flow/pin_order.txt``.
+98.96 um, which we round up to 367 rows, 99.09 um. The core frozen at RTL freeze was 430.056 x 99.09 um and the
+die 432.216 x 101.25 um (4.3 to 1), with 17,253 um² free, in which the routed base filled 44.4%. Both revisions keep
+the pin order in ``flow/pin_order.txt``.
 
-The sign-off limits hold this outline as a goal on the die area (at most 43,762 um², the die of 432.216 x 101.25 um)
-for both revisions, and a cell ceiling of 77,000, twice the planned size of the final. The ceiling is a bound of
-that check and not a target.
+The forwarding drop, built in full, came out smaller than the 8% from which that outline was sized: 4.1% more
+cells at synthesis (37,016 against 35,573) and 1.6% more routed cell area (7,792 um² against 7,668). In the outline
+of 367 rows the routed final filled only 45.2% of the free area. The requirements set utilization by the final RTL,
+and the base's "about 44%" was a forecast under the 8% estimate, so for release 1.1 the outline is derived from the
+routed final instead. With *A* = 7,792 um²,
+
+   H = (25,361 + 7,792 / 0.48) / 430.056 = 96.72 um,
+
+which we round up to 359 rows, 96.93 um (358 rows, 96.66 um, would be short). The core is therefore 430.056 x 96.93
+um and the die 432.216 x 99.09 um (42,828 um², 4.4 to 1), with 16,324 um² left free by the macros. At the cell
+areas of release 1.0 the final fills 47.7% of it and the base 47.0%. The base's figure misses the requirements'
+"about 44%" by three points, and it stands as a listed miss of the base, since the outline is sized for the final
+and no cell is added or removed to move either figure. No outline can meet both targets with the drop as built,
+since the final's cell area is only 1.016 times the base's while 48% and 44% need 1.091. In the outline of 367
+rows the base met its 44% and the final missed 48% by three points. The outline of 359 rows reverses that, because
+the requirements size the block by the final RTL, and the choice between the two is the block owner's.
+
+The 2.16 um come out of the north band. The macro row keeps its place on the M4 track grid (y = 8.64 um), so the
+south band stays 7.56 um high and the north band goes from 7.53 um to 5.37 um. Global routing of both layouts of
+release 1.0 showed why. Counted over the spine, the horizontal layers of the south band carried 63% (M2), 94% (M4)
+and 69% (M6) of their reserved tracks, and those of the north band 23%, 48% and 28%. The south band takes the 490
+L2 pins and the buses from them to the store queue, the miss entries and the refill buffer, while the north band
+takes the 287 LSU pins, most of which end in port registers close to the edge. Taking the rows from the south would
+have put its M4 over capacity along the whole spine. The tag block stays centred on the data row, at the same
+place as before.
+
+The sign-off limits hold this outline as a goal on the die area (at most 42,829 um²) for both revisions, and a cell
+ceiling of 77,000, twice the corrected plan of about 38,500 cells for the final (section RTL freeze). The ceiling is a bound of that check and not a target. The
+outline of release 1.0 (core 430.056 x 99.09 um, die 432.216 x 101.25 um) stays with that release's tag.
 
 Macros
 ------
@@ -433,6 +459,10 @@ No two SRAMs abut. Back-to-back SRAMs stand at least 0.1 um apart and the two SR
 step of the macro grid), because in the first routed layout the M4 wires that reached pins next to an abutted seam
 broke the M4 spacing rule.
 
+Rows stop 1.0 um short of an SRAM at its sides and 1.08 um above and below it, which is the only keep-out. In the
+outline of 359 rows the rows then hold 13,413 um², so at 48% of the free area the final's cells fill about 58% of
+the placeable rows.
+
 Regions
 -------
 
@@ -442,14 +472,23 @@ south. Everything off those paths (the pseudo-LRU, the refill buffer, the store 
 counters) goes into the bands and channels over the inner ways. No region should be placed above about 60%.
 
 ==========================  ===============  ==============================  ====================
-region (H = 98 um)          free area (um²)  contents                        cells at 60% (um²)
+region (H = 96.93 um)       free area (um²)  contents                        cells at 60% (um²)
 ==========================  ===============  ==============================  ====================
-spine                       8,400            S1 to S3 logic, port registers  5,000
-each way (channel, bands)   1,060            way logic, off-path units       640
+spine                       8,190            S1 to S3 logic, port registers  4,910
+each way (channel, bands)   1,015            way logic, off-path units       610
 ==========================  ===============  ==============================  ====================
 
-With 8,100 um² of final cells and at most 5,000 um² of them in the spine, the ways and bands carry the other 3,100
-um² at about 36% on average, which leaves room for repair buffers along the strip.
+With 7,792 um² of final cells and at most 4,910 um² of them in the spine, the ways and bands carry the other 2,880
+um² at about 35% on average, which leaves room for repair buffers along the strip. The segment buffer does not fit
+north of the tag block alone. In the routed final of 359 rows the placer put about a third of its flops east of the
+tag block, a third over ways 4 to 6 (mostly in their channels) and the rest north and south of the tag block.
+
+The worst paths of release 1.0 lie in the spine. In the base, setup was tightest from ``l2_fill_valid`` on the south
+edge to the clock gate of refill-buffer entry 0 (+175.7 ps at SS). In the final it was the segment buffer's search
+for its lowest free entry, a chain of 27 AND gates from the valid flops in the east spine (x = 267 um, y = 30 to 43
+um) to the clock gate of entry 38 at (331, 57) um, at +113.2 ps. The tightest hold paths run from the maintenance
+pins on the east edge into their port registers (+9.6 ps at FF) and along scan stitches between counter flops.
+The shorter north band takes no area from these places, but the east pins move by up to 2 um.
 
 Pins
 ----
@@ -465,7 +504,9 @@ east    clocks, resets, ``mnt_*``, ``scan_*``               96
 The LSU and L2 pins are each spread over about twice the spine's width (about 230 um), centred on it and ordered by
 bit. On the south edge that is a pitch of about 0.47 um, or about ten M5 tracks for each pin. Way 7's east SRAM
 ends at the east edge, and its obstruction covers M1 to M4 over its full height, so the east pins are placed on M6
-above it. Wide buses (refill and
+above it. They are spread evenly over the core height, which in the outline of 359 rows gives a pitch of 1.01 um
+from y = 1.6 um to 97.5 um. ``clk`` is at y = 19.7 um and ``clk_mnt`` at 20.8 um, over way 7's east SRAM and about
+8 um south of the tag block, so the first clock buffers stand in way 7's channel and in the south band. Wide buses (refill and
 store data out to the ways, way-select results back) run east and west on M6 over the macros, whose obstructions end
 at M4.
 
@@ -473,7 +514,13 @@ Power grid
 ----------
 
 The grid uses the M1 and M2 rails under the cells, M5 straps over logic and macros, M6, and M7 straps, which are the
-block's supply pins and where the tile's grid lands from M8. The M5 straps run over every SRAM column and pick up
+block's supply pins and where the tile's grid lands from M8. The straps are laid at fixed pitches from the core's
+south-west corner: M5 pairs of 0.12 um straps every 5.4 um, M6 pairs of 0.288 um straps every 5.4 um across the
+height (the first at 0.513 um above the core's edge), and 40 pairs of 0.544 um M7 straps every 10.8 um across the
+width, each over the full core height. The shorter outline only shortens the M5 and M7 straps
+and drops the topmost M6 pair, so the M7 pins keep their x positions. In that outline sign-off read a drop of 0.58%
+on VDD and 0.74% on VSS for both revisions, worst at the tag SRAMs, with the grid fed along every M7 strap, so the
+figures are estimates until the tile's landing points are known. The M5 straps run over every SRAM column and pick up
 the SRAMs' M4 supply pins directly, so no macro current flows through the cell rails.
 
 The requirements allow a static IR drop of 3% of the supply on each rail, and the drops of the block and of the

@@ -29,11 +29,11 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* \
   DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx*
 
 # Floorplan
-# Core 430.056 x 99.09 um (7964 sites by 367 rows), 1.08 um inside the die on every side. The height is sized
-# for the final RTL at 48% of the free area: the routed base (7,643 um2) and 8% more logic, with the macros'
-# 25,361 um2 (the specification, section Outline). The base then takes about 44%.
-export DIE_AREA  = 0 0 432.216 101.25
-export CORE_AREA = 1.08 1.08 431.136 100.17
+# Core 430.056 x 96.93 um (7964 sites by 359 rows), 1.08 um inside the die on every side. The height is sized
+# for the final RTL at 48% of the free area: the routed final (about 7,800 um2) with the macros' 25,361 um2 (the
+# specification, section Outline). The base then takes about 47%.
+export DIE_AREA  = 0 0 432.216 99.09
+export CORE_AREA = 1.08 1.08 431.136 98.01
 
 export FOOTPRINT_TCL       = $(FLOW_DIR)/pins.tcl
 export PIN_ORDER_FILE      = $(FLOW_DIR)/pin_order.txt
