@@ -129,8 +129,9 @@ In ``shift`` one change is made. The kit's ICG has an unconditional rising arc f
 falling arc under ``ENA + !ENA * SE``. Once ``SE`` is held at 1, OpenSTA takes that condition as true and drops
 the unconditional arc, so the 84 clock gates pass no rising edge and more than 13,000 endpoints are left
 unconstrained. Sign-off reads a copy of the Liberty without the condition, but the tile reads the kit's own. The
-hand-off SDC therefore holds ``scan_en`` at the 72 pins of its buffer tree that lead to no clock gate, each with
-the value it has there (0 behind an inverter), and leaves the gates' ``SE`` pins free. The gates pass the clock
+hand-off SDC therefore holds ``scan_en`` at the pins of its buffer tree that lead to no clock gate (16 in the base
+and 14 in the final of release 1.1), each with the value it has there (0 behind an inverter), and leaves the gates'
+``SE`` pins free. The gates pass the clock
 either way, and the scan flops and SRAM chip enables see the same values as under the port's case value.
 
 ``make handoff_check`` reads each SDC in a fresh ``sta`` session for each mode and corner, with the hand-off

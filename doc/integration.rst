@@ -2,16 +2,16 @@
 Fantail-L1D integration notes
 ==============================
 
-Fantail-L1D comes to the core tile as one hard block, ``fantail_l1d``, a strip of 432.216 x 101.25 um placed unrotated
+Fantail-L1D comes to the core tile as one hard block, ``fantail_l1d``, a strip of 432.216 x 99.09 um placed unrotated
 (R0) between the load-store unit to the north and the L2 slice to the south. It has two clocks, ``clk`` at 800 MHz and
 ``clk_mnt`` at 100 MHz, one supply net of each kind, and 873 signal pins on three edges. The tile routes over it on
 M8 and above only, because the abstract blocks M1 to M7 over the whole outline. What the ports do is given in the
 interface description, and the block itself in the specification.
 
 The block comes in two revisions, the base and the final (store-to-load forwarding), with the same outline, pins,
-supply straps and view names. Unless a figure names another source, base figures come from the whole sign-off run
-``signoff_03`` on the offset strap grid and final figures from ``signoff_04``, as recorded in the run records "Base
-sign-off on the offset strap grid" and "Final revision: layout and sign-off". Pin and strap positions are read from the hand-off abstract and agree with the routed DEF. All
+supply straps and view names. Unless a figure names another source, figures of both revisions come from the
+whole sign-off runs in the outline of 359 rows, as recorded in the run record "Sign-off in the outline of 359 rows".
+Pin and strap positions are read from the hand-off abstract and agree with the routed DEF. All
 positions are in um from the lower left corner of the die.
 
 Signal pins
@@ -31,7 +31,7 @@ south  M5     490    x 101.82-330.40   0.467       ``l2_fill_data``, ``_id``, ``
                                                    ``_ready``, ``_id``, ``_addr``, ``l2_inv_valid``, ``_ready``,
                                                    ``_ack``, ``_addr``, ``l2_st_valid``, ``_credit``, ``_addr``,
                                                    ``_be``, ``_data``
-east   M6     96     y 1.62-99.66      1.032       ``scan_in``, ``scan_out``, ``scan_en``, ``rst_n``, ``clk``,
+east   M6     96     y 1.62-97.49      1.009       ``scan_in``, ``scan_out``, ``scan_en``, ``rst_n``, ``clk``,
                                                    ``clk_mnt``, ``rst_mnt_n``, ``mnt_req``, ``_we``, ``_addr``,
                                                    ``_wdata``, ``mnt_ack``, ``mnt_rdata``
 =====  =====  =====  ================  ==========  ============================================================
@@ -39,7 +39,7 @@ east   M6     96     y 1.62-99.66      1.032       ``scan_in``, ``scan_out``, ``
 The north and south pins are 0.024 x 0.084 um shapes on the die edge, and the east pins 0.070 x 0.032 um. The
 north and south stretches cover twice the width of the spine and are centred on it, so the wires from the LSU and the
 L2 should arrive over the middle 230 um of the strip. The east pins are on M6 because the SRAM of way 7 stands flush
-with the east core edge and blocks M1 to M4 there. ``clk`` is at y = 20.18 um and ``clk_mnt`` at y = 21.20 um.
+with the east core edge and blocks M1 to M4 there. ``clk`` is at y = 19.73 um and ``clk_mnt`` at y = 20.75 um.
 
 Supply pins
 ===========
@@ -50,14 +50,15 @@ the tile's grid must land on them from M8, which runs east to west over the bloc
 ======  =====  ==========  ==========  =====  ===============================  ====================
 net     layer  width (um)  pitch (um)  count  strap centres, x (um)            extent, y (um)
 ======  =====  ==========  ==========  =====  ===============================  ====================
-VSS     M7     0.544       10.8        40     3.78 + 10.8 k, k = 0 to 39       1.071 to 100.179
-VDD     M7     0.544       10.8        40     9.18 + 10.8 k, k = 0 to 39       1.071 to 100.179
+VSS     M7     0.544       10.8        40     3.78 + 10.8 k, k = 0 to 39       1.071 to 98.019
+VDD     M7     0.544       10.8        40     9.18 + 10.8 k, k = 0 to 39       1.071 to 98.019
 ======  =====  ==========  ==========  =====  ===============================  ====================
 
 The requirements allow a static IR drop of 3% per rail, and the drops of the block and of the tile's grid add.
 The 3% is therefore split, with 2% for the block, counted from its M7 straps, and 1% for the tile, from the bumps
 down to the straps. At the 0.7 V of the analysis the tile's share is 7 mV. Sign-off holds the block to its 2%,
-and the run read 0.70% on VDD (4.93 mV) and 0.74% on VSS (5.17 mV), worst at the tag SRAMs in the spine. These
+and the runs read 0.58% on VDD (4.06 mV) and 0.74% on VSS (5.18 mV on the base, 5.17 mV on the final), worst at the
+tag SRAMs in the spine. These
 figures are estimates, because the analysis fed every one of the 80 straps as an ideal supply along its whole
 length. A tile grid that lands on fewer straps needs the analysis run again with its own vias.
 
@@ -74,22 +75,22 @@ midway between the early and late arrival under the 5% derate.
 revision   corner              ``clk``      ``clk``      ``clk_mnt``      ``clk_mnt``
                                arrival      port skew    arrival          port skew
 =========  ==================  ===========  ===========  ===============  ===============
-base       SS, 0.63 V, 100 C   363 ps       13.5 ps      319 ps           4.4 ps
-base       TT, 0.70 V, 25 C    272 ps       10.8 ps      235 ps           3.9 ps
-base       FF, 0.77 V, 0 C     220 ps       9.9 ps       187 ps           3.8 ps
-final      SS, 0.63 V, 100 C   388 ps       9.1 ps       370 ps           2.1 ps
-final      TT, 0.70 V, 25 C    289 ps       7.5 ps       273 ps           2.0 ps
-final      FF, 0.77 V, 0 C     233 ps       7.3 ps       216 ps           1.9 ps
+base       SS, 0.63 V, 100 C   362 ps       10.1 ps      346 ps           0.7 ps
+base       TT, 0.70 V, 25 C    274 ps       9.8 ps       257 ps           0.7 ps
+base       FF, 0.77 V, 0 C     223 ps       11.1 ps      204 ps           0.9 ps
+final      SS, 0.63 V, 100 C   412 ps       14.4 ps      400 ps           1.7 ps
+final      TT, 0.70 V, 25 C    307 ps       13.0 ps      294 ps           1.5 ps
+final      FF, 0.77 V, 0 C     248 ps       12.5 ps      231 ps           1.4 ps
 =========  ==================  ===========  ===========  ===============  ===============
 
 The port budgets below count from the mean arrival of the same row, so the insertion delay of the block does not
 eat into them. The tile should therefore balance the clock of the LSU and L2 registers against these arrivals, and
-any difference comes out of the budget. The two revisions differ by 25 ps in ``clk`` arrival at SS and by 51 ps in
+any difference comes out of the budget. The two revisions differ by 50 ps in ``clk`` arrival at SS and by 54 ps in
 ``clk_mnt``, so a tile that swaps the base for the final must take the final's figures from its own views and
 balance again.
 
 The flow's own clock report (``make clock_report``) reads the same tree with the extracted wires and agrees with
-the sign-off's mean arrival (363 ps at SS on the base) within a picosecond.
+the sign-off's mean arrival (362.4 ps at SS on the base) to the tenth of a picosecond.
 
 Port budgets
 ============
@@ -100,11 +101,15 @@ uncertainty.
 
 ================  =================  ===========  ============  ===============  ======================
 interface         ports              clock        input and     left inside the  worst setup slack at
-                                                  output delay  block            SS (in, out)
+                                                  output delay  block            SS (in, out), base
+                                                                                 and final
 ================  =================  ===========  ============  ===============  ======================
-LSU               ``lsu_*``          ``clk``      500 ps        710 ps           +184 ps, +414 ps
-L2                ``l2_*``           ``clk``      625 ps        585 ps           +174 ps, +206 ps
-maintenance       ``mnt_*``          ``clk_mnt``  4,500 ps      5,460 ps         +5,110 ps, +5,167 ps
+LSU               ``lsu_*``          ``clk``      500 ps        710 ps           +140, +405 ps;
+                                                                                 +128, +397 ps
+L2                ``l2_*``           ``clk``      625 ps        585 ps           +137, +230 ps;
+                                                                                 +166, +197 ps
+maintenance       ``mnt_*``          ``clk_mnt``  4,500 ps      5,460 ps         +5,236, +5,231 ps;
+                                                                                 +5,237, +5,242 ps
 scan, chains 0-6  ``scan_en``,       ``clk``      500 ps
                   ``scan_in[6:0]``,
                   ``scan_out[6:0]``
@@ -113,8 +118,9 @@ scan, chain 7     ``scan_in[7]``,    ``clk_mnt``  500 ps
 ================  =================  ===========  ============  ===============  ======================
 
 The periods are 1.25 ns for ``clk`` and 10 ns for ``clk_mnt`` and for both clocks in shift. The minimum delays are
-0, and hold is met at every port at every corner. The slack column comes from a timing run on the extracted SS
-wires of the sign-off with the functional constraints, and its worst values agree with the sign-off report. The reset
+0, and hold is met at every port at every corner. The slack column is read from the sign-off's table of endpoints at
+SS in ``func``, as the worst endpoint whose worst path starts at an input of the interface, and the worst output of
+the interface. The reset
 pins are asynchronous. Each is bounded to 1,250 ps from the pin to the first stage of its synchronizer, without a
 hold check.
 
@@ -179,24 +185,22 @@ at 100 MHz with ``scan_en`` high. This selects the scan input of every flop, ope
 SRAM chip enables low, so shifting does not change the SRAM contents. ``scan_en`` reaches the flops through a buffer
 tree inside the block and is timed as an input on ``clk`` with the LSU budget.
 
-Every flop passes its inverted output to the next, and chains 3 to 6 also pass through a few inverters. The
-lengths below were traced in the routed netlist, as the scan shift check does.
+Every flop passes its inverted output to the next, and chain 0 also passes through two inverters. The lengths
+below were traced in the base's routed netlist, as the scan shift check does.
 
 =====  ============  =====  =========================  ========================
 chain  clock         flops  inversions, scan_in to     bit at ``scan_out``
                             ``scan_out``
 =====  ============  =====  =========================  ========================
-0      ``clk``       1,505  1,505                      inverted
-1, 2   ``clk``       1,506  1,506                      as shifted in
-3, 4   ``clk``       1,506  1,510                      as shifted in
-5, 6   ``clk``       1,506  1,508                      as shifted in
+0      ``clk``       1,505  1,507                      inverted
+1-6    ``clk``       1,506  1,506                      as shifted in
 7      ``clk_mnt``   82     82                         as shifted in
 =====  ============  =====  =========================  ========================
 
 The 10,623 flops of the base are all on a chain. Chains 0 to 6 each cover one band of the strip and begin and end
 near the east edge. The final's 10,696 flops lie on the same chains with the same ports and clocks, chains 0 to 6
-holding 1,516 or 1,517 flops each and chain 7 82 flops. The final's inversion counts differ, so its scan patterns
-come from its own netlist.
+holding 1,516 or 1,517 flops each and chain 7 82 flops, each inverting once per flop, so chains 3 and 6 (1,517) return
+the bit inverted. The final's scan patterns therefore come from its own netlist.
 
 Hand-off views
 ==============
@@ -208,7 +212,7 @@ tree supplies that. Each model is written in a session that loads only its own c
 loaded the fast model can take the slow corner's delays. ``make handoff_check`` holds the three models to their
 corners: each must state its corner's voltage and temperature, all three must have the same pins and arcs, and on
 every clock-to-output arc the delay must rise from FF to TT to SS. Both revisions' models pass (802 arcs on 401
-outputs; median clock-to-output 310, 394 and 541 ps for the base, 321, 408 and 560 ps for the final), and the check
+outputs; median clock-to-output 314, 397 and 544 ps for the base, 344, 438 and 602 ps for the final), and the check
 fails on ``tests/cases/handoff_views_mixed/``, whose fast model carries the slow one's delays.
 
 ==================  ==========================================  ============================================
@@ -252,24 +256,25 @@ Every port budget (LSU 500 ps, L2 625 ps, maintenance 4,500 ps, scan 500 ps) cou
 register, named with ``-reference_pin``: the register whose clock arrives nearest the mean arrival at all registers
 of that clock, at both corners. It does not count from the block's clock pin.
 
-========  =========  ====================================================  =================  =================
-revision  clock      reference pin                                         SS arrival (mean)  FF arrival (mean)
-========  =========  ====================================================  =================  =================
-base      clk        ``u_miss_unit.g_entry[0].line[32]$_DFF_P_/CLK``       362.3 ps (362.2)   217.0 ps (217.0)
-base      clk_mnt    ``u_maint.mnt_rdata[29]$_DFFE_PP_/CLK``               319.3 ps (317.4)   185.6 ps (184.3)
-final     clk        ``u_segment_buffer.g_entry[37].gsid[18]$_DFF_P_/CLK``  389.6 ps (389.7)   232.3 ps (232.2)
-final     clk_mnt    ``u_maint.write_data_held[19]$_DFFE_PP_/CLK``         369.8 ps (369.7)   215.0 ps (215.1)
-========  =========  ====================================================  =================  =================
+========  =========  ========================================================  =================  =================
+revision  clock      reference pin                                             SS arrival (mean)  FF arrival (mean)
+========  =========  ========================================================  =================  =================
+base      clk        ``u_store_queue.g_entry[5].data[125]$_DFF_P_/CLK``        362.0 ps (362.4)   220.9 ps (223.1)
+base      clk_mnt    ``u_maint.write_data_held[14]$_DFFE_PP_/CLK``             346.4 ps (346.4)   203.9 ps (204.4)
+final     clk        ``u_segment_buffer.g_entry[35].gsid[12]$_DFF_P_/CLK``     411.5 ps (411.6)   244.5 ps (247.5)
+final     clk_mnt    ``u_maint.mnt_rdata[3]$_DFFE_PP_/CLK``                    398.7 ps (400.3)   229.8 ps (231.1)
+========  =========  ========================================================  =================  =================
 
 Arrivals count from the clock port, midway between early and late, on each revision's routed layout (``make
 handoff`` and ``make final-handoff``). To express a budget from the clock port, add the reference's arrival at that
-corner. For example, on the base an LSU input may reach its pin up to 862.3 ps after the ``clk`` edge at SS (717.0
-ps at FF), and an LSU output is valid by 1,250 + 362.3 - 500 = 1,112.3 ps at SS, before the 40 ps of uncertainty.
+corner. For example, on the base an LSU input may reach its pin up to 862.0 ps after the ``clk`` edge at SS (720.9
+ps at FF), and an LSU output is valid by 1,250 + 362.0 - 500 = 1,112.0 ps at SS, before the 40 ps of uncertainty.
 ``make handoff_check`` passed on both revisions' views.
 
-In ``shift`` the file holds ``scan_en`` at 1 on the 72 pins of its buffer tree that lead to no clock gate (0 behind
-an inverter) rather than on the port. With the kit's own Liberty, the timer passes no clock edge through a clock
-gate whose SE is held at 1, which would leave 13,356 endpoints unclocked. The scan flops and SRAM enables see the
+In ``shift`` the file holds ``scan_en`` at 1 on the pins of its buffer tree that lead to no clock gate (0 behind an
+inverter) rather than on the port, 16 pins in the base and 14 in the final. With the kit's own Liberty, the timer
+passes no clock edge through a clock gate whose SE is held at 1, which would leave the registers behind the 84
+clock gates unclocked. The scan flops and SRAM enables see the
 same values as with the port held.
 
 Estimates

@@ -41,3 +41,11 @@ release_1_0 base,signoff,0.176,0.000,0.014,2,0,7668,44.4,46c2e96
 release_1_0 final,signoff,0.113,0.000,0.010,9,0,7792,45.2,46c2e96
 signoff_05_clean_clone base,signoff,0.176,0.000,0.014,2,0,7668,44.4,5d91fdd
 signoff_05_clean_clone final,signoff,0.113,0.000,0.010,9,0,7791,45.2,5d91fdd
+route_03_outline_359 base 367 rows again,5_1_grt,0.124,0.000,0.015,2,,,,46c2e96
+route_03_outline_359 final 367 rows again,5_1_grt,0.070,0.000,0.015,9,,,,46c2e96
+route_03_outline_359 final 359 rows,5_1_grt,0.082,0.000,0.015,17,,,,4ba2547
+route_03_outline_359 base 359 rows,5_1_grt,0.081,0.000,0.015,20,,,,4ba2547
+route_03_outline_359 final 359 rows,6_final,0.124,0.000,0.010,17,0,7868,48.2,4ba2547
+route_03_outline_359 base 359 rows,6_final,0.130,0.000,0.011,20,0,7649,46.9,4ba2547
+signoff_06_outline_359 base,signoff,0.137,0.000,0.010,20,0,7649,46.9,4ba2547
+signoff_06_outline_359 final,signoff,0.128,0.000,0.010,17,0,7868,48.2,4ba2547

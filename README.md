@@ -3,7 +3,7 @@
 Fantail-L1D is the L1 data cache of a 16-core server chip: 64 KB in 8 ways of 128 sets with 64-byte lines,
 store-through to the L2, and tagged by a 74-bit global virtual address that a 40-entry segment buffer makes from the
 core's 64-bit effective address. One load or store is taken per cycle and a load hit is answered 4 cycles later,
-pin to pin. The block is built flat in ASAP7 at 800 MHz as one level, `fantail_l1d`, a strip of 432 x 101 um between
+pin to pin. The block is built flat in ASAP7 at 800 MHz as one level, `fantail_l1d`, a strip of 432 x 99 um between
 the load-store unit (north) and the L2 slice (south), with 16 data SRAMs (256x128) and 8 tag SRAMs (128x64).
 
 It comes in two revisions with the same outline, pins and targets. The base replays a load that overlaps a queued
@@ -15,67 +15,64 @@ is the base's frozen RTL with the patch `eco/final.patch`, built in the base's f
 
 ## Targets and results
 
-Base figures come from the whole sign-off run on the offset strap grid (`runs/signoff_03_grid.rst`, commit
-a54db49), final figures from the final's whole run (`runs/signoff_04_final.rst`, commit a33e45b). Both runs ended
-**SIGNOFF PASS**, the final's with the frozen check of its ports, pins, pin order and outline against the base.
-`runs/signoff.csv` holds the recorded figures of both.
+Figures of both revisions come from the whole sign-off runs in the outline of 359 rows
+(`runs/signoff_06_outline_359.rst`, commit 4ba2547). Both runs ended **SIGNOFF PASS**, the final's with the frozen
+check of its ports, pins, pin order and outline against the base. `runs/signoff.csv` holds the recorded figures of
+both.
 
 | target | required | base | final |
 |---|---|---|---|
-| core clock, setup at SS | 800 MHz, 0.63 V, 100 C | +175.7 ps, TNS 0 | +113.2 ps, TNS 0 |
-| setup at TT and FF (func) | met | +297.5, +356.6 ps | +283.5, +350.3 ps |
-| hold at SS, TT and FF (func and shift) | met | +31.9, +20.8, +13.8 ps | +32.6, +18.2, +9.6 ps |
-| scan shift, both clocks | 100 MHz | setup +482.4 ps at SS | setup +528.4 ps at SS |
+| core clock, setup at SS | 800 MHz, 0.63 V, 100 C | +137.3 ps, TNS 0 | +128.2 ps, TNS 0 |
+| setup at TT and FF (func) | met | +259.1, +324.7 ps | +282.9, +341.5 ps |
+| hold at SS, TT and FF (func and shift) | met | +30.6, +18.2, +9.7 ps | +32.7, +20.3, +9.7 ps |
+| scan shift, both clocks | 100 MHz | setup +287.8 ps at SS | setup +497.2 ps at SS |
 | maintenance clock | 100 MHz, asynchronous | timed, crossings pass | timed, crossings pass |
-| uncertainty, OCV, port delays | 40/8 ps; 5%, 10% on SRAMs; LSU 500, L2 625, mnt 4,500 ps | sdc check passes, port skew 13.5 ps | sdc check passes, port skew 9.1 ps |
+| uncertainty, OCV, port delays | 40/8 ps; 5%, 10% on SRAMs; LSU 500, L2 625, mnt 4,500 ps | sdc check passes, port skew 10.1 ps | sdc check passes, port skew 14.4 ps |
 | load hit, forwarded load | at most 4 cycles pin to pin | 4 cycles on every uncontended hit | 4 cycles, forwarded loads included |
 | throughput | access_rate_pct at least 99.5 | 99.98 (load_gbps 3.2) | 99.98 (load_gbps 3.2) |
-| SLVT share | at most 35% of cells | 3.3% | 1.0% |
-| utilization | about 44% base, 48% final | 44.4% | **45.2%, missed** (pending) |
-| outline | strip of about 4:1, die at most 43,762 um² | die 432.216 x 101.25 um (4.3:1), goal met | the same, frozen check passes |
+| SLVT share | at most 35% of cells | 0.9% | 1.6% |
+| utilization | about 44% base, 48% final | **46.9%, missed** (pending) | 48.2% |
+| outline | strip of about 4:1, die at most 42,829 um² | die 432.216 x 99.09 um (4.4:1), 42,828 um², goal met | the same, frozen check passes |
 | pin sides | LSU north, L2 south, rest east | 287 north, 490 south, 96 east | the same, pin order unchanged |
 | signal layers | M1 to M7 | M2 to M7 | M2 to M7 |
-| static IR drop | 3% per rail, 2% for the block | 0.74% (estimate) | 0.74% (estimate) |
+| static IR drop | 3% per rail, 2% for the block | 0.58% VDD, 0.74% VSS (estimate) | 0.58%, 0.74% (estimate) |
 | modes, scan | func and shift, full scan, clock gating | 8 chains, 10,623 flops | 8 chains, 10,696 flops |
 | router violations, DRC, LVS | none | 0; 0 beyond stock; pass | 0; 0 beyond stock; pass |
-| global-route edges over the reserve | (flow) | 2 | 9 |
+| global-route edges over the reserve | (flow) | 20, none short of tracks | 17, none short of tracks |
 | mutants, coverage | (sign-off bars) | 30 of 30, 20 of 20; 100% | 30 of 30, 20 of 20; 100% |
 | cells, from synthesis | planned 35,573 base, about 38,500 final | 35,573 | 37,016 |
 
-Cells after layout (taps, clock tree, hold and port buffers added) are 47,386 for the base and 48,861 for the final;
+Cells after layout (taps, clock tree, hold and port buffers added) are 47,712 for the base and 49,771 for the final;
 they are not compared with the plan. The requirements' first estimate of about 47,000 cells was not reached with the
 segment buffer at its largest size, so the plan was corrected to the synthesized count and nothing was added or cut.
-Timing on SRAM paths rests on typical-only SRAM views and the IR drop on a feed at every M7 strap, so both are
+Timing on SRAM paths rests on typical-only SRAM views and the IR drop on a feed along every M7 strap, so both are
 estimates.
 
 ## Status
 
-Release 1.0 is commit 46c2e96, tagged `v1.0` (`runs/release_1_0.rst`). At that commit `signoff run --release`
-gave SIGNOFF PASS for the base (29 checks passed) and for the final (30 passed, with the frozen check). The scan
-shift of the final then failed in `make signoff` on a fault of its own chain trace, fixed after the release in
-commit 5af105b.
+Release 1.1 lays out both revisions again in an outline of 359 rows (core 430.056 x 96.93 um, die 432.216 x 99.09
+um), derived from the routed final at 48% (`runs/route_03_outline_359.rst`). Release 1.0 (commit 46c2e96, tagged
+`v1.0`, `runs/release_1_0.rst`) used the outline frozen at RTL freeze (die 432.216 x 101.25 um), in which the base
+took 44.4% and the final 45.2%, and it stays tagged as it was. The RTL, the pin order, the pin sides and the north
+and south pin positions are unchanged. Only the north band is 2.16 um shorter. The east pins are spaced again in
+the new height, and the straps, taps and clock entry follow it by query.
 
-`make signoff` on a clean clone of commit 5d91fdd (`runs/signoff_05_clean_clone.rst`, 71 minutes on 8 cores)
-rebuilt both revisions to GDS and gave SIGNOFF PASS for the base (29 passed) and the final (30 passed, frozen check
-and record included), with every recorded figure equal to its record. Every own check of the base passed. Of the
-final's own checks, the clock report, the scan shift and the four-state simulation passed, and the layout check
-failed on one item, the utilization target (below). The base's RTL is frozen as of commit 8f37af4; the final is
-that RTL with `eco/final.patch`. The figures above come from commits a54db49 (base) and a33e45b (final), whose
-layouts the release and the clean clone rebuilt unchanged; the final's TT and FF setup figures are those of the
-clean clone's run, which counts the output endpoints.
+Release 1.1 is being prepared: its `--release` runs and `make signoff` on a clean clone follow the figures above.
 
-Closed: the specification, interface description and design review (R1 to R24, forwarding reviewed before its
-RTL); Murphi models of the L2 link and the pipeline of both revisions (`make model`); the base RTL (frozen as of
-commit 8f37af4) and the final's patch; the testbench of twelve runs for each revision, with every mutant caught;
-constraints by mode; the flow to GDS for both revisions in one floorplan; the hand-off views with a stand-alone SDC
-of each mode (`make handoff`, `make final-handoff`, `make handoff_check`); the integration notes; CI for both
-revisions.
+Closed: the specification, interface description and design review (R1 to R32, forwarding reviewed before its
+RTL, the outline of 359 rows reviewed with its first layout); Murphi models of the L2 link and the pipeline of both
+revisions (`make model`); the base RTL (frozen as of commit 8f37af4) and the final's patch; the testbench of twelve
+runs for each revision, with every mutant caught; constraints by mode; the flow to GDS for both revisions in one
+floorplan; the hand-off views with a stand-alone SDC of each mode (`make handoff`, `make final-handoff`, `make
+handoff_check`, passing on both); the integration notes; CI for both revisions.
 
 Open:
-- The final fills 45.2% of the free core area against the 48% target, so the final is signed off by the sign-off
-  command but not against every target. The outline was sized for 8% more logic and
-  the drop came out at 4.1%. The outline is frozen for both revisions and nothing is added to reach a size, so the
-  miss stands in `signoff/pending` and the own layout check of the final fails that one item.
+- The base fills 46.9% of the free core area against the requirements' "about 44%", so the base is signed off by
+  the sign-off command but not against every target. No outline meets both utilization targets with the drop as
+  built, since the final has only 1.016 times the base's cell area where 48% and 44% need 1.091. The outline is
+  sized for the final, as the requirements size the block, and nothing is added or removed to move either figure,
+  so the miss stands in `signoff/pending` (`base_utilization`) and the base's own layout check fails that one item.
+  The choice between the two outlines is the block owner's.
 - The IR drop is an estimate until the tile's landing points on the M7 straps are known.
 - A second access to a line whose miss is open waits for it (design review R16, accepted).
 - The replay-timing and read-window checks of the testbench have run on the RTL and in the gate-level runs of
@@ -101,7 +98,7 @@ Open:
 | `make handoff_check` | each hand-off SDC read back on the hand-off netlist and SPEF at SS and FF, failing on any warning or unconstrained endpoint, and the SS, TT and FF timing models held to their own corners |
 | `make final_tree`, `make final-TARGET` | the final revision: `eco/final.patch` applied to a copy in `build/final/tree/`, then any target above run on it into `build/final/` (for example `make final-final`, `make final-handoff`) |
 | `make final-layout_check`, `make final-final_check`, `make final-early` | the final's layout check (macros held to the base's places) and early sign-off |
-| `make signoff` | both revisions from the sources to GDS, the whole sign-off run of each and their own checks (`SIGNOFF_RECORD=1` writes `runs/signoff.csv`, `SIGNOFF_RELEASE=1` applies the release bars); about 80 minutes on 8 cores |
+| `make signoff` | both revisions from the sources to GDS, the whole sign-off run of each and their own checks (`SIGNOFF_RECORD=1` writes `runs/signoff.csv`, `SIGNOFF_RELEASE=1` applies the release bars); about 90 minutes on 8 cores |
 
 `build/` is where every result goes. It may be a link to a folder elsewhere, and nothing in it is committed.
 
