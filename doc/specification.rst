@@ -440,8 +440,9 @@ have put its M4 over capacity along the whole spine. The tag block stays centred
 place as before.
 
 The sign-off limits hold this outline as a goal on the die area (at most 42,829 um²) for both revisions, and a cell
-ceiling of 77,000, twice the corrected plan of about 38,500 cells for the final (section RTL freeze). The ceiling is a bound of that check and not a target. The
-outline of release 1.0 (core 430.056 x 99.09 um, die 432.216 x 101.25 um) stays with that release's tag.
+ceiling of 77,000, twice the corrected plan of about 38,500 cells for the final (section RTL freeze). The ceiling is
+a bound of that check and not a target. The outline of release 1.0 (core 430.056 x 99.09 um, die 432.216 x 101.25
+um) stays with that release's tag.
 
 Macros
 ------

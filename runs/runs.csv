@@ -49,3 +49,7 @@ route_03_outline_359 final 359 rows,6_final,0.124,0.000,0.010,17,0,7868,48.2,4ba
 route_03_outline_359 base 359 rows,6_final,0.130,0.000,0.011,20,0,7649,46.9,4ba2547
 signoff_06_outline_359 base,signoff,0.137,0.000,0.010,20,0,7649,46.9,4ba2547
 signoff_06_outline_359 final,signoff,0.128,0.000,0.010,17,0,7868,48.2,4ba2547
+release_1_1 base,signoff,0.137,0.000,0.010,20,0,7649,46.9,2ae3558
+release_1_1 final,signoff,0.128,0.000,0.010,17,0,7868,48.2,2ae3558
+release_1_1 clean clone base,signoff,0.137,0.000,0.010,20,0,7649,46.9,2ae3558
+release_1_1 clean clone final,signoff,0.128,0.000,0.010,17,0,7868,48.2,2ae3558

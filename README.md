@@ -57,7 +57,11 @@ took 44.4% and the final 45.2%, and it stays tagged as it was. The RTL, the pin 
 and south pin positions are unchanged. Only the north band is 2.16 um shorter. The east pins are spaced again in
 the new height, and the straps, taps and clock entry follow it by query.
 
-Release 1.1 is being prepared: its `--release` runs and `make signoff` on a clean clone follow the figures above.
+Release 1.1 is commit 2ae3558, tagged `v1.1` (`runs/release_1_1.rst`). At that commit `signoff run --release` gave
+SIGNOFF PASS for the base (29 checks passed) and the final (30 passed, with the frozen check), each record check
+equal to `runs/signoff.csv`. `make signoff` on a clean clone of it (85 minutes on 8 cores, under the release bars)
+rebuilt both revisions to GDS and gave the same two verdicts. Every own check passed there except the base's
+utilization target (below).
 
 Closed: the specification, interface description and design review (R1 to R32, forwarding reviewed before its
 RTL, the outline of 359 rows reviewed with its first layout); Murphi models of the L2 link and the pipeline of both
