@@ -2,14 +2,14 @@
 Fantail-L1D floorplan and layout
 ================================
 
-Fantail-L1D is laid out flat, as the one level ``fantail_l1d``, in a strip 432 um wide and 101 um tall. The 24 SRAMs
+Fantail-L1D is laid out flat, as the one level ``fantail_l1d``, in a strip 432 um wide and 99 um tall. The 24 SRAMs
 stand in a single row across the strip. Four data ways lie west of a central spine and four east of it, and the
 spine holds the eight tag SRAMs with the S1 to S3 logic around them. The LSU port enters from the north edge, the L2
 port from the south edge, and clocks, resets, maintenance and scan from the east edge.
 
 The flow is OpenROAD-flow-scripts on the ASAP7 platform, with our own hooks in ``flow/`` for pins, macros, rows
 and taps, the power grid, scan and timing repair. ``tools/`` says which programs run it. This page describes the
-layout as built through routing, the GDS and sign-off, in the outline frozen with the RTL.
+layout as built through routing, the GDS and sign-off, in the outline of 359 rows of release 1.1.
 
 .. image:: layout.png
 
@@ -311,21 +311,23 @@ target            check
 Each check fails on a missing file, an unread report or a crash. The scan shift failed as it should on a netlist
 with one SE pin tied low, and the clock report on the first tree, whose SRAM clocks were late.
 
-==========================  =====================  =====================
-figure                      first sign-off run     frozen outline
-==========================  =====================  =====================
-outline (core)              430.056 x 98.01 um     430.056 x 99.09 um
-worst setup, SS (sign-off)  +141.5 ps              +174.2 ps
-worst hold, FF (sign-off)   +10.6 ps               +13.9 ps
-global-route edges over     20                     22
+==========================  =====================  =====================  =====================
+figure (base)               first sign-off run     frozen outline         outline of 359 rows
+==========================  =====================  =====================  =====================
+outline (core)              430.056 x 98.01 um     430.056 x 99.09 um     430.056 x 96.93 um
+worst setup, SS (sign-off)  +141.5 ps              +174.2 ps              +137.3 ps
+worst hold, FF (sign-off)   +10.6 ps               +13.9 ps               +9.7 ps
+global-route edges over     20                     22                     20
 the reserve
-router markers              16 (4 counted)         0
-clock latency, SS           413 ps                 385 ps
-utilization                 46.1%                  44.3%
-SLVT share                  3.0%                   2.9%
-==========================  =====================  =====================
+router markers              16 (4 counted)         0                      0
+clock latency, SS           413 ps                 385 ps                 362 ps
+utilization                 46.1%                  44.3%                  46.9%
+SLVT share                  3.0%                   2.9%                   0.9%
+==========================  =====================  =====================  =====================
 
-The sign-off figures of the frozen layout are in ``runs/signoff_02_frozen.rst``.
+The sign-off figures of the frozen layout are in ``runs/signoff_02_frozen.rst``, and those of both revisions in the
+outline of 359 rows in ``runs/signoff_06_outline_359.rst``. The clock latency of the last column is the mean
+register arrival that sign-off reports.
 
 Hand-off views
 ==============
