@@ -105,7 +105,7 @@ final: $(FLOW_RESULTS)/1_synth.odb
 # Own checks of the routed design: floorplan and scan targets, clock skew at both corners, scan shift in the
 # simulator
 final_check:
-	python3 $(ROOT)/scripts/check_layout.py --def $(FLOW_BUILD)/final/fantail_l1d.def --utilization-target 44
+	python3 $(ROOT)/scripts/check_layout.py --def $(FLOW_BUILD)/final/fantail_l1d.def --utilization-target 44 --spare-reach
 
 clock_report:
 	CLOCK_REPORT_DEF=$(FLOW_BUILD)/final/fantail_l1d.def \
