@@ -491,6 +491,64 @@ um) to the clock gate of entry 38 at (331, 57) um, at +113.2 ps. The tightest ho
 pins on the east edge into their port registers (+9.6 ps at FF) and along scan stitches between counter flops.
 The shorter north band takes no area from these places, but the east pins move by up to 2 um.
 
+Spare cells
+-----------
+
+From release 1.2 both revisions carry spare cells, so that a fix after the masks are cut can be made in metal
+alone. The spares stand in clusters, each of which can build a small next-state or select cone on its own:
+
+==============  =====  ===============  ==========================================
+cell            count  area (um²)       use in a fix
+==============  =====  ===============  ==========================================
+``SDFHx1``      2      0.729            a new register bit, still scanned
+``INVx1``       2      0.087            polarity, select of the mux
+``NAND2xp5``    1      0.058
+``NOR2xp33``    1      0.058
+``AND2x2``      1      0.087            a gate on an existing term
+``OR2x2``       1      0.087
+``AO21x1``      1      0.087            a term ORed into a read-data bit
+``OAI21xp5``    1      0.073
+``AO22x1``      2      0.262            one of them with an inverter is the 2:1 mux
+``BUFx4``       1      0.102            a longer wire or a larger load
+``TIELOx1``     1      0.044            ties every input of the cluster
+==============  =====  ===============  ==========================================
+
+A cluster is 14 cells and 1.68 um². The kit has no 2:1 mux cell, so the second AO22 stands in for it. Every input
+of a spare is tied low through its cluster's tie cell and every gate output is left open. The spare flops are mux-D
+scan flops like every other flop. Their functional input is tied low, their clock comes from ``clk`` through the
+tree, and the stitch puts them into chains 0 to 6, so a flop that a fix takes into use stays scanned and the fix
+never touches the clock tree.
+
+The clusters are spread as the logic is, so that no logic cell lies more than about 20 um from one:
+
+=========================  ========  ==================================================================
+region                     clusters  place
+=========================  ========  ==================================================================
+way channels               16        two in each channel, at a quarter and three quarters of the SRAM
+                                     height, since one at mid-height would be 42 um from the ends
+bands                      16        one at each end of every channel, in the south and the north band
+spine                      12        four in a row north of the tag block and four south of it, one
+                                     beside it on either side, one in each comparator channel
+maintenance                1         at the centre of the ``u_maint`` flops clocked by ``clk``
+=========================  ========  ==================================================================
+
+The spine is the densest region, because the tag compare, way select, load result and store queue are where a
+late fix is most likely. The ``clk``-domain maintenance registers are not fixed in place, and in both routed
+revisions the placer puts them over way 4 in the north band, so their cluster is placed where they are found after
+the first global placement. The 45 clusters hold 630 cells and 75.5 um², under 1% of the routed cell area of either
+revision. In the routed layouts of release 1.2 the farthest logic cell is 21.2 um from a cluster.
+
+The clusters are made by ``flow/spares.tcl`` after the first global placement and before the chains are stitched.
+It finds every place by query (the SRAMs, the tag block and the maintenance flops), so it follows the floorplan if
+that moves. Each spare is named ``spare_CLUSTER_ROLE``, for example ``spare_way3_lower_and2`` or
+``spare_spine_north_2_flop_0``, where the cluster names follow the table (``wayN_lower``, ``wayN_upper``,
+``wayN_south``, ``wayN_north``, ``spine_north_N``, ``spine_south_N``, ``spine_west``, ``spine_east``,
+``spine_tag_west``, ``spine_tag_east``, ``maint``), and the tie net is ``spare_CLUSTER_tie_lo``. The gates and the
+tie cells are marked dont-touch so that repair leaves them alone. The flops are not, because the tree builder does not
+clock a dont-touch flop, so repair may size a spare flop up for its scan link. The layout check counts the clusters
+by region, holds each within 4 um of its place (12 um for the maintenance cluster), checks that every spare is
+either tied and open or wholly in use, and measures the reach.
+
 Pins
 ----
 

@@ -40,4 +40,4 @@ final-layout_check: final_tree
 
 final-final_check: final_tree
 	python3 scripts/check_layout.py --def $(FINAL_BUILD)/flow/final/$(TOP).def \
-	  --config $(FINAL_TREE)/flow/config.mk --reference $(BUILD)/flow/final/$(TOP).def --utilization-target 48
+	  --config $(FINAL_TREE)/flow/config.mk --reference $(BUILD)/flow/final/$(TOP).def --utilization-target 48 --spare-reach

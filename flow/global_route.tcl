@@ -11,3 +11,20 @@ set_global_routing_layer_adjustment M4 0.20
 set_global_routing_layer_adjustment M5 0.25
 set_global_routing_layer_adjustment M6 0.05
 set_global_routing_layer_adjustment M7 0.25
+
+# Repair after global routing
+# The stage repairs setup and hold in one call. As after the tree, hold goes onto short branches before the ends
+# are padded, or this repair puts back the buffers in front of setup-critical registers.
+source [file join [file dirname $::env(PRE_GLOBAL_ROUTE_TCL)] hold_branches.tcl]
+if {[info commands repair_timing_stock] eq ""} {
+  rename repair_timing_helper repair_timing_stock
+}
+proc repair_timing_helper {args} {
+  if {[llength $args] > 0} {
+    repair_timing_stock {*}$args
+    return
+  }
+  repair_timing_stock -setup
+  repair_hold_on_branches 250 [expr {$::env(HOLD_SLACK_MARGIN) + 20}]
+  repair_hold_with_delay_cells repair_timing_stock
+}

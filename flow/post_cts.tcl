@@ -149,8 +149,14 @@ report_clock_skew -setup -digits 1
 report_clock_skew -hold -digits 1
 
 # Repair
-# Setup at SS and hold at FF, with both corners loaded.
-repair_timing_helper
+# Setup at SS and hold at FF, with both corners loaded. Hold goes onto short branches first (hold_branches.tcl).
+repair_timing_helper -setup
+
+source [file join [file dirname $::env(POST_CTS_TCL)] hold_branches.tcl]
+
+estimate_parasitics -placement
+repair_hold_on_branches 250 [expr {$::env(HOLD_SLACK_MARGIN) + 20}]
+repair_hold_with_delay_cells repair_timing_helper
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -1,5 +1,8 @@
 # Scan chains stitched by location, and the scan enable tree
 
+# The spare clusters come first, so that their flops join the chains
+source [file join [file dirname $::env(POST_GLOBAL_PLACE_TCL)] spares.tcl]
+
 set block [ord::get_db_block]
 set chain_count 8
 

@@ -25,6 +25,20 @@ WAY_CHANNEL_UM = (5.5, 7.0)
 TAG_CHANNEL_UM = (4.5, 6.0)
 BAND_UM = (4.0, 10.0)
 CHAIN_COUNT = 8
+
+# Spare clusters: the cells of each, and where they stand (the specification, section Spare cells)
+SPARE_CELLS = {
+    "tie": "TIELOx1", "flop_0": "SDFHx1", "flop_1": "SDFHx1", "inv_0": "INVx1", "inv_1": "INVx1",
+    "nand2": "NAND2xp5", "nor2": "NOR2xp33", "and2": "AND2x2", "or2": "OR2x2", "ao21": "AO21x1",
+    "oai21": "OAI21xp5", "ao22": "AO22x1", "mux2": "AO22x1", "buf": "BUFx4",
+}
+# Repair may size a spare flop up for its scan link
+SPARE_MASTER = {"SDFHx1": r"SDFHx[1-4]"}
+SPARE_PLAN = {"channel": 16, "band": 16, "spine": 12, "maint": 1}
+SPARE_PLACE_UM = 4.0
+SPARE_MAINT_PLACE_UM = 12.0
+SPARE_SPREAD_UM = 6.0
+SPARE_REACH_UM = 22.0
 ROUTING_LAYERS = ("M2", "M7")
 
 
@@ -393,32 +407,39 @@ def driver_of(design, masters, net_name):
     return None
 
 
-def check_scan(report, design, masters):
-    components = design["components"]
+def pin_nets(design):
     net_of = {}
     for net, connections in design["nets"].items():
         for connection in connections:
             net_of[connection] = net
+    return net_of
+
+
+def clock_port(design, masters, net_of, instance):
+    """Port behind a flop's clock pin, through buffers, inverters and clock gates."""
+    components = design["components"]
+    seen = set()
+    while instance != "PIN":
+        pin = "CLK" if "CLK" in masters[components[instance]["master"]]["pins"] else "A"
+        net = net_of.get((instance, pin))
+        if net is None or net in seen:
+            return None
+        seen.add(net)
+        driver = driver_of(design, masters, net)
+        if driver is None:
+            return None
+        instance, port = driver
+    return port
+
+
+def check_scan(report, design, masters):
+    components = design["components"]
+    net_of = pin_nets(design)
 
     flops = {name for name, c in components.items() if c["master"].startswith("SDF")}
     plain = [name for name, c in components.items() if re.match(r"^(DFF|DHL|DLL)", c["master"])]
     report.item(not plain and flops, "scan/flops",
                 f"{len(plain)} flops without scan, e.g. {plain[:3]}" if plain else f"{len(flops)} scan flops")
-
-    # Clock port behind each flop
-    def clock_port(instance):
-        seen = set()
-        while instance != "PIN":
-            pin = "CLK" if "CLK" in masters[components[instance]["master"]]["pins"] else "A"
-            net = net_of.get((instance, pin))
-            if net is None or net in seen:
-                return None
-            seen.add(net)
-            driver = driver_of(design, masters, net)
-            if driver is None:
-                return None
-            instance, port = driver
-        return port
 
     # Scan inputs and scan output ports reached from a net, through the buffers and inverters that repair
     # puts on long chain links. Repair also uses the kit's clock inverters and buffers as plain drivers.
@@ -469,7 +490,7 @@ def check_scan(report, design, masters):
             problems.append(f"chain {chain} has no end")
         if order and "first_stage" in order[-1]:
             problems.append(f"chain {chain} ends on the synchronizer stage {order[-1]}")
-        clocks = Counter(clock_port(flop) for flop in order)
+        clocks = Counter(clock_port(design, masters, net_of, flop) for flop in order)
         domains.append(clocks)
         print(f"  chain {chain}: {len(order)} flops, clocks {dict(clocks)}")
     if flops - chained:
@@ -483,6 +504,173 @@ def check_scan(report, design, masters):
     report.item(not problems, "scan/chains",
                 "; ".join(problems[:4]) if problems else
                 f"{CHAIN_COUNT} chains, clk_mnt alone on chain {maintenance[0]}, every scan flop on one chain")
+
+
+def spare_targets(design, masters, core, net_of):
+    """Place and region of every spare cluster, derived from the macros as the flow derives them."""
+    components = design["components"]
+    data = sorted((c["x"], c["y"], *masters[c["master"]]["size"]) for c in components.values()
+                  if c["master"] == "fakeram_256x128")
+    tags = sorted((c["x"], c["y"], *masters[c["master"]]["size"]) for c in components.values()
+                  if c["master"] == "fakeram7_128x64")
+    if len(data) != 16 or len(tags) != 8:
+        raise CheckError("spare places need 16 data and 8 tag SRAMs")
+    core_y0, core_y1 = core[1], core[3]
+    row_y0 = min(y for x, y, w, h in data)
+    row_y1 = max(y + h for x, y, w, h in data)
+    tag_x0, tag_y0 = min(x for x, y, w, h in tags), min(y for x, y, w, h in tags)
+    tag_x1, tag_y1 = max(x + w for x, y, w, h in tags), max(y + h for x, y, w, h in tags)
+
+    targets = {}
+    for way in range(8):
+        west, east = data[2 * way], data[2 * way + 1]
+        x = (west[0] + west[2] + east[0]) / 2
+        targets[f"way{way}_lower"] = (x, row_y0 + (row_y1 - row_y0) / 4, "channel")
+        targets[f"way{way}_upper"] = (x, row_y0 + 3 * (row_y1 - row_y0) / 4, "channel")
+        targets[f"way{way}_south"] = (x, (core_y0 + row_y0) / 2, "band")
+        targets[f"way{way}_north"] = (x, (row_y1 + core_y1) / 2, "band")
+    spine_x0 = data[7][0] + data[7][2]
+    spine_x1 = data[8][0]
+    for column in range(4):
+        x = spine_x0 + (spine_x1 - spine_x0) * (2 * column + 1) / 8
+        targets[f"spine_north_{column}"] = (x, (tag_y1 + core_y1) / 2, "spine")
+        targets[f"spine_south_{column}"] = (x, (core_y0 + tag_y0) / 2, "spine")
+    tag_y = (tag_y0 + tag_y1) / 2
+    targets["spine_west"] = ((spine_x0 + tag_x0) / 2, tag_y, "spine")
+    targets["spine_east"] = ((tag_x1 + spine_x1) / 2, tag_y, "spine")
+    targets["spine_tag_west"] = ((tags[1][0] + tags[1][2] + tags[2][0]) / 2, tag_y, "spine")
+    targets["spine_tag_east"] = ((tags[5][0] + tags[5][2] + tags[6][0]) / 2, tag_y, "spine")
+
+    maint = [(c["x"] + masters[c["master"]]["size"][0] / 2, c["y"] + masters[c["master"]]["size"][1] / 2)
+             for name, c in components.items() if name.startswith("u_maint") and c["master"].startswith("SDF")
+             and clock_port(design, masters, net_of, name) == "clk"]
+    if not maint:
+        raise CheckError("no u_maint flop on clk, which places the maintenance spares")
+    targets["maint"] = (sum(x for x, y in maint) / len(maint), sum(y for x, y in maint) / len(maint), "maint")
+    return targets
+
+
+def check_spares(report, design, masters, core, reach):
+    components = design["components"]
+    net_of = pin_nets(design)
+    targets = spare_targets(design, masters, core, net_of)
+
+    # Clusters by name
+    found = defaultdict(dict)
+    for name, component in components.items():
+        match = re.match(r"^spare_(.+)_(tie|flop_[01]|inv_[01]|nand2|nor2|and2|or2|ao21|oai21|ao22|mux2|buf)$", name)
+        if match:
+            found[match.group(1)][match.group(2)] = name
+        elif name.startswith("spare_"):
+            found[name]["unknown"] = name
+    problems = [f"cluster {cluster} not in the plan" for cluster in sorted(set(found) - set(targets))]
+    problems += [f"cluster {cluster} missing" for cluster in sorted(set(targets) - set(found))]
+    for cluster in sorted(set(found) & set(targets)):
+        for role, master in SPARE_CELLS.items():
+            name = found[cluster].get(role)
+            if name is None:
+                problems.append(f"spare_{cluster}_{role} missing")
+            elif not re.match(SPARE_MASTER.get(master, re.escape(master)) + "_ASAP7_75t_L$", components[name]["master"]):
+                problems.append(f"{name} is a {components[name]['master']}")
+    regions = Counter(targets[cluster][2] for cluster in found if cluster in targets)
+    if dict(regions) != SPARE_PLAN:
+        problems.append(f"clusters by region {dict(regions)} against the plan {SPARE_PLAN}")
+    cells = [name for roles in found.values() for name in roles.values()]
+    area = sum(masters[components[name]["master"]]["size"][0] * masters[components[name]["master"]]["size"][1]
+               for name in cells)
+    report.item(not problems, "spares/clusters",
+                "; ".join(problems[:4]) if problems else
+                f"{len(found)} clusters ({', '.join(f'{count} {region}' for region, count in regions.items())}), "
+                f"{len(cells)} cells, {area:.1f} um2")
+
+    # Places
+    problems = []
+    centres = []
+    for cluster, roles in sorted(found.items()):
+        if cluster not in targets:
+            continue
+        boxes = [(components[name]["x"], components[name]["y"],
+                  components[name]["x"] + masters[components[name]["master"]]["size"][0],
+                  components[name]["y"] + masters[components[name]["master"]]["size"][1]) for name in roles.values()]
+        x0, y0 = min(b[0] for b in boxes), min(b[1] for b in boxes)
+        x1, y1 = max(b[2] for b in boxes), max(b[3] for b in boxes)
+        centre = ((x0 + x1) / 2, (y0 + y1) / 2)
+        centres.append(centre)
+        target_x, target_y, region = targets[cluster]
+        distance = ((centre[0] - target_x) ** 2 + (centre[1] - target_y) ** 2) ** 0.5
+        limit = SPARE_MAINT_PLACE_UM if region == "maint" else SPARE_PLACE_UM
+        if distance > limit:
+            problems.append(f"cluster {cluster} at ({centre[0]:.1f}, {centre[1]:.1f}), {distance:.1f} um from its "
+                            f"place ({target_x:.1f}, {target_y:.1f})")
+        if max(x1 - x0, y1 - y0) > SPARE_SPREAD_UM:
+            problems.append(f"cluster {cluster} spread over {x1 - x0:.1f} x {y1 - y0:.1f} um")
+    report.item(not problems, "spares/places",
+                "; ".join(problems[:4]) if problems else
+                f"every cluster within {SPARE_PLACE_UM:.0f} um of its place ({SPARE_MAINT_PLACE_UM:.0f} um beside "
+                f"the maintenance registers) and {SPARE_SPREAD_UM:.0f} um across")
+
+    # Connections
+    # An unused spare has every input on its cluster's tie net and its output open. A used one has no input
+    # left on the tie net and its output loaded. Spare flops are clocked by clk and sit on a scan chain either way.
+    problems = []
+    used = []
+    for cluster, roles in sorted(found.items()):
+        tie = roles.get("tie")
+        tie_net = net_of.get((tie, "L")) if tie else None
+        if tie_net is None or driver_of(design, masters, tie_net) != (tie, "L"):
+            problems.append(f"cluster {cluster} has no tie net")
+            continue
+        for role, name in roles.items():
+            if role in ("tie", "unknown"):
+                continue
+            pins = masters[components[name]["master"]]["pins"]
+            flop = role.startswith("flop")
+            logic_inputs = [pin for pin, direction in pins.items() if direction == "INPUT"
+                            and pin not in ("SI", "SE", "CLK")]
+            outputs = [pin for pin, direction in pins.items() if direction == "OUTPUT"]
+            tied = [pin for pin in logic_inputs if net_of.get((name, pin)) == tie_net]
+            loaded = [pin for pin in outputs if net_of.get((name, pin)) is not None
+                      and len(design["nets"][net_of[(name, pin)]]) > 1]
+            if flop:
+                if clock_port(design, masters, net_of, name) != "clk":
+                    problems.append(f"{name} is not clocked by clk")
+                for pin in ("SI", "SE", "QN"):
+                    if net_of.get((name, pin)) is None:
+                        problems.append(f"{name}/{pin} is open")
+                if tied == logic_inputs:
+                    continue
+            elif len(tied) == len(logic_inputs) and not loaded:
+                continue
+            if tied or not loaded or any(net_of.get((name, pin)) is None for pin in logic_inputs):
+                problems.append(f"{name} is neither spare nor in use: {len(tied)} of {len(logic_inputs)} "
+                                f"inputs tied, {len(loaded)} outputs loaded")
+            else:
+                used.append(name)
+    report.item(not problems, "spares/connections",
+                "; ".join(problems[:4]) if problems else
+                f"every spare input tied through its cluster's tie cell, every spare flop clocked by clk and on "
+                f"a scan chain; {len(used)} spares in use" + (f" ({', '.join(used)})" if used else ""))
+
+    # Reach
+    # Only a legalized layout is judged: global placement leaves cells where no row is, over the SRAMs.
+    if not reach:
+        print("  spares/reach: judged on the routed layout only (--spare-reach)")
+        return
+    spare_names = set(cells)
+    farthest = (0.0, None)
+    for name, component in components.items():
+        master = masters[component["master"]]
+        if name in spare_names or not is_logic_cell(master["class"]):
+            continue
+        x = component["x"] + master["size"][0] / 2
+        y = component["y"] + master["size"][1] / 2
+        nearest = min((x - cx) ** 2 + (y - cy) ** 2 for cx, cy in centres) ** 0.5 if centres else float("inf")
+        if nearest > farthest[0]:
+            farthest = (nearest, name, x, y)
+    report.item(farthest[0] <= SPARE_REACH_UM, "spares/reach",
+                f"the farthest logic cell, {farthest[1]} at ({farthest[2]:.1f}, {farthest[3]:.1f}), is "
+                f"{farthest[0]:.1f} um from a cluster (at most {SPARE_REACH_UM:.0f} um)"
+                if farthest[1] else "no logic cell")
 
 
 def check_reference(report, design, reference, masters):
@@ -511,6 +699,8 @@ def main():
     parser.add_argument("--reference", help="DEF of the base, whose macro places a later revision keeps")
     parser.add_argument("--utilization-target", type=float,
                         help="utilization in percent that a routed revision must reach, within 1 point")
+    parser.add_argument("--spare-reach", action="store_true",
+                        help="hold every logic cell to the reach of a spare cluster, on a legalized layout")
     args = parser.parse_args()
 
     report = Report()
@@ -553,6 +743,7 @@ def main():
             check_reference(report, design, read_def(args.reference), masters)
         check_pins(report, design)
         check_scan(report, design, masters)
+        check_spares(report, design, masters, core, args.spare_reach)
 
         layers = (config["MIN_ROUTING_LAYER"], config["MAX_ROUTING_LAYER"])
         report.item(layers == ROUTING_LAYERS, "routing/layers", f"{layers[0]} to {layers[1]}")
