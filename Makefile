@@ -30,3 +30,9 @@ handoff_check:
 	bash scripts/handoff_check.sh $(HANDOFF_DIR) $(HANDOFF_CHECK_EXTRA) || status=1; \
 	python3 scripts/handoff_views.py $(HANDOFF_DIR) || status=1; \
 	exit $$status
+
+# Picture of the spare clusters in the routed final (needs a Python with the klayout module)
+PYTHON_EXE ?= python3
+.PHONY: image_spares
+image_spares:
+	$(PYTHON_EXE) scripts/spare_image.py $(BUILD)/final/flow/final/$(TOP).def doc/spares.png

@@ -153,7 +153,11 @@ Synthesis maps every register to a rising-edge flop with only QN (``DFFHQNx1`` t
 threshold voltage, under the same name and with the same D, CLK and QN nets. It stops if any other flop or a latch
 is left.
 
-``flow/scan_stitch.tcl`` stitches the chains after the first global placement, when every flop has a place.
+``flow/scan_stitch.tcl`` stitches the chains after the first global placement, when every flop has a place. It
+first runs ``flow/spares.tcl``, which places the 45 spare clusters of the specification's section Spare cells by
+query (SRAM edges, the tag block and the centre of the ``clk``-domain maintenance flops), ties their inputs and
+clocks their flops from ``clk``, so that the stitch takes the 90 spare flops into chains 0 to 6. The table below is
+that of release 1.0; the chains of release 1.2 are listed in the integration notes, section Scan.
 
 =====  ========  =====  ========================================================
 chain  clock     flops  cells
@@ -270,6 +274,14 @@ one leaf net follow each other, keeping the chain's flops and both of its ends. 
 tree from 10,112 to about 5,200. It gives every scan output a buffer of its own. It then sets
 ``::clock_tree_built``, reads the functional SDC again so that port delays count from the mean register arrival,
 and repairs setup at SS and hold at FF with both corners loaded and a hold margin of 15 ps.
+
+Hold repair runs as three steps, here and again after global routing (``flow/global_route.tcl`` wraps the stage's
+repair the same way). Setup comes first. Then ``flow/hold_branches.tcl`` puts the hold delay of every end with less
+than 250 ps of setup slack onto the short path's own branch, at the input pin nearest the end that has 50 ps more
+setup slack than the end, until the end has 35 ps of hold slack. Then hold repair takes every other end, with the
+kit's four LVT delay cells freed for that step alone (the platform bars every ``*xp*`` cell). In release 1.1 the
+final's S1 segment register had four hold buffers in front of its setup-critical D pin; in release 1.2 it has none,
+and the delay cells took the final's hold padding from 420 to about 300 um² (``runs/spares_01_release_1_2.rst``).
 
 Routing
 =======

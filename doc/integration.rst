@@ -185,22 +185,51 @@ at 100 MHz with ``scan_en`` high. This selects the scan input of every flop, ope
 SRAM chip enables low, so shifting does not change the SRAM contents. ``scan_en`` reaches the flops through a buffer
 tree inside the block and is timed as an input on ``clk`` with the LSU budget.
 
-Every flop passes its inverted output to the next, and chain 0 also passes through two inverters. The lengths
-below were traced in the base's routed netlist, as the scan shift check does.
+Every flop passes its inverted output to the next, and repair has put pairs of inverters on some links. The lengths
+below were traced in the routed netlists of release 1.2, as the scan shift check does. An even count of inversions
+returns the bit as shifted in, an odd count inverted.
 
-=====  ============  =====  =========================  ========================
-chain  clock         flops  inversions, scan_in to     bit at ``scan_out``
-                            ``scan_out``
-=====  ============  =====  =========================  ========================
-0      ``clk``       1,505  1,507                      inverted
-1-6    ``clk``       1,506  1,506                      as shifted in
-7      ``clk_mnt``   82     82                         as shifted in
-=====  ============  =====  =========================  ========================
+=====  ============  ======================  ======================
+chain  clock         base: flops,            final: flops,
+                     inversions              inversions
+=====  ============  ======================  ======================
+0      ``clk``       1,518, 1,518            1,529, 1,529
+1      ``clk``       1,519, 1,519            1,529, 1,533
+2      ``clk``       1,519, 1,519            1,529, 1,537
+3      ``clk``       1,518, 1,518            1,529, 1,531
+4      ``clk``       1,519, 1,519            1,529, 1,529
+5      ``clk``       1,519, 1,523            1,529, 1,529
+6      ``clk``       1,519, 1,521            1,530, 1,540
+7      ``clk_mnt``   82, 82                  82, 82
+=====  ============  ======================  ======================
 
-The 10,623 flops of the base are all on a chain. Chains 0 to 6 each cover one band of the strip and begin and end
-near the east edge. The final's 10,696 flops lie on the same chains with the same ports and clocks, chains 0 to 6
-holding 1,516 or 1,517 flops each and chain 7 82 flops, each inverting once per flop, so chains 3 and 6 (1,517) return
-the bit inverted. The final's scan patterns therefore come from its own netlist.
+Every flop is on a chain: 10,713 in the base and 10,786 in the final, the 90 spare flops of each included (see Spare
+cells and metal-only fixes). Chains 0 to 6 each cover one band of the strip and begin and end near the east edge.
+The two revisions' chains differ in length and order, so each revision's scan patterns come from its own netlist.
+
+Spare cells and metal-only fixes
+================================
+
+From release 1.2 both revisions carry 45 clusters of spare cells, 630 cells and 75.5 um² in all, laid out as the
+specification's section Spare cells gives. A cluster holds two scan flops, two inverters, NAND2, NOR2, AND2, OR2,
+AO21, OAI21, two AO22 (one of which serves as the 2:1 mux that the kit lacks) and a BUFx4, all LVT, with every
+input tied low through the cluster's own ``TIELOx1`` and every gate output open. The spare flops are clocked from
+``clk`` through the tree and sit on scan chains 0 to 6, with their functional input tied low.
+
+A fix finds its spares by name. Every spare is ``spare_CLUSTER_ROLE``, with the cluster named by its place
+(``way3_lower``, ``way3_upper``, ``way3_south``, ``way3_north``, ``spine_north_0`` to ``spine_north_3``,
+``spine_south_0`` to ``spine_south_3``, ``spine_west``, ``spine_east``, ``spine_tag_west``, ``spine_tag_east`` and
+``maint``) and the role one of ``flop_0``, ``flop_1``, ``inv_0``, ``inv_1``, ``nand2``, ``nor2``, ``and2``,
+``or2``, ``ao21``, ``oai21``, ``ao22``, ``mux2`` and ``buf``. The tie net is ``spare_CLUSTER_tie_lo``. To take a
+spare into use, a fix moves its inputs off the tie net and loads its output. To take a spare flop, it moves only the
+functional input (``D``) and leaves ``SI``, ``SE`` and the clock as they are, so the flop stays on its chain and its
+leaf of the tree. The layout check reports the spares in use and fails on a spare that is half connected.
+
+The routed final of release 1.2 is the reference for metal-only fixes. Its base layers are frozen from that
+release on, and the base and final scripts and settings that build them (the RTL, ``flow/``, ``constraints/``,
+``eco/final.patch`` and the synthesis and layout settings in ``tools/``) are not changed after it without a new
+base-layer release. A fix after release 1.2 changes only wires and vias, and the tile can keep every view except
+the netlist, SPEF, GDS and timing models.
 
 Hand-off views
 ==============

@@ -364,8 +364,10 @@ Modes and scan
 
 The block has two modes, ``func`` and ``shift``. In ``shift`` both clocks run at 100 MHz with ``scan_en`` high. Scan
 is full. Every flop, the reset synchronizers included, becomes a mux-D scan flop, and the flops are stitched by
-placement into 8 chains. Chain 7 holds the ``clk_mnt`` domain alone, and chains 0 to 6 the ``clk`` flops. The SRAM
-chip enables are held low while ``scan_en`` is high, so shifting cannot write an SRAM.
+placement into 8 chains. Chain 7 holds the ``clk_mnt`` domain alone, and chains 0 to 6 the ``clk`` flops. From
+release 1.2 the 90 spare flops (section Spare cells) are on chains 0 to 6 too. The routed base then has 1,518 or
+1,519 flops on each of chains 0 to 6 (10,713 in all), the routed final 1,529 or 1,530 (10,786), and chain 7 has 82
+in both. The SRAM chip enables are held low while ``scan_en`` is high, so shifting cannot write an SRAM.
 
 Register banks that load under one enable (the request buffer entries, the S2 and S3 registers, the captured chunks
 and merge data, the segment entries, the store-queue and miss entries with their L2 outputs, the refill buffer, the
@@ -533,9 +535,9 @@ maintenance                1         at the centre of the ``u_maint`` flops cloc
 =========================  ========  ==================================================================
 
 The spine is the densest region, because the tag compare, way select, load result and store queue are where a
-late fix is most likely. The ``clk``-domain maintenance registers are not fixed in place, and in both routed
-revisions the placer puts them over way 4 in the north band, so their cluster is placed where they are found after
-the first global placement. The 45 clusters hold 630 cells and 75.5 um², under 1% of the routed cell area of either
+late fix is most likely. The ``clk``-domain maintenance registers are not fixed in place. The placer put them over way 4
+in the north band in the base and in way 7's channel in the final, so their cluster is placed where they are found
+after the first global placement. The 45 clusters hold 630 cells and 75.5 um², under 1% of the routed cell area of either
 revision. In the routed layouts of release 1.2 the farthest logic cell is 21.2 um from a cluster.
 
 The clusters are made by ``flow/spares.tcl`` after the first global placement and before the chains are stitched.
