@@ -610,7 +610,7 @@ partly covered                                    replayed until one of the matc
 covered, tag write on its set while in the        replayed, and compared again
 pipeline
 covered, covering store credited meanwhile        answered from the stores
-matches a store written to the L2 before an      handled as partly covered
+matches a store written to the L2 before an       handled as partly covered
 invalidation was accepted
 fill answer of a load that missed                 never forwarded, returns the refill's bytes
 ================================================  ==================================================================
