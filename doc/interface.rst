@@ -343,22 +343,23 @@ Maintenance registers
 Registers are word-addressed by ``mnt_addr``. Addresses not listed read 0 and ignore writes, and are acknowledged
 like any other. Every register is reset by the core reset (``rst_n``), not by ``rst_mnt_n``.
 
-=======  ===================  ======  ==========  ================================================
-address  name                 access  reset       contents
-=======  ===================  ======  ==========  ================================================
-0x00     ``CONFIG``           RO      see below   sizes of the block
-0x01     ``MODE``             RW      0x00000001  counter enable and allocation disable
-0x02     ``FAULT_STATUS``     RW      0x00000000  first fault since clear, fault count
-0x03     ``FAULT_ADDR_LO``    RO      0x00000000  EA[31:0] of the first fault since clear
-0x04     ``FAULT_ADDR_HI``    RO      0x00000000  EA[63:32] of the first fault since clear
-0x08     ``LOADS``            RW      0x00000000  loads answered without a fault
-0x09     ``LOAD_MISSES``      RW      0x00000000  loads that allocated a miss entry
-0x0A     ``STORES``           RW      0x00000000  stores answered without a fault
-0x0B     ``STORE_HITS``       RW      0x00000000  stores that hit
-0x0C     ``REPLAYS``          RW      0x00000000  replay events
-0x0D     ``INVALIDATIONS``    RW      0x00000000  invalidations that found their line present
-0x0E     ``PARITY_ERRORS``    RW      0x00000000  lookups that read a tag word with bad parity
-=======  ===================  ======  ==========  ================================================
+=======  ===================  ======  ===============  ================================================
+address  name                 access  reset            contents
+=======  ===================  ======  ===============  ================================================
+0x00     ``CONFIG``           RO      see below        sizes of the block
+0x01     ``MODE``             RW      0x00000001,      counter enable, allocation disable and forward
+                                      ECO 0x00000005   disable
+0x02     ``FAULT_STATUS``     RW      0x00000000       first fault since clear, fault count
+0x03     ``FAULT_ADDR_LO``    RO      0x00000000       EA[31:0] of the first fault since clear
+0x04     ``FAULT_ADDR_HI``    RO      0x00000000       EA[63:32] of the first fault since clear
+0x08     ``LOADS``            RW      0x00000000       loads answered without a fault
+0x09     ``LOAD_MISSES``      RW      0x00000000       loads that allocated a miss entry
+0x0A     ``STORES``           RW      0x00000000       stores answered without a fault
+0x0B     ``STORE_HITS``       RW      0x00000000       stores that hit
+0x0C     ``REPLAYS``          RW      0x00000000       replay events
+0x0D     ``INVALIDATIONS``    RW      0x00000000       invalidations that found their line present
+0x0E     ``PARITY_ERRORS``    RW      0x00000000       lookups that read a tag word with bad parity
+=======  ===================  ======  ===============  ================================================
 
 ``CONFIG`` fields (0x04080828 with ``SEG_ENTRIES`` = 40, the built value):
 
@@ -371,14 +372,19 @@ bits   contents
 31:24  4, miss entries
 =====  ============================
 
-``MODE`` fields (bits 31:2 read 0, writes to them are ignored):
+``MODE`` fields (bits 31:3 read 0, writes to them are ignored):
 
 ====  ==================  =====  ============================================================
 bit   name                reset  meaning
 ====  ==================  =====  ============================================================
 0     counters enable     1      the seven counters count events while set
 1     allocate disable    0      every miss allocated while set is not installed
+2     forward disable     1      no load is answered from the store queue while set (ECO
+                                 revision only, see Forward disable)
 ====  ==================  =====  ============================================================
+
+Bit 2 exists only in the ECO revision of the final. In the base and in the final as released it reads 0 and
+ignores writes, and ``MODE`` resets to 0x00000001.
 
 ``FAULT_STATUS`` fields (bits 15:8 read 0):
 
@@ -471,7 +477,9 @@ Chain 7 holds the ``clk_mnt`` flops and is shifted by ``clk_mnt``, and chains 0 
 flop passes its inverted output to the next, so a bit comes out of a chain inverted once for every flop it passed.
 
 In functional operation ``scan_en`` must be held low, ``scan_in`` is ignored and ``scan_out`` carries no meaning.
-After shifting, both resets must be applied before functional operation starts again.
+After shifting, both resets must be applied before functional operation starts again. In the ECO revision ``MODE``
+bit 2 is a flop of chains 0 to 6 like any other, so after shifting it holds whatever was shifted into it, and
+forwarding is on or off accordingly, until ``rst_n`` sets it.
 
 Collisions
 ==========
@@ -541,6 +549,22 @@ write in the same cycle as an event of that counter leaves the written value, an
 to ``MODE`` takes effect in the cycle of the access, so misses allocated from then on follow the new bit 1, while
 misses already open keep their setting. Requests accepted after ``mnt_ack`` rises certainly see the new mode.
 
+Bit 2 of the ECO revision is read by a load in each cycle in which it is in S3, the cycle in which it completes or
+replays. A write of the bit is performed in the ``clk`` domain behind the request's synchronizer, so its order
+against loads is free within a window, which opens at the ``clk_mnt`` edge that captures ``mnt_req`` high and closes
+when ``mnt_ack`` rises:
+
+* A load accepted after ``mnt_ack`` rises sees the new value.
+* A load accepted before the ``clk_mnt`` edge that captures ``mnt_req``, and not replayed, sees the old value. The
+  write takes effect no earlier than 12.5 ns after that edge (one ``clk_mnt`` cycle to launch the request and two
+  ``clk`` cycles in the synchronizer), so every pass of a load accepted in cycle *a* that reaches S3 by cycle
+  *a* + 10 sees the old value. A load that waits up to 7 cycles for the arrays is therefore still on the old side.
+* A load accepted in between may see either value, and so may a load accepted before the window whose last pass
+  through S3 comes after cycle *a* + 10, for example after a replay.
+
+For example, when a write clears the bit, a covered load accepted just before the window is still replayed, while
+one accepted after ``mnt_ack`` rises is answered in 4 cycles if nothing else holds it.
+
 Store queue full
 ----------------
 
@@ -585,7 +609,8 @@ data from the old refill.
 Store-to-load forwarding (final revision)
 -----------------------------------------
 
-This section holds for the final revision only. The base replays every overlapping load as described above.
+This section holds for the final revision, and for its ECO revision while ``MODE`` bit 2 is clear. The base
+replays every overlapping load as described above.
 
 A load is compared with every older store not yet credited: the stores still in the pipeline ahead of it, those
 whose merge write is in flight, those waiting to be sent and those sent but not credited. A store matches a byte of
@@ -620,6 +645,43 @@ for a load hit in Latency. ``LOADS`` counts it and ``LOAD_MISSES`` never does. A
 as in the base. Stores are never changed by forwarding: every store is still sent to the L2 in order and credited.
 After ``rst_n`` the queue is empty, so a load never takes bytes from a store accepted before the reset.
 ``rst_mnt_n`` has no effect on forwarding.
+
+Forward disable (ECO revision)
+------------------------------
+
+The ECO revision of the final is the final with ``MODE`` bit 2, forward disable, added by a change in metal only.
+While the bit is clear it behaves as the final. While it is set, no load is answered from the store queue: a load
+that the final would forward is handled as a partly covered load, so it is replayed while an overlapping store is
+still queued and completes from the cache once none is. The bit resets to 1, so forwarding is off after every
+core reset until the master clears it.
+
+The bit never changes the data that a load returns, only the cycle of its answer. With the bit set, a load that
+overlaps an older store still queued in its S3 cycle is answered only after the ``l2_st_credit`` pulse that frees
+the youngest overlapping store, as in the base. Take a load accepted in cycle *a* whose doubleword is covered by
+older stores, and let *c* be the cycle of the ``l2_st_credit`` pulse that frees the youngest of them. With *c* no
+earlier than *a* + 2, its line present and no other contention (the conditions of a load hit in Latency), the load
+is answered as follows:
+
+=====  ==================================================================================================
+bit 2  answer
+=====  ==================================================================================================
+0      in cycle *a* + 4, whatever *c* is, so with the credit held back it leaves before the credit
+1      in cycle *c* + 5 when one store overlaps the load, and between cycles *c* + 3 and *c* + 5 when
+       several do, because the load may go down the pipeline again on an older store's credit and find
+       the youngest one gone by its S3 cycle
+=====  ==================================================================================================
+
+For example, with one covering store whose credit comes in cycle 16 and the load accepted in cycle 10, the load is
+answered in cycle 14 with the bit clear and in cycle 21 with it set. With the bit set and the line absent, the load
+misses once its wait has ended and is answered from the refill. With the credit in cycle *a* + 1 or earlier the
+load is not replayed either way, and with the bit set it then completes from the cache like any load that finds no
+store left (a hit in cycle *a* + 4, a miss from its refill). A load held back by the bit counts in ``REPLAYS`` for
+each replay and in ``LOAD_MISSES`` when it misses, as a partly covered load does.
+
+A write of ``MODE`` can change the bit in mid-traffic, and the window in which its order against loads is free is
+given in Maintenance access during traffic. A reset of ``clk_mnt`` alone leaves the bit as it is. A write of
+``MODE`` that such a reset abandons may or may not have been performed, so the master reads ``MODE`` back to learn
+the bit. A core reset sets it.
 
 Store credits
 -------------
