@@ -624,7 +624,8 @@ still replays. The values that loads return do not change, only when they return
 the load result path and no pins or registers of the maintenance port. It waits for the proof of the ordering
 rules and may miss first silicon, so both revisions are delivered in the same outline, pin placement and targets.
 The final is built from a patch applied to a copy of the frozen RTL and has its own sign-off configuration, with
-the same limits and a table of what is frozen.
+the same limits and a table of what is frozen. A later change in metal only gives the final a switch that turns
+forwarding off (section Forward disable).
 
 Forwarding rules
 ----------------
@@ -696,9 +697,12 @@ an invalidation accepted before the load's S2 cycle            entries already w
 a segment remove                                               cannot meet a load, since a segment operation
                                                                drains the pipeline. Queued stores keep their GVA,
                                                                so a later load of the same GVA forwards from them
+a write that changes ``MODE`` bit 2 (ECO revision)             the load acts on the bit as it stands in its S3
+                                                               cycle (see Pipeline of the final)
 ``rst_n`` alone                                                the queue is emptied with the rest of the core
-                                                               logic, so nothing is forwarded across it
-``rst_mnt_n`` alone                                            no effect
+                                                               logic, so nothing is forwarded across it. In the
+                                                               ECO revision it also sets ``MODE`` bit 2
+``rst_mnt_n`` alone                                            no effect, on ``MODE`` bit 2 neither
 =============================================================  ==================================================
 
 Forwarding adds no stall and no bypass besides these. The replay of a partly covered load, the replay on a tag
@@ -732,12 +736,95 @@ The drop was planned at about 8% of logic and adds no pins. Synthesis gives 37,0
 against 35,573 for the base, 4.1% more (73 more flops), because the select is registered per byte rather than as
 data and the mux is an AND-OR of flops.
 
+In the ECO revision ``MODE`` bit 2 (forward disable) gates exactly one term, ``s3_covered`` in ``fantail_l1d``, the
+covered bit that S2 registers from ``s2_covered``. It is the only way by which the covered result reaches S3, the
+stage in which a load completes or replays. There it suppresses the replay causes of a load that uses the arrays
+(``load_replay``) and the wait that such a replay sets up (``replay_wait_store``), turns completion into
+``load_forward_done`` rather than ``load_hit_done`` or ``load_allocate``, and steers ``load_data`` to the forwarded
+doubleword. Each of these reads ``s3_covered`` AND NOT the bit instead. With the bit set, S3 then sees exactly what
+it sees for a partly covered load: the load replays while an overlapping entry is valid, waits for a credit, and
+completes from the arrays once no entry overlaps, which may mean a miss. Gating only the factor in ``load_replay``
+would not be enough. The replayed load would set up no wait and replay every third cycle until the credit came,
+and a load whose covering entries were credited during its S2 cycle would still be answered from the queue.
+
+The byte select (``s2_forward_select``, ``s3_forward_select`` and ``forward_data``) is not gated, because it reaches
+the response only through the ``load_data`` mux, and a load that replays is never answered. Because the bit is read
+at this one point, a load acts on one value of it, the value in its S3 cycle, so a write that changes the bit
+between the end of S2 and S3 does no harm. If S3 sees the bit clear, the load completes with the select registered
+in S2, which never depended on the bit. If S3 sees it set, the registered select goes unused. A replayed load
+compares again and decides again in its next S3 cycle. Gating the select as well would open a gap. A write that
+clears the bit between the two stages would leave a load that took the cache's bytes and was not replayed, so it
+would return the chunk as it was before its covering store (review case R33).
+
 RTL freeze
 ----------
 
 The base RTL is frozen as of commit 8f37af4, together with the outline of the section Outline and the pin order in
 ``flow/pin_order.txt``. The routed runs after it called for no RTL change: every miss they showed was mended in the
 layout scripts. From here on the base RTL changes only by an ECO patch, and the final RTL drop is a patch on a copy.
+
+Forward disable
+===============
+
+Forwarding waits on the proof of the ordering rules, so the final gains a switch that turns it off in the field,
+``MODE`` bit 2 (forward disable). The bit is added after release by a change in metal only on the routed final,
+and the result, the ECO revision, is signed off as ``fantail_l1d_final_eco1``. The base and the final as released
+do not have it.
+
+While the bit is set, a load that the final would answer from the store queue is replayed as a partly covered load
+is. While it is clear, the ECO revision behaves exactly as the final. The bit resets to 1 with ``rst_n``, so
+forwarding is off after every core reset until the maintenance side clears it, and a reset of the core domain alone
+cannot turn back on a feature that was turned off. ``rst_mnt_n`` does not touch it. The bit changes only when a
+load is answered, never what it returns, so the interface description gives its effect at the ports in cycles
+(section Forward disable) and the window in which a write of it is ordered freely against loads (section
+Maintenance access during traffic). The bit changes in mid-traffic, so it is not static. It carries no timing
+exception, and the pipeline model must take it as an input that may change in any cycle.
+
+The cone
+--------
+
+The bit is one spare scan flop, and a few spare gates make its next state (reset, write, hold), its term in the
+read data and the gated term. The cone reads these nets of the final's RTL:
+
+=================================  ================  ===================================================
+net                                module            meaning
+=================================  ================  ===================================================
+``rst``                            ``l1d_maint``     synchronized core reset, the top's ``rst``
+``mode_write``                     ``l1d_maint``     a write to ``MODE`` is performed in this cycle
+``write_data_held[2]``             ``l1d_maint``     bit 2 of the held write data
+``address_held == ADDR_MODE``      ``l1d_maint``     the ``MODE`` select of the read data ``read_value``
+``read_value[2]``                  ``l1d_maint``     bit 2 of the read data, into ``read_data_held[2]``
+``s3_covered``                     ``fantail_l1d``   covered bit of the load in S3
+=================================  ================  ===================================================
+
+The flop loads 1 in reset, bit 2 of the write data when ``MODE`` is written, and holds its value otherwise. Its
+value is ORed into bit 2 of the read data when ``MODE`` is addressed, where the final reads 0. At the top, every S3
+reader of the covered bit takes it ANDed with the inverted flop. With ``mode_forward_disable`` for the flop in
+``l1d_maint``, ``forward_disable`` for it at the top, ``s3_forward`` for the gated term and ``read_value_final`` for
+the read data of the final::
+
+   mode_forward_disable <= rst | (mode_write ? write_data_held[2] : mode_forward_disable)
+   read_value[2]         = read_value_final[2] | ((address_held == ADDR_MODE) & mode_forward_disable)
+   s3_forward            = s3_covered & ~forward_disable
+
+``s3_forward`` takes the place of ``s3_covered`` in ``load_replay``, ``replay_wait_store``, ``load_forward_done``,
+``load_allocate``, ``load_data`` and the select of the response data, and in the assertion that a covered load
+allocates no miss, which would otherwise fail with the bit set.
+
+ASAP7's scan flops have only an inverted output, and the flop must hold the bit itself to stay equivalent to the
+RTL, so a spare inverter gives the bit. The next state is a 2:1 mux selected by ``mode_write`` and an OR2 with
+``rst``. The read term is an AO21 put in front of the D pin of ``read_data_held[2]``, whose OR input takes the net
+that drove that pin. The gated term is an OR2 of the bit and the inverted output of the ``s3_covered`` flop, put
+between that pin and the net it drove, so every reader takes the gated value whatever synthesis made of the logic
+behind the flop. That is five gates, besides the decode of ``address_held``, which the change takes from the
+netlist's ``MODE`` decode or, where no net carries it alone, builds from spares.
+
+We take the flop from a cluster next to the ``s3_covered`` flop in the spine, so the gated term adds one gate and
+little wire to the replay and response paths, which already start at S3 flops. The next state and the read term
+then cross to the maintenance registers with most of a cycle to spare. The path from ``write_data_held[2]`` keeps
+the one-period bound of the maintenance crossing that every held field has, and no new path gets an exception. If
+timing forces the gated term to another stage, the RTL patch, the window in the interface description and the
+tests change together with the script of that stage.
 
 Targets
 =======
