@@ -13,6 +13,9 @@ before the model and the RTL were written. That review found R20 to R24.
 For release 1.1 the outline was derived again from the routed final, 359 rows in place of 367. One reviewer who had
 only the requirements and the changed floorplan section worked its cases while the first layout in that outline
 ran, and found R25 to R32. None of them called for a change to that layout.
+After release 1.1 the final gains a switch that turns forwarding off, made in metal only with spare cells that a
+release of their own places first. One reviewer who had the requirements and the plan of that change worked its
+cases and found R33 to R37.
 Severity is high where a function or a target breaks, medium where a redesign or a missed closure is likely, and
 low where a rule of the PDK or the flow is broken without a functional effect.
 
@@ -256,3 +259,52 @@ low where a rule of the PDK or the flow is broken without a functional effect.
      - low
      - The power-grid section gives the strap layout, and the drop of each rail is read again in the new outline.
      - sign-off ``ir`` and its goal on ``ir_drop_pct`` for both revisions, run ``signoff_06``
+   * - R33
+     - Forward disable. The plan let the bit gate a signal one stage ahead of completion because the bit was
+       static, yet a write to ``MODE`` takes effect in mid-traffic. A covered load decides twice, on the byte
+       select at the end of S2 and on completion or replay in S3. A write that clears the bit between them leaves
+       a load that took the cache's bytes (the select saw the bit set) and was not replayed (completion saw it
+       clear), so it returns the chunk from before its covering store.
+     - high
+     - Exactly one term is gated, ``s3_covered`` in S3, the one that lets a covered load complete without replay.
+       The byte select is not gated, since a replayed load is never answered. The bit carries no timing exception
+       and is an input of the pipeline model that may change in any cycle. If timing moves the term to another
+       stage, the patch, the stated window and the tests move with it.
+     - pipeline model with the bit free, ECO bench writes from 0 to 1 and from 1 to 0 with a covered load in each
+       of S1, S2 and S3
+   * - R34
+     - Forward disable. A forwarded load and a replayed one return the same bytes, so a patch that inverts the
+       gate passes the scoreboard, the throughput run and equivalence, and a mutant that drops the gate survives.
+       The write reaches the core domain through a synchronizer, so its cycle against the pins moves by one with
+       the phase of the clocks.
+     - medium
+     - The interface description gives the effect at the ports in cycles, with the bit set and clear, and a
+       window of free order around ``mnt_ack``. The reference model predicts it, and the testbench holds credits
+       back and varies the phase of ``clk_mnt``.
+     - ECO bench runs and their mutants
+   * - R35
+     - Forward disable. With a reset value of 0, the maintenance side sets the bit because the ordering proof
+       failed, ``rst_n`` then asserts alone and clears it, the maintenance side gets no sign of this, and after the
+       tag sweep the next covered load is forwarded.
+     - medium
+     - The bit resets to 1, so forwarding is off after every core reset until the maintenance side clears it. The
+       forwarding tests clear it first.
+     - ECO bench run with ``rst_n`` alone in mid-traffic after the bit was cleared, and a covered load in the first
+       cycle after the sweep
+   * - R36
+     - Spare cells change every base layer against release 1.1, and a frozen reference built from the final in the
+       same run compares the fix with a copy of itself. A later change to the final's placement moves both sides
+       together, and the base-layer check still passes.
+     - medium
+     - The spare cells are released on their own as 1.2, with new base layers. The fix is release 1.3, and its
+       frozen reference is the final built by make from the release 1.2 tag in a tree of its own.
+     - the ECO revision's frozen check in ``make signoff`` on a clean clone
+   * - R37
+     - One spare cluster at mid-height of an 84 um way channel is 42 um from its ends, so a reach of 20 um needs
+       two per channel. With the band and spine clusters that is 40 to 45 clusters, 0.7 to 0.85% of the cell
+       area rather than 0.5%. The maintenance registers of the ``clk`` domain sit over the inner ways, not at the
+       east edge.
+     - low
+     - Two clusters per channel, 40 to 45 in all, under 1% of the cell area, and the maintenance spares placed
+       beside those registers wherever the placer puts them.
+     - the layout check's spare count by region, and the utilization of both routed revisions
