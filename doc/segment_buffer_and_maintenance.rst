@@ -161,6 +161,8 @@ address name              access reset        bits
 0x00    CONFIG            RO     see bits     [7:0] ``SEG_ENTRIES``, [15:8] 8 ways, [23:16] 8 store-queue
                                               entries, [31:24] 4 miss entries
 0x01    MODE              RW     0x00000001   [0] counters enable, [1] allocate disable, [31:2] read 0
+                                              in the base and the final. The ECO revision adds [2] forward
+                                              disable, reset 1, and resets to 0x00000005
 0x02    FAULT_STATUS      RW     0x00000000   [0] valid, [2:1] code, [3] store, [7:4] request ID, [15:8]
                                               read 0, [31:16] faults since clear
 0x03    FAULT_ADDR_LO     RO     0x00000000   EA[31:0] of the first fault since clear
