@@ -196,6 +196,24 @@ needs it, so the request is not replayed and is answered in cycle *a* + 4. For e
 that overlaps a store whose credit comes in cycle 16 is answered in cycle 21, and with the credit in cycle 11 it is
 answered in cycle 14. The answer therefore does not depend on how long the wait was.
 
+The collision rules below count cycles from a request's acceptance or from the end of its wait. A request accepted
+in cycle *a* is in S3, the stage in which it completes or replays, in cycle *a* + 3 when it goes through without
+waiting. A request whose wait ends in cycle *c* is in S3 again in cycle *c* + 4. A store's ``l2_st_credit`` pulse in
+cycle *c* frees its queue entry at the end of cycle *c* + 1:
+
+======  =========  ==============================================  =============================================
+stage   cycle      a load accepted in cycle *a*                    sees a store credited in cycle *c*
+======  =========  ==============================================  =============================================
+S0      *a*        on the pins, written into the request buffer
+S1      *a* + 1    segment lookup, SRAM address
+S2      *a* + 2    tag compare, store-queue compare                as queued while *a* + 2 <= *c* + 1
+S3      *a* + 3    completion or replay                            as queued while *a* + 3 <= *c* + 1
+(pins)  *a* + 4    response
+======  =========  ==============================================  =============================================
+
+For example, a load accepted in cycle 10 is in S3 in cycle 13 and still replays on a store credited in cycle 12,
+while a credit in cycle 11 has freed the entry by then.
+
 Loads
 -----
 
@@ -325,17 +343,33 @@ Handshake
 ---------
 
 The master raises ``mnt_req`` with ``mnt_we``, ``mnt_addr`` and ``mnt_wdata`` set, and holds all four steady. The
-block performs the access exactly once in the ``clk`` domain and raises ``mnt_ack``. For a read, ``mnt_rdata`` takes
-the value read in the cycle in which ``mnt_ack`` rises and keeps it until the next read is acknowledged. A write
-leaves it unchanged. The master holds ``mnt_req`` high until ``mnt_ack`` rises, then lowers ``mnt_req``, the block
-lowers ``mnt_ack``, and only after that may the master raise ``mnt_req`` again. With the core domain out of reset,
-``mnt_ack`` rises within 10 ``clk_mnt`` cycles after ``mnt_req`` rises, and falls within 10 cycles after ``mnt_req``
-falls. During a core-domain reset the request waits, as the section Reset describes.
+block performs the access exactly once in the ``clk`` domain and raises ``mnt_ack``. For a read, in the cycle in
+which ``mnt_ack`` rises, ``mnt_rdata`` takes the value that the access read, and it keeps that value until the next
+read is acknowledged. A write leaves it unchanged. The master holds ``mnt_req`` high until ``mnt_ack`` rises, then
+lowers ``mnt_req``, the block lowers ``mnt_ack``, and only after that may the master raise ``mnt_req`` again. With
+the core domain out of reset, ``mnt_ack`` rises within 10 ``clk_mnt`` cycles after ``mnt_req`` rises, and falls
+within 10 cycles after ``mnt_req`` falls. During a core-domain reset the request waits, as the section Reset
+describes.
 
-The access happens in one ``clk`` cycle that begins after ``mnt_req`` rises and ends more than 20 ns (two
-``clk_mnt`` periods) before the ``clk_mnt`` edge at which ``mnt_ack`` rises, because the acknowledge comes back
-through a two-flop synchronizer and the ``mnt_ack`` register. Its order against LSU and L2 traffic is free within
-that window. Maintenance accesses never stall the LSU or L2 ports.
+The request takes this path through the block:
+
+====  ===========  ============================================================================================
+step  clock        action
+====  ===========  ============================================================================================
+1     ``clk_mnt``  the pin registers capture ``mnt_req``, and ``mnt_we``, ``mnt_addr`` and ``mnt_wdata`` with it
+2     ``clk_mnt``  one cycle later the launch register rises, and the held fields stop following the pins
+3     ``clk``      a two-flop synchronizer takes the launched request into the core domain
+4     ``clk``      the access, in the cycle after the synchronizer's second flop rises, once the core domain is
+                   out of reset. A written register holds its new value from the end of this cycle
+5     ``clk_mnt``  the acknowledge returns through a two-flop synchronizer and raises the ``mnt_ack`` register
+====  ===========  ============================================================================================
+
+Counting from the ``clk_mnt`` edge that first captures ``mnt_req`` high, the launch register rises 10 ns later. The
+synchronizer's first flop takes it at a later ``clk`` edge and its second flop one ``clk`` period after that, so the
+access cycle begins at least 11.25 ns after that edge and a written register changes no earlier than 12.5 ns after
+it. The access cycle ends more than 20 ns (two ``clk_mnt`` periods) before the ``clk_mnt`` edge at which ``mnt_ack``
+rises. Its order against LSU and L2 traffic is free within that window. Maintenance accesses never stall the LSU or
+L2 ports.
 
 Maintenance registers
 ---------------------
@@ -458,14 +492,31 @@ The handshake itself is unaffected, so every request still gets exactly one ackn
 Maintenance domain
 ------------------
 
-A reset of ``rst_mnt_n`` alone resets the maintenance pin registers and the handshake. ``mnt_ack`` is low no later
-than the third rising edge of ``clk_mnt`` after ``rst_mnt_n`` is asserted, and ``mnt_rdata`` has no defined value
-until the next read is acknowledged. The register file and all core-domain traffic are unaffected.
+A reset of ``rst_mnt_n`` alone resets the maintenance pin registers and the handshake, except the ``mnt_req`` pin
+register and its low-sample flag (below). ``mnt_ack`` is low no later than the third rising edge of ``clk_mnt`` after
+``rst_mnt_n`` is asserted, and ``mnt_rdata`` has no defined value until the next read is acknowledged. The register
+file and all core-domain traffic are unaffected.
 
 A request in flight when the reset begins is abandoned. It is performed at most once (it may already have been
 performed) and is never acknowledged. The master must lower ``mnt_req`` while ``rst_mnt_n`` is asserted and treat
-the request as lost. After the reset the block accepts a request only once it has sampled ``mnt_req`` low, so a
-request held high through the reset is ignored until it has been lowered and raised again.
+the request as lost.
+
+The reset clears the held write enable, address and data together with the launch register (see Handshake). With
+the core domain out of reset, a launched access is performed at most 5 ns after the launch, before the reset can
+clear anything at a later ``clk_mnt`` edge, so an abandoned write was either performed with the master's data or not
+at all. When the core domain is in reset at the same time, the access waits for the end of the tag sweep. If the
+sweep ends first, the write is performed with the master's data. If the reset clears the held fields first, the
+access turns into a read of ``CONFIG`` whose data are never returned, or into nothing. Only when the two fall within
+one ``clk`` cycle of each other can a write be performed with some of its fields already cleared, for example
+``MODE`` written with bit 2 as 0. After an abandoned write the master therefore reads the register back and writes
+it again if it differs.
+
+After the reset the block takes a new request only once it has sampled ``mnt_req`` low at a rising edge of
+``clk_mnt``. The ``mnt_req`` pin register and the flag that records the low sample have no reset and keep sampling
+during the reset. A master that lowered ``mnt_req`` during the reset, for at least one rising edge of ``clk_mnt``,
+may therefore raise it in any cycle after the release, the first included, and the request is taken once the
+internal reset has ended, within the 10 cycles given in Handshake. A request held high through the reset is ignored
+until it has been lowered and raised again.
 
 Scan
 ====
@@ -477,9 +528,11 @@ Chain 7 holds the ``clk_mnt`` flops and is shifted by ``clk_mnt``, and chains 0 
 flop passes its inverted output to the next, so a bit comes out of a chain inverted once for every flop it passed.
 
 In functional operation ``scan_en`` must be held low, ``scan_in`` is ignored and ``scan_out`` carries no meaning.
-After shifting, both resets must be applied before functional operation starts again. In the ECO revision ``MODE``
-bit 2 is a flop of chains 0 to 6 like any other, so after shifting it holds whatever was shifted into it, and
-forwarding is on or off accordingly, until ``rst_n`` sets it.
+After shifting, every flop holds shifted data, the maintenance registers included, so both resets must be applied
+before functional operation starts again. In the ECO revision ``MODE`` bit 2 sits in a spare flop that release 1.2
+already clocks and stitches into one of chains 0 to 6, so the chains keep the lengths of that release. After
+shifting the bit holds whatever was shifted into it, and forwarding is on or off accordingly, until ``rst_n`` sets
+it.
 
 Collisions
 ==========
@@ -546,21 +599,21 @@ Maintenance access during traffic
 A maintenance access never stalls traffic. A counter read returns the count at the cycle of the access. A counter
 write in the same cycle as an event of that counter leaves the written value, and the event is lost. A clear of
 ``FAULT_STATUS`` in the same cycle as a fault leaves that fault logged as the first one, with a count of 1. A write
-to ``MODE`` takes effect in the cycle of the access, so misses allocated from then on follow the new bit 1, while
-misses already open keep their setting. Requests accepted after ``mnt_ack`` rises certainly see the new mode.
+to ``MODE`` changes the register at the end of the access cycle, so a miss allocated in that cycle still follows the
+old bit 1 and misses allocated later follow the new one, while misses already open keep their setting. Requests
+accepted after ``mnt_ack`` rises certainly see the new mode.
 
-Bit 2 of the ECO revision is read by a load in each cycle in which it is in S3, the cycle in which it completes or
-replays. A write of the bit is performed in the ``clk`` domain behind the request's synchronizer, so its order
-against loads is free within a window, which opens at the ``clk_mnt`` edge that captures ``mnt_req`` high and closes
+Bit 2 of the ECO revision is read by a load in every cycle in which it is in S3, where it completes or replays. A
+load in S3 in the access cycle itself acts on the old value. Seen from the pins, the order of the write against
+loads is free within a window, which opens at the ``clk_mnt`` edge that first captures ``mnt_req`` high and closes
 when ``mnt_ack`` rises:
 
 * A load accepted after ``mnt_ack`` rises sees the new value.
-* A load accepted before the ``clk_mnt`` edge that captures ``mnt_req``, and not replayed, sees the old value. The
-  write takes effect no earlier than 12.5 ns after that edge (one ``clk_mnt`` cycle to launch the request and two
-  ``clk`` cycles in the synchronizer), so every pass of a load accepted in cycle *a* that reaches S3 by cycle
-  *a* + 10 sees the old value. A load that waits up to 7 cycles for the arrays is therefore still on the old side.
-* A load accepted in between may see either value, and so may a load accepted before the window whose last pass
-  through S3 comes after cycle *a* + 10, for example after a replay.
+* A load accepted in a cycle *a* that ends no later than the edge that opens the window sees the old value in every
+  pass through S3 up to cycle *a* + 10, because the bit changes no earlier than 12.5 ns after that edge (see
+  Handshake). A load that waits up to 7 cycles for the arrays is therefore still on the old side.
+* Every other pass may see either value. These are the passes of a load accepted inside the window, and the passes
+  after cycle *a* + 10 of a load accepted before it, for example after a replay.
 
 For example, when a write clears the bit, a covered load accepted just before the window is still replayed, while
 one accepted after ``mnt_ack`` rises is answered in 4 cycles if nothing else holds it.
@@ -655,33 +708,39 @@ that the final would forward is handled as a partly covered load, so it is repla
 still queued and completes from the cache once none is. The bit resets to 1, so forwarding is off after every
 core reset until the master clears it.
 
-The bit never changes the data that a load returns, only the cycle of its answer. With the bit set, a load that
-overlaps an older store still queued in its S3 cycle is answered only after the ``l2_st_credit`` pulse that frees
-the youngest overlapping store, as in the base. Take a load accepted in cycle *a* whose doubleword is covered by
-older stores, and let *c* be the cycle of the ``l2_st_credit`` pulse that frees the youngest of them. With *c* no
-earlier than *a* + 2, its line present and no other contention (the conditions of a load hit in Latency), the load
-is answered as follows:
+The bit changes only the cycle in which a load is answered, never the data that it returns. Take a load accepted in
+cycle *a* whose doubleword is covered by older stores, and let *c* be the cycle of the ``l2_st_credit`` pulse that
+frees the youngest of them. With *c* no earlier than *a* + 2, its line present and no other contention (the
+conditions of a load hit in Latency), the load is answered as follows:
 
 =====  ==================================================================================================
 bit 2  answer
 =====  ==================================================================================================
 0      in cycle *a* + 4, whatever *c* is, so with the credit held back it leaves before the credit
-1      in cycle *c* + 5 when one store overlaps the load, and between cycles *c* + 3 and *c* + 5 when
-       several do, because the load may go down the pipeline again on an older store's credit and find
-       the youngest one gone by its S3 cycle
+1      in cycle *d* + 5, where *d* is the cycle of the credit that ends its last wait. With one
+       overlapping store *d* is *c*, and with several the answer comes between cycles *c* + 3 and *c* + 5
 =====  ==================================================================================================
 
-For example, with one covering store whose credit comes in cycle 16 and the load accepted in cycle 10, the load is
-answered in cycle 14 with the bit clear and in cycle 21 with it set. With the bit set and the line absent, the load
-misses once its wait has ended and is answered from the refill. With the credit in cycle *a* + 1 or earlier the
-load is not replayed either way, and with the bit set it then completes from the cache like any load that finds no
-store left (a hit in cycle *a* + 4, a miss from its refill). A load held back by the bit counts in ``REPLAYS`` for
-each replay and in ``LOAD_MISSES`` when it misses, as a partly covered load does.
+With the bit set the load waits as a partly covered load does. When it replays, it waits for the oldest
+overlapping store still queued, because credits free the entries in age order, and the credit of that store in
+cycle *d* ends the wait. The load is then in S3 again in cycle *d* + 4. If an overlapping store whose credit comes in
+cycle *d* + 3 or later is still queued then, the load replays and waits once more. Otherwise it is answered in cycle
+*d* + 5. For example, take a load accepted in cycle 10. With one covering store credited in cycle 16, it is answered
+in cycle 14 with the bit clear and in cycle 21 with it set. With two covering stores credited in cycles 15 and 16,
+the load replays in cycle 13, its wait ends in cycle 15, and in cycle 19 it finds both stores gone and is answered in
+cycle 20. With the credits in cycles 15 and 19 instead, the younger store is still queued in cycle 19, so the load
+replays again and is answered in cycle 24.
+
+With the bit set and the line absent, the load misses once its last wait has ended and is answered from the refill.
+With every covering credit in cycle *a* + 1 or earlier the load is not replayed either way, and with the bit set it
+then completes from the cache like any load that finds no store left (a hit in cycle *a* + 4, a miss from its
+refill). A load held back by the bit counts in ``REPLAYS`` for each replay and in ``LOAD_MISSES`` when it misses, as
+a partly covered load does.
 
 A write of ``MODE`` can change the bit in mid-traffic, and the window in which its order against loads is free is
-given in Maintenance access during traffic. A reset of ``clk_mnt`` alone leaves the bit as it is. A write of
-``MODE`` that such a reset abandons may or may not have been performed, so the master reads ``MODE`` back to learn
-the bit. A core reset sets it.
+given in Maintenance access during traffic. A reset of ``rst_mnt_n`` alone leaves the bit as it is. A write of
+``MODE`` that such a reset abandons may not have been performed, so the master reads ``MODE`` back to learn the bit
+(see Reset, Maintenance domain). A core reset sets it.
 
 Store credits
 -------------
