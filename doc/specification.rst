@@ -354,10 +354,13 @@ until then. The data SRAMs are not cleared, since no line is valid. The maintena
 reset. An acknowledge already raised completes with the data read before the reset, because the holding register has
 no reset, and a request not yet performed waits for the end of the sweep and is then performed once.
 
-A maintenance reset alone resets the pin registers and the handshake. A request in flight is abandoned, performed at
-most once. The block then waits to see ``mnt_req`` low before it takes a new request, so a request that the master
-still holds is not performed a second time. The port-visible behaviour of both resets is in the interface
-description, section Reset.
+A maintenance reset alone resets the pin registers, the held access fields and the handshake. A request in flight
+is abandoned, performed at most once. The block then waits to see ``mnt_req`` low before it takes a new request, so a
+request that the master still holds is not performed a second time. The ``mnt_req`` pin register and the flag that
+records the low sample have no reset and keep sampling through the reset, so a master that lowered ``mnt_req``
+during the reset can raise it again in the first cycle after the release and is served. The port-visible behaviour
+of both resets, and what becomes of a write that a maintenance reset abandons, is in the interface description,
+section Reset.
 
 Modes and scan
 --------------
@@ -371,6 +374,11 @@ Register banks that load under one enable (the request buffer entries, the S2 an
 and merge data, the segment entries, the store-queue and miss entries with their L2 outputs, the refill buffer, the
 invalidation register, the fault record, the read-data holding register and the counters) are clock-gated through
 ``l1d_clock_gate``, whose test enable is ``scan_en``, so every gate is open while shifting.
+
+After shifting every flop holds shifted data, ``MODE`` and the other maintenance registers included, so ``rst_n`` and
+``rst_mnt_n`` must both be applied before functional operation. The flop of ``MODE`` bit 2 in the ECO revision is a
+spare of release 1.2, which that release already clocks from the tree and stitches into a ``clk`` chain, so the ECO
+changes neither the chains nor the clock tree (section The cone).
 
 Floorplan
 =========
@@ -686,8 +694,10 @@ Where forwarding meets other events
 =============================================================  ==================================================
 event in the covered load's S2 or S3 cycle                     outcome
 =============================================================  ==================================================
-the covering entry's credit returns and frees it               the load still takes its bytes, which were taken
-                                                               in S2
+the covering entry's credit returns and frees it               the load still takes its bytes. S2 registered
+                                                               the select, and S3 reads the bytes from the entry,
+                                                               which no store can rewrite before then (see
+                                                               Pipeline of the final)
 the covering store is in S3, or its merge write is in flight   it counts as queued (review case R1)
 a refill beat writes a data chunk of the load's set            no effect, the load does not use the arrays
 a tag write on the load's set (beat 0 victim clear, beat 3     the load replays, as every load of the set does
@@ -702,7 +712,10 @@ a write that changes ``MODE`` bit 2 (ECO revision)             the load acts on 
 ``rst_n`` alone                                                the queue is emptied with the rest of the core
                                                                logic, so nothing is forwarded across it. In the
                                                                ECO revision it also sets ``MODE`` bit 2
-``rst_mnt_n`` alone                                            no effect, on ``MODE`` bit 2 neither
+``rst_mnt_n`` alone                                            no effect on forwarding or on ``MODE`` bit 2,
+                                                               except that a write of ``MODE`` that the reset
+                                                               abandons may not have been performed (interface
+                                                               description, section Reset)
 =============================================================  ==================================================
 
 Forwarding adds no stall and no bypass besides these. The replay of a partly covered load, the replay on a tag
@@ -714,13 +727,17 @@ Pipeline of the final
 S2 builds, for each of the load's eight bytes, the vector of matching stores (the queue compare of the base with a
 per-byte mask, plus the store in S3 at the tail position), and picks the youngest: the store in S3 first, then the
 entries from the tail minus one back to the head. The pick is an OR prefix over the vector rotated by the tail
-pointer. In a full queue the tail entry is the head, the oldest, and comes last. S2 registers the one-hot select of each byte (8 by 8 bits) and one covered
-bit into S3. By then the store in S3 has entered the tail entry, so in S3 every byte is an AND-OR of the eight
-entries' data, selected by EA[3]. S3 ends in a 2:1 mux ahead of the response register that takes the forwarded
-doubleword for a covered load and the way select otherwise. The entry data can't change between S2 and S3, because
-the only entry written at the end of S2 is the tail, which holds no valid store (see above). The covered bit also
-suppresses the replay causes that only a load using the arrays has (overlap, open miss, full miss entries) and the
-miss allocation. In the base the mux is absent and its area is left free next to the response registers.
+pointer. In a full queue the tail entry is the head, the oldest, and comes last. S2 registers the one-hot select of
+each byte (8 by 8 bits) and one covered bit into S3. By then the store in S3 has entered the tail entry, so in S3
+every byte is an AND-OR of the eight entries' data, selected by EA[3]. S3 ends in a 2:1 mux ahead of the response
+register that takes the forwarded doubleword for a covered load and the way select otherwise. The entry data can't
+change between S2 and S3. The only entry written at the end of S2 is the tail, and the store in S3 enters it only
+when it was invalid at the start of that cycle. With all 8 entries valid at the start of the cycle the store
+replays, even if a credit frees the head in that cycle, and the load in S2 is squashed with it (section Forwarding
+rules, and the RTL assertion that a store enters a free slot). An entry freed by a credit in the load's S2 cycle
+therefore keeps its data through S3. The covered bit also suppresses the replay causes that only a load using the
+arrays has (overlap, open miss, full miss entries) and the miss allocation. In the base the mux is absent and its
+area is left free next to the response registers.
 
 The S2 part starts at flops (the S2 address register, the queue entries and the tail pointer) and ends at the select
 flops, beside the tag path rather than after it. Its budget at SS is the queue compare of 70 bits with the byte
@@ -738,14 +755,35 @@ data and the mux is an AND-OR of flops.
 
 In the ECO revision ``MODE`` bit 2 (forward disable) gates exactly one term, ``s3_covered`` in ``fantail_l1d``, the
 covered bit that S2 registers from ``s2_covered``. It is the only way by which the covered result reaches S3, the
-stage in which a load completes or replays. There it suppresses the replay causes of a load that uses the arrays
-(``load_replay``) and the wait that such a replay sets up (``replay_wait_store``), turns completion into
-``load_forward_done`` rather than ``load_hit_done`` or ``load_allocate``, and steers ``load_data`` to the forwarded
-doubleword. Each of these reads ``s3_covered`` AND NOT the bit instead. With the bit set, S3 then sees exactly what
-it sees for a partly covered load: the load replays while an overlapping entry is valid, waits for a credit, and
-completes from the arrays once no entry overlaps, which may mean a miss. Gating only the factor in ``load_replay``
-would not be enough. The replayed load would set up no wait and replay every third cycle until the credit came,
-and a load whose covering entries were credited during its S2 cycle would still be answered from the queue.
+stage in which a load completes or replays. The rule is that every reader of ``s3_covered`` in the final's logic
+reads ``s3_forward``, which is ``s3_covered`` AND NOT the bit, instead. These are all of its readers:
+
+============================================  ======================================================================
+reader                                        what the covered bit does there
+============================================  ======================================================================
+``load_replay``                               drops the replay causes of a load that uses the arrays (queued store,
+                                              open miss on the line, all miss entries open)
+``replay_wait_store``, ``replay_wait_miss``   sets up no wait when a covered load replays on a tag write
+``load_forward_done``                         completes the load from the store queue
+``load_allocate``                             keeps a covered load from allocating a miss
+``load_data``                                 selects the forwarded doubleword instead of the way select
+``rsp_data_next``                             lets a covered load that missed put ``load_data`` into the response
+``a_forward_no_miss``                         asserts that a forwarded load allocates no miss
+============================================  ======================================================================
+
+``load_hit_done`` does not read the covered bit. It reads ``load_replay`` and the hit vector, so with the bit set a
+covered load that finds no overlapping store left in S3 is handled as any other load that hits or misses. Two
+assertions keep reading ``s3_covered`` itself, the one that only a mapped load is covered and the one that each
+byte's select is one-hot, because they check what S2 registered, which the bit never changes.
+
+With the bit set, S3 then sees exactly what it sees for a partly covered load: the load replays while an
+overlapping entry is valid, waits for a credit, and completes from the arrays once no entry overlaps, which may mean
+a miss. Gating only the factor in ``load_replay`` would not be enough. The replayed load would set up no wait and
+replay every third cycle until the credit came, and a load whose covering entries were credited during its S2 cycle
+would still be answered from the queue. Gating some readers and not others is worse. With ``load_replay`` ungated
+and ``load_forward_done`` gated, a covered load that hits is answered from the arrays, which may not hold its
+covering stores yet. With ``load_allocate`` ungated as well, one that misses is neither answered nor replayed, and
+its ID is lost.
 
 The byte select (``s2_forward_select``, ``s3_forward_select`` and ``forward_data``) is not gated, because it reaches
 the response only through the ``load_data`` mux, and a load that replays is never answered. Because the bit is read
@@ -774,9 +812,9 @@ do not have it.
 While the bit is set, a load that the final would answer from the store queue is replayed as a partly covered load
 is. While it is clear, the ECO revision behaves exactly as the final. The bit resets to 1 with ``rst_n``, so
 forwarding is off after every core reset until the maintenance side clears it, and a reset of the core domain alone
-cannot turn back on a feature that was turned off. ``rst_mnt_n`` does not touch it. The bit changes only when a
-load is answered, never what it returns, so the interface description gives its effect at the ports in cycles
-(section Forward disable) and the window in which a write of it is ordered freely against loads (section
+cannot turn back on a feature that was turned off. ``rst_mnt_n`` does not touch it. The bit changes only the cycle
+in which a load is answered, never what it returns, so the interface description gives its effect at the ports in
+cycles (section Forward disable) and the window in which a write of it is ordered freely against loads (section
 Maintenance access during traffic). The bit changes in mid-traffic, so it is not static. It carries no timing
 exception, and the pipeline model must take it as an input that may change in any cycle.
 
@@ -807,24 +845,70 @@ the read data of the final::
    read_value[2]         = read_value_final[2] | ((address_held == ADDR_MODE) & mode_forward_disable)
    s3_forward            = s3_covered & ~forward_disable
 
-``s3_forward`` takes the place of ``s3_covered`` in ``load_replay``, ``replay_wait_store``, ``load_forward_done``,
-``load_allocate``, ``load_data`` and the select of the response data, and in the assertion that a covered load
-allocates no miss, which would otherwise fail with the bit set.
+``s3_forward`` takes the place of ``s3_covered`` at every reader that section Pipeline of the final lists.
 
-ASAP7's scan flops have only an inverted output, and the flop must hold the bit itself to stay equivalent to the
-RTL, so a spare inverter gives the bit. The next state is a 2:1 mux selected by ``mode_write`` and an OR2 with
-``rst``. The read term is an AO21 put in front of the D pin of ``read_data_held[2]``, whose OR input takes the net
-that drove that pin. The gated term is an OR2 of the bit and the inverted output of the ``s3_covered`` flop, put
-between that pin and the net it drove, so every reader takes the gated value whatever synthesis made of the logic
-behind the flop. That is five gates, besides the decode of ``address_held``, which the change takes from the
-netlist's ``MODE`` decode or, where no net carries it alone, builds from spares.
+Gates
+~~~~~
 
-We take the flop from a cluster next to the ``s3_covered`` flop in the spine, so the gated term adds one gate and
-little wire to the replay and response paths, which already start at S3 flops. The next state and the read term
-then cross to the maintenance registers with most of a cycle to spare. The path from ``write_data_held[2]`` keeps
-the one-period bound of the maintenance crossing that every held field has, and no new path gets an exception. If
-timing forces the gated term to another stage, the RTL patch, the window in the interface description and the
-tests change together with the script of that stage.
+ASAP7's scan flops have only an inverted output (QN), and the flop must hold the bit itself to stay equivalent to
+the RTL register, so an inverter gives the bit. A spare cluster has no 2:1 mux, so the next state is built as
+
+   mode_forward_disable <= (mode_write & write_data_held[2]) | ((~mode_write & mode_forward_disable) | rst)
+
+from a second inverter (``~mode_write``), an AO22 for the inner term with ``rst`` on both inputs of its second
+product, and an AO21 for the rest. The read term is another AO22 put in front of the D pin of ``read_data_held[2]``,
+with the ``MODE`` select and the bit in one product and the net that drove that pin on both inputs of the other. The
+readers of ``s3_covered`` already take the flop's QN net, so the gated term is an OR2 of that net and the bit, whose
+output is ``~s3_forward``. That makes six gates, two inverters, two AO22, an AO21 and an OR2, besides the decode of
+``address_held``, which the change takes from the netlist's ``MODE`` decode or, where no net carries it alone,
+builds from spares.
+
+The OR2 drives only the functional loads of the QN net. The same net also feeds the scan input of the next flop in
+the chain, and that pin must stay on the flop, since in shift the chain has to carry the flop's own value. A gate
+there would force a 1 into the chain whenever the bit is set, which equivalence with ``scan_en`` held at 0 cannot
+see. The change therefore takes the loads by query, as the loads of the net minus scan-input pins and minus any
+buffer that feeds only scan inputs, and checks afterwards that the QN net drives the OR2 and scan inputs alone.
+Synthesis keeps every register under its RTL name and does not merge equal registers, so exactly one flop carries
+``s3_covered``. The change checks that too before it edits, and equivalence of its netlist with the patched RTL
+holds the result.
+
+Scan and clock
+~~~~~~~~~~~~~~
+
+The flop is a spare of release 1.2. That release clocks it from the ``clk`` tree, ties its scan enable to
+``scan_en``, ties its D pin low and stitches it into one of chains 0 to 6 by placement, like every other flop. The
+change connects only its D pin and its QN net, so the chains keep the lengths and order of release 1.2 and the clock
+tree is untouched. The chain and position of the flop are those that release 1.2 gave it, and the change's run
+record names them. The flop also keeps its own clock leaf. Moving it to the leaf of the ``s3_covered`` flop would
+change the clock tree, which a change in metal only does not do, so sign-off times the skew that the tree of
+release 1.2 gives. After shifting the bit holds shifted data like every register (section Modes and scan).
+
+Placement and timing
+~~~~~~~~~~~~~~~~~~~~
+
+We take the flop, its inverter, the next-state gates and the OR2 from the cluster nearest the ``s3_covered`` flop
+in the spine, and the AO22 of the read term from a cluster beside ``read_data_held``. The gated term then adds one
+gate and a short wire to the replay and response paths, which already start at S3 flops. We expect under 0.1 ns at
+SS for one OR2 and at most about 40 um of wire to a cluster within the 20 um reach (estimate). The other two paths
+start at shallow logic. ``mode_write`` and ``rst`` reach the next-state gates, and the bit reaches the read term,
+over the distance between the maintenance registers and the spine, which the placement of release 1.2 fixes and
+spare buffers can repeat. Both are ordinary single-cycle ``clk`` paths and should keep most of the cycle. The
+change's sign-off gives the routed slack of all three paths, and its run record lists each next to the slack of the
+same endpoint in release 1.2.
+
+The gated term must meet one cycle, with no exception. Every S3 reader has to see the same value of the bit in the
+same cycle, or a load could be replayed by one reader and answered by another. The argument that a load acts on one
+value of the bit, and the window in the interface description, both rest on this. A false path, multicycle path or
+case analysis on the bit is therefore wrong, and if timing ever forces the gated term to another stage, the RTL
+patch, the window in the interface description and the tests change together with the script of that stage.
+
+Two inputs of the cone are held fields of the maintenance crossing: ``write_data_held[2]`` for the next state and
+``address_held`` for the read term. The bound on the held fields is a maximum delay of 1.25 ns, one ``clk`` period,
+written from those registers as start points to every ``clk`` endpoint (section Clocks), so it covers the new
+endpoints and no constraint is added. A bound below 2.5 ns is enough. The held fields stop changing no later than the
+``clk_mnt`` edge that launches the request, and the first ``clk`` edge at which an access can use them ends the
+access cycle, at least two ``clk`` periods after that launch (interface description, section Handshake). The paths
+from ``mode_write``, ``rst`` and the bit carry no exception at all.
 
 Targets
 =======
