@@ -124,12 +124,13 @@ Crossings
      - ``clk_mnt``
      - held data, loaded into ``mnt_rdata`` only when the synchronized ``ack`` rises
 
-The held address, write enable and data are stable from the ``clk_mnt`` edge before ``request`` rises
-until ``request`` falls, so they have at least one ``clk_mnt`` period before the first ``clk`` edge that
-can use them. The holding register is loaded in the cycle that raises ``ack`` and is read at least two
-``clk_mnt`` periods later. A maximum delay of one ``clk_mnt`` period (10 ns) on both groups of held-data
-paths, without clock skew, is therefore safe, and the synchronizer inputs need only the usual bound for a
-crossing.
+The held address, write enable and data stop changing no later than the ``clk_mnt`` edge at which
+``request`` rises and stay until ``request`` falls. The first ``clk`` edge that can use them ends the access
+cycle, at least two ``clk`` periods after that edge. The holding register is loaded in the cycle that raises
+``ack`` and is read at least two ``clk_mnt`` periods later. Both groups of held-data paths are bounded to
+1.25 ns, one ``clk`` period, without clock latency, from the held registers as start points to every
+register of the other clock. That is inside both margins, covers any register that later reads a held
+field, and the synchronizer inputs take the same bound.
 
 Resets
 ~~~~~~
