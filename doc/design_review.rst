@@ -15,7 +15,8 @@ only the requirements and the changed floorplan section worked its cases while t
 ran, and found R25 to R32. None of them called for a change to that layout.
 After release 1.1 the final gains a switch that turns forwarding off, made in metal only with spare cells that a
 release of their own places first. One reviewer who had the requirements and the plan of that change worked its
-cases and found R33 to R37.
+cases and found R33 to R37. A second reviewer who had only the interface description and the specification of the
+change, as written after that review, worked six cases through them and found R38 to R50.
 Severity is high where a function or a target breaks, medium where a redesign or a missed closure is likely, and
 low where a rule of the PDK or the flow is broken without a functional effect.
 
@@ -308,3 +309,137 @@ low where a rule of the PDK or the flow is broken without a functional effect.
      - Two clusters per channel, 40 to 45 in all, under 1% of the cell area, and the maintenance spares placed
        beside those registers wherever the placer puts them.
      - the layout check's spare count by region, and the utilization of both routed revisions
+   * - R38
+     - Forward disable, scan. The gated term was to be an OR2 between the QN pin of the ``s3_covered`` flop and the
+       whole net it drove. That net also feeds the scan input of the next flop in the chain, so during shift
+       every cycle in which the bit holds 1 forces a 1 into the chain after ``s3_covered``, and the chain shift of
+       that ``clk`` chain fails. Equivalence with ``scan_en`` held at 0 does not see it.
+     - high
+     - The OR2 drives only the functional loads. The change takes them by query as the loads of the QN net minus
+       scan-input pins and buffers that feed only scan inputs, and checks afterwards that the QN net drives the
+       OR2 and scan inputs alone (specification, section The cone).
+     - scan shift simulation of the ECO revision's routed netlist through every chain, the ECO script's check of
+       the loads of the ``s3_covered`` flop
+   * - R39
+     - Forward disable. The specification listed the gated readers twice, differently, and neither list was
+       complete. Take the bit set and a covered load whose covering entries are freed by a credit in its S2
+       cycle. A patch that followed the first list, which leaves out ``load_allocate``, gives a load that misses and
+       is neither answered nor replayed, so its ID is lost, while the netlist edit gates every reader. The two
+       would differ in exactly this case.
+     - medium
+     - One rule: every reader of ``s3_covered`` reads ``s3_forward``. The specification lists all readers.
+       ``load_hit_done`` reads none, and the two assertions on what S2 registered keep the ungated bit. The ECO
+       script checks that one flop carries ``s3_covered``, and equivalence holds the ECO netlist to the patched
+       RTL.
+     - ECO bench ``test=forward_disable`` (this case answered from the cache in cycle *a* + 4, and with an open
+       miss on the line replayed with no second miss request), pipeline model copy
+       ``pipeline_final_replay_ungated``, equivalence of the ECO revision
+   * - R40
+     - Maintenance crossing. The window of a ``MODE`` write rested on 12.5 ns from the capture of ``mnt_req`` to
+       the change of the bit, which holds only with a launch register one ``clk_mnt`` cycle after the pin
+       register. The handshake section described no request path, and its window began when ``mnt_req`` rises.
+       A design built without the launch register changes the bit about 2.5 ns after the capture edge, and a hit
+       accepted just before it sees the new value.
+     - medium
+     - The interface description gives the request path once, in Handshake (pin registers, launch register,
+       two-flop synchronizer, access cycle), derives the 11.25 ns and 12.5 ns from it, and the window of bit 2
+       refers to it. The RTL has the launch register, so the design is unchanged.
+     - ECO bench ``test=forward_disable`` (a clearing write raised at each phase of ``clk_mnt`` against ``clk``
+       just after a covered load is accepted, every pass through S3 up to cycle *a* + 10 replays)
+   * - R41
+     - Forward disable, scan. Neither document said which chain holds the new flop, its clock, its scan enable,
+       or that the bit holds shifted data after shift, so forwarding may be on until ``rst_n``.
+     - medium
+     - The flop is a spare of release 1.2, already clocked from the tree, on ``scan_en`` and stitched into a
+       ``clk`` chain, so the chain lengths stay those of release 1.2 and the run record of the change names its
+       chain and position. Every register holds shifted data after shift, and both resets must follow. Not
+       adopted: clocking the flop from the leaf of ``s3_covered``, since a change in metal only leaves the clock
+       tree alone. Sign-off times the skew it has.
+     - scan shift simulation of the ECO netlist with the chains of release 1.2, sign-off ``slack`` of the ECO
+       revision in both modes
+   * - R42
+     - Maintenance reset. The documents said that after ``rst_mnt_n`` the block takes a request only once it has
+       sampled ``mnt_req`` low. A master that lowers it during the reset and raises it in the first cycle after
+       the release could then be ignored for good, and ``mnt_ack`` would never rise.
+     - medium
+     - Text only. The ``mnt_req`` pin register and the flag that records the low sample have no reset and keep
+       sampling through the reset, so the request is taken. The interface description now says so, with the
+       condition that ``mnt_req`` was low at one ``clk_mnt`` edge.
+     - ``test=reset_mnt`` (a request raised in the first ``clk_mnt`` cycle after the release)
+   * - R43
+     - Forwarding. The argument that entry data can't change between S2 and S3 said that the tail holds no
+       valid store, while the same paragraph said that in a full queue the tail is the head. A full queue, a
+       credit freeing the head in the load's S2 cycle and the store in S3 entering that slot would give the load
+       the new store's bytes.
+     - medium
+     - Text only, the case cannot occur. The store in S3 enters only a tail entry that was invalid at the start
+       of the cycle. With all 8 valid it replays whatever credit returns, and the load behind it is squashed.
+       The pipeline section states the rule, and the table row of a credit during the load's S2 or S3 says that
+       the bytes are read in S3 from an entry that no store can rewrite.
+     - final bench ``test=store_chunk`` (full queue, as for R22), the RTL assertion that a store enters a free
+       slot, pipeline model of the final
+   * - R44
+     - Maintenance crossing. The cone kept a "one-period bound" on the path from ``write_data_held[2]`` to the
+       new flop without naming the period or saying whether the bound is written from start points. The
+       maintenance unit description gave 10 ns, where the constraint has 1.25 ns.
+     - medium
+     - The bound is a maximum delay of 1.25 ns from the held registers as start points to every ``clk`` endpoint,
+       so the new endpoints are covered and no constraint is added. Below 2.5 ns is enough, since the first
+       ``clk`` edge that can use a held field is at least two ``clk`` periods after the launch. Both documents give
+       the figure. Not adopted: a new constraint, since the existing one already reaches both new paths.
+     - sign-off ``crossings`` and ``slack`` of the ECO revision, both paths in its run record
+   * - R45
+     - Forward disable, timing. The cone claimed one gate and little wire on the gated term, and most of a
+       cycle for the others, without figures, and did not say why the gated term must stay single-cycle. An
+       exception on the bit would let one S3 reader see the old value while another sees the new one, so a load
+       is answered and replayed at once, or neither.
+     - low
+     - The specification gives the expected cost of the gated term (one OR2 and at most about 40 um of wire,
+       under 0.1 ns at SS, an estimate), names the three paths, and states that the gated term must meet one cycle
+       with no exception. The routed slack of all three paths comes from the change's sign-off.
+     - sign-off ``slack`` of the ECO revision at SS and FF, and its run record listing the three paths
+   * - R46
+     - Maintenance access. The interface description said a ``MODE`` write "takes effect in the cycle of the
+       access", while the flop takes the new value at the end of that cycle, so a load in S3 in the access cycle
+       had two answers.
+     - low
+     - A written register changes at the end of the access cycle, and a load in S3 in that cycle acts on the old
+       value. Both bits of ``MODE`` are described that way.
+     - ECO bench ``test=forward_disable`` (writes that meet a covered load's S3 cycle, checked against the window)
+   * - R47
+     - Forward disable. The stage cycles of a load and the cycle in which a credit frees its entry were given
+       nowhere, so a test could not place a covered load in S1, S2 or S3 at the moment of a write, or build the
+       case of a credit during S2.
+     - low
+     - Latency in the interface description gives a table of the stages against the cycles after acceptance,
+       and when the S2 compare and the S3 check stop seeing a credited store.
+     - ``test=basic`` (4-cycle hits), ``test=ordering`` (answers after a wait), ECO bench
+       ``test=forward_disable``
+   * - R48
+     - Forward disable. With the bit set and several covering stores, the answer was given as a range of three
+       cycles with no rule, although the design decides it.
+     - low
+     - The interface description gives the rule. Each wait ends with the credit of the oldest overlapping store
+       still queued (cycle *d*), the load is in S3 again in *d* + 4, replays again if a store credited in
+       *d* + 3 or later overlaps, and is answered in *d* + 5 otherwise. Two examples are worked.
+     - ECO bench ``test=forward_disable`` (two and three covering stores, credits 1 to 4 cycles apart)
+   * - R49
+     - Maintenance reset. The row for ``rst_mnt_n`` alone said it has no effect on ``MODE`` bit 2, while the
+       interface lets an abandoned write take effect, and neither text said that the reset clears the held fields.
+       With a core reset under way the write waits, and the fields could be cleared before it is performed.
+     - low
+     - The interface description says what the held fields do in each case. With the core running, an abandoned
+       write is performed with the master's data or not at all. With a core reset it becomes a read of ``CONFIG``
+       or nothing, and only when the clear meets the end of the sweep within one ``clk`` cycle can it be performed
+       with part of its fields cleared. The master reads back and writes again. Not adopted: keeping the held
+       fields through ``rst_mnt_n``, a change to the frozen maintenance unit that the read-back makes unneeded.
+     - ``test=reset_mnt`` (``rst_mnt_n`` alone at each phase of a ``MODE`` write, then a read back), and
+       ``rst_mnt_n`` overlapping ``rst_n`` in the same run
+   * - R50
+     - Wording. "The bit changes only when a load is answered" read as if the bit changed value. "A reset of
+       ``clk_mnt`` alone" named a clock. It was unclear whether ``mnt_rdata`` carries the value at the access or
+       at the acknowledge, and "cross to the maintenance registers" suggested a clock crossing on a ``clk`` path.
+     - low
+     - Reworded in both documents.
+     - ``test=maint`` (read data of the access cycle at the acknowledge), ``test=reset_mnt``. The other two are
+       wording only.
