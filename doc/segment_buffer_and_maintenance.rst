@@ -124,12 +124,13 @@ Crossings
      - ``clk_mnt``
      - held data, loaded into ``mnt_rdata`` only when the synchronized ``ack`` rises
 
-The held address, write enable and data are stable from the ``clk_mnt`` edge before ``request`` rises
-until ``request`` falls, so they have at least one ``clk_mnt`` period before the first ``clk`` edge that
-can use them. The holding register is loaded in the cycle that raises ``ack`` and is read at least two
-``clk_mnt`` periods later. A maximum delay of one ``clk_mnt`` period (10 ns) on both groups of held-data
-paths, without clock skew, is therefore safe, and the synchronizer inputs need only the usual bound for a
-crossing.
+The held address, write enable and data stop changing no later than the ``clk_mnt`` edge at which
+``request`` rises and stay until ``request`` falls. The first ``clk`` edge that can use them ends the access
+cycle, at least two ``clk`` periods after that edge. The holding register is loaded in the cycle that raises
+``ack`` and is read at least two ``clk_mnt`` periods later. Both groups of held-data paths are bounded to
+1.25 ns, one ``clk`` period, without clock latency, from the held registers as start points to every
+register of the other clock. That is inside both margins, covers any register that later reads a held
+field, and the synchronizer inputs take the same bound.
 
 Resets
 ~~~~~~
@@ -161,6 +162,8 @@ address name              access reset        bits
 0x00    CONFIG            RO     see bits     [7:0] ``SEG_ENTRIES``, [15:8] 8 ways, [23:16] 8 store-queue
                                               entries, [31:24] 4 miss entries
 0x01    MODE              RW     0x00000001   [0] counters enable, [1] allocate disable, [31:2] read 0
+                                              in the base and the final. The ECO revision adds [2] forward
+                                              disable, reset 1, and resets to 0x00000005
 0x02    FAULT_STATUS      RW     0x00000000   [0] valid, [2:1] code, [3] store, [7:4] request ID, [15:8]
                                               read 0, [31:16] faults since clear
 0x03    FAULT_ADDR_LO     RO     0x00000000   EA[31:0] of the first fault since clear
