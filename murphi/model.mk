@@ -25,8 +25,10 @@ $(MODEL_DIR)/pipeline_beat3.m: murphi/pipeline.m
 	grep -q '^  WATCHED_BEAT: 3;' $@
 
 # Broken copies of the final's model, each of which must fail with its error
-MODEL_BROKEN := pipeline_final_unmarked pipeline_final_oldest
+MODEL_BROKEN := pipeline_final_unmarked pipeline_final_oldest pipeline_final_select_early pipeline_final_replay_ungated
 model-broken-pipeline_final_unmarked model-broken-pipeline_final_oldest: MODEL_ERROR := forwarded load returned a wrong value
+model-broken-pipeline_final_select_early: MODEL_ERROR := forwarded load returned a wrong value
+model-broken-pipeline_final_replay_ungated: MODEL_ERROR := load hit returned a wrong value
 
 # the forwarding rule as first stated, with no mark at an invalidation
 $(MODEL_DIR)/pipeline_final_unmarked.m: murphi/pipeline_final.m
@@ -39,6 +41,19 @@ $(MODEL_DIR)/pipeline_final_oldest.m: murphi/pipeline_final.m
 	mkdir -p $(@D)
 	sed 's/^\( *\)forward\[b\] := \(.*\);$$/\1if !byte_matched then forward[b] := \2; end;/' $< > $@
 	test $$(grep -c 'if !byte_matched then forward' $@) -eq 2
+
+# forward disable read for the byte select in S2, a stage ahead of completion: a load
+# that saw the bit set in S2 takes the cache's bytes
+$(MODEL_DIR)/pipeline_final_select_early.m: murphi/pipeline_final.m
+	mkdir -p $(@D)
+	sed 's/^\( *\)next_s3\.forward := forward;$$/\1if disable_in \& s2.hit then next_s3.forward := s2.data; else next_s3.forward := forward; end;/' $< > $@
+	test $$(grep -c 'if disable_in & s2.hit then next_s3.forward := s2.data;' $@) -eq 1
+
+# forward disable left out of the replay causes, so only completion sees it
+$(MODEL_DIR)/pipeline_final_replay_ungated.m: murphi/pipeline_final.m
+	mkdir -p $(@D)
+	sed 's/^\( *\)if !forwarding then$$/\1if !s3.covered then/' $< > $@
+	test $$(grep -c 'if !s3.covered then' $@) -eq 1
 
 # The link model ends every run, so a state with no enabled rule is a
 # deadlock. The pipeline clock always ticks, so there a stall shows up as a

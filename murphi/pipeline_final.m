@@ -1,4 +1,4 @@
--- Fantail-L1D pipeline of the final revision, with store-to-load forwarding
+-- Fantail-L1D pipeline of the final revision, with store-to-load forwarding and its forward disable (MODE bit 2)
 
 const
   WAY_COUNT: 2;
@@ -38,7 +38,7 @@ type
   -- expect holds the youngest older own store of each byte (0 for none),
   -- taken at acceptance, and after_ack tells that the load was accepted after
   -- the acknowledge of that invalidation, so it must see the other write.
-  -- data of a covered load holds the forwarded bytes.
+  -- forward holds the bytes that a covered load took from the stores in S2.
   request_t: record
     valid: boolean;
     kind: kind_t;
@@ -51,6 +51,7 @@ type
     way: way_t;
     data: chunk_t;
     covered: boolean;
+    forward: chunk_t;
   end;
 
   miss_state_t: enum { MISS_FREE, MISS_WAIT, MISS_SENT };
@@ -220,6 +221,7 @@ begin
   undefine r.way;
   undefine r.data;
   undefine r.covered;
+  undefine r.forward;
 end;
 
 -- a replayed request keeps what the LSU sent and loses what it read
@@ -229,6 +231,7 @@ begin
   undefine r.way;
   undefine r.data;
   undefine r.covered;
+  undefine r.forward;
 end;
 
 -- Each byte must be the youngest older own store, or the other core's write
@@ -340,10 +343,15 @@ end;
 
 -- One clock cycle. The rule parameters are the inputs of the cycle: an LSU
 -- request (op 0 none, 1 load, 2 store with byte mask), a refill beat from the
--- L2, a store credit, and the victim way that the pseudo-LRU would pick.
+-- L2, a store credit, the victim way that the pseudo-LRU would pick, and the
+-- value of MODE bit 2 (forward disable) in this cycle. A write can change the
+-- bit in any cycle, so its value is free in every cycle and is not kept in
+-- the state. It is only read for a load in S2 or S3, and in other cycles it
+-- stays 0, since both values give the same successor there.
 -- Stores go to line 0 only, to keep the run short. Line 1 still brings its
 -- own misses, victims and invalidations, which mark line 0's stores too.
-ruleset op: 0..2; x: line_t; mask_code: 1..3; beat_in: boolean; credit_in: boolean; victim: way_t do
+ruleset op: 0..2; x: line_t; mask_code: 1..3; beat_in: boolean; credit_in: boolean; victim: way_t;
+        disable_in: boolean do
 rule "clock"
   !finished
   & (op = 0 -> (x = 0 & mask_code = 3))
@@ -351,6 +359,7 @@ rule "clock"
   & (op = 2 -> (stores_accepted < STORE_LIMIT & x = 0))
   & (beat_in -> (fill_active & fill_sent <= LAST_BEAT))
   & (credit_in -> credit_owed > 0)
+  & (disable_in -> ((s2.valid & s2.kind = LOAD) | (s3.valid & s3.kind = LOAD)))
 ==>
 var
   next_s1: request_t;
@@ -380,6 +389,7 @@ var
   chosen: way_t;
   acked_before: boolean;
   covered: boolean;
+  forwarding: boolean;
   byte_matched: boolean;
   forward: chunk_t;
 begin
@@ -424,12 +434,14 @@ begin
   end;
 
   -- replay causes in S3
+  -- Forward disable gates the covered bit once, for every reader in S3.
+  forwarding := s3.valid & s3.kind = LOAD & s3.covered & !disable_in;
   replay_s3 := false;
   if s3.valid then
     if tag_write then
       replay_s3 := true;
     elsif s3.kind = LOAD then
-      if !s3.covered then
+      if !forwarding then
         replay_s3 := queued_on(s3.line)
           | (!s3.hit & (miss_open(s3.line) | !free_miss_exists() | !victim_allowed(pick_victim(victim))));
       end;
@@ -465,9 +477,7 @@ begin
       end;
       next_s3.covered := covered;
       if covered then
-        next_s3.data := forward;
-        undefine next_s3.hit;
-        undefine next_s3.way;
+        next_s3.forward := forward;
       end;
     elsif s2.kind = STORE & s2.hit then
       -- R1: merge onto the newest copy of the chunk in flight. With one set
@@ -488,8 +498,8 @@ begin
   -- S3: answer, queue, miss allocation
   if s3.valid & !replay_s3 then
     if s3.kind = LOAD then
-      if s3.covered then
-        assert load_value_ok(s3.data, s3.expect, s3.line, s3.after_ack) "forwarded load returned a wrong value";
+      if forwarding then
+        assert load_value_ok(s3.forward, s3.expect, s3.line, s3.after_ack) "forwarded load returned a wrong value";
         respond();
         responses := responses + 1;
       elsif s3.hit then
