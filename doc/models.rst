@@ -159,19 +159,29 @@ already carries the new line. We keep the replay because it makes the acknowledg
 Pipeline model of the final revision
 ------------------------------------
 
-``murphi/pipeline_final.m`` is the pipeline model with store-to-load forwarding added as the specification states
-it (section Forwarding rules). In S2 a load compares its chunk with every valid queue entry and with the store in
-S3, byte by byte, and takes each byte from the youngest matching store, which is the S3 store if it matches and
+``murphi/pipeline_final.m`` is the pipeline model with store-to-load forwarding added as the specification states it
+(section Forwarding rules). In S2 a load compares its chunk with every valid queue entry and with the store in S3,
+byte by byte, and takes each byte from the youngest matching store, which is the S3 store if it matches and
 otherwise the matching entry nearest the tail. It is covered when every byte is matched and no matching entry is
-marked. A covered load is answered in S3 from the forwarded bytes whatever its tag lookup found, never allocates a
-miss, and replays only on a tag write of its set. Any other load checks the queue again in S3 and replays while an
-entry on its chunk is still queued at the start of that cycle. Once all of them have left it completes from the
-arrays or misses as in the base. Fill answers and invalidation lookups are never compared. A store in S3 replays
-when it finds the queue full at the start of its cycle, whatever credit returns in that cycle.
+marked. While forward disable (below) is clear, a covered load is answered in S3 from the forwarded bytes whatever
+its tag lookup found, never allocates a miss, and replays only on a tag write of its set. Any other load checks the
+queue again in S3 and replays while an entry on its chunk is still queued at the start of that cycle. Once all of
+them have left it completes from the arrays or misses as in the base. Fill answers and invalidation lookups are
+never compared. A store in S3 replays when it finds the queue full at the start of its cycle, whatever credit
+returns in that cycle.
 
 The mark is set in the cycle in which the block takes an invalidation from the L2 port. Every valid entry that has
 been written to the L2, or is written in that cycle, is marked whatever its line, and a store that enters the
 queue starts unmarked. The tables, the stalls and the R1 bypass are those of the base model.
+
+The model also holds ``MODE`` bit 2 (forward disable) of the ECO revision. S2 keeps the array result of a covered
+load beside the forwarded bytes, and S3 gates the covered bit with the bit in one place, for both the replay
+causes and the completion, as the specification states it (section Pipeline of the final). With the bit set a
+covered load is handled as a partly covered one: it replays while an entry on its chunk is queued and then completes
+from the arrays or misses. A write can change the bit in any cycle, so the bit is an input of the ``clock`` rule
+rather than a state variable, with its own free value in every cycle. It is only read for a load in S2 or S3, and in
+every other cycle it is held at 0, because both values lead to the same state there. Two loads in S2 and S3 in one
+cycle see the same value, as they do in the RTL, where the bit is one flop.
 
 The invalidation carries a write of another core. When the L2 sends it, it writes a new value into both bytes of
 the line. The data check uses the order in which the L2 performs the writes: our stores as it performs them, the
@@ -212,14 +222,17 @@ covered load, parity, segment faults and both resets. Stores go to line 0 only s
 minutes (with stores to both lines it explored 8,728,859 states in 264 s). Line 1 still has its own loads,
 misses, victims and invalidations, and an invalidation of line 1 marks the stores of line 0. Only the beat-0
 placement of the watched chunk is run, because forwarding does not read the arrays and the beat-3 run of the base
-covers the install.
+covers the install. Of forward disable it leaves out the path of a ``MODE`` write (the maintenance handshake, the
+synchronizer and the window of free order at the pins), the reset value of the bit and the counters. The bit at 1
+in a cycle stands for every way in which the flop can come to hold 1 then.
 
 Results of the final's model
 ----------------------------
 
-These runs used 4 threads, except where noted. Counts of a failing run are those explored up to its error. The
-first two rows are the first version of the model, which wrote a store to the L2 in its S3 cycle and replayed
-every partly covered load.
+These runs used 4 threads, except where noted. Counts of a failing run are those explored up to its error, and
+with 4 threads they vary from run to run. The first two rows are the first version of the model, which wrote a
+store to the L2 in its S3 cycle and replayed every partly covered load. The rows marked "before forward disable"
+are the model without the bit, and the other rows named by make are the model as it stands.
 
 ====================================  =========  ===========  ========  =============================================
 run                                   states     rules fired  time (s)  result
@@ -227,13 +240,22 @@ run                                   states     rules fired  time (s)  result
 first version, rules as first stated  1,636,464  8,724,900    34        failed: forwarded load returned a wrong value
 first version, mark by line in S3     7,624,512  51,915,096   232       passed
 as adopted, stores on both lines      8,728,859  59,614,039   264       passed
-``pipeline_final``                    3,001,834  21,713,665   92        passed
-``pipeline_final_unmarked``           1,033,538  5,516,220    23        failed: forwarded load returned a wrong value
+``pipeline_final``, before forward    3,001,834  21,713,665   92        passed
+disable
+``pipeline_final_unmarked``, before   1,033,538  5,516,220    23        failed: forwarded load returned a wrong value
+forward disable
 same, 1 thread (shortest trace)       2,083,247  13,651,063   215       failed: forwarded load returned a wrong value
-``pipeline_final_oldest``             5,115      14,963       0         failed: forwarded load returned a wrong value
+``pipeline_final``                    3,048,513  28,266,490   157       passed
+``pipeline_final_unmarked``           192,985    948,915      6         failed: forwarded load returned a wrong value
+``pipeline_final_oldest``             3,370      10,338       0         failed: forwarded load returned a wrong value
+``pipeline_final_select_early``       3,422      10,807       0         failed: forwarded load returned a wrong value
+``pipeline_final_replay_ungated``     4,272      12,806       0         failed: load hit returned a wrong value
 ====================================  =========  ===========  ========  =============================================
 
-``make model`` runs ``pipeline_final`` with the base models, and ``make model-broken`` builds the two broken copies
+With the bit the clock rule fires 30% more often for 1.6% more states, and the run takes 157 s against 92 s, inside
+the five minutes that ``make model`` allows.
+
+``make model`` runs ``pipeline_final`` with the base models, and ``make model-broken`` builds the four broken copies
 by ``sed`` from the model and passes only when each reports its error. Both targets fail on a missing tool or a run
 past five minutes.
 
@@ -252,6 +274,22 @@ then misses and returns 3 and 2 from the refill.
 The copy that takes the oldest matching store fails in six cycles. Store A writes both bytes (value 1), store B
 writes byte 0 (value 2) one cycle later, and a load follows B. In S2 the load finds A in the queue and B in S3 and
 returns 1 for byte 0 instead of 2. The case is ``murphi_forward_youngest_store``.
+
+The two copies of forward disable fail on the same short sequence, in six cycles after a first load that plays no
+part. Store A writes byte 0 (value 1) and store B byte 1 (value 2) on consecutive cycles, both hit, and a load of
+the chunk follows B. The load reads the arrays before either merge, so its array result is 0 and 0, and in S2 it
+finds A in the queue and B in S3 and is covered.
+
+* ``pipeline_final_select_early`` reads the bit for the byte select in S2, where the bit is 1, so the select takes
+  the cache's bytes. In the load's S3 cycle the bit is 0, the load completes as forwarded and returns 0 and 0
+  instead of 1 and 2. This is the gap that the design review entry R33 describes. The case is
+  ``murphi_forward_disable_select_early``.
+* ``pipeline_final_replay_ungated`` gates completion but not the replay causes. With the bit at 1 in the load's S3
+  cycle, the load is not replayed although A and B are queued, completes as a hit and returns 0 and 0. This is the
+  reader list of the design review entry R39. The case is ``murphi_forward_disable_replay``.
+
+Both cases belong in the ECO revision's ``test=forward_disable``, with the write of the bit timed to the load's S2
+and S3 cycles through the window of the interface description.
 
 The specification still leaves two points open. Its design review entry R24 speaks of entries that leave "in its
 own S2 or S3 cycle", while section Forwarding rules lets a partly covered load complete only when its entries have
