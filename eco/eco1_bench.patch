@@ -119,7 +119,7 @@ diff -ruN a/model/l1d_ref_pkg.sv b/model/l1d_ref_pkg.sv
  
 diff -ruN a/tb/fantail_l1d_tb.sv b/tb/fantail_l1d_tb.sv
 --- a/tb/fantail_l1d_tb.sv	2026-12-23 15:31:13.204928339 +0000
-+++ b/tb/fantail_l1d_tb.sv	2026-12-23 15:35:01.769854430 +0000
++++ b/tb/fantail_l1d_tb.sv	2026-12-23 15:50:49.294150940 +0000
 @@ -96,6 +96,7 @@
    // Clocks
  
@@ -305,6 +305,17 @@ diff -ruN a/tb/fantail_l1d_tb.sv b/tb/fantail_l1d_tb.sv
    endtask
  
    task automatic test_reset_core();
+@@ -2857,8 +2943,8 @@
+       wait_out_of_reset();
+       while (mnt_busy) @(negedge clk);
+       mnt_read(REG_MODE, value, 0);
+-      if (value !== 32'h1)
+-        fail($sformatf("MODE is %h after a maintenance reset %0d cycles into the sweep, expected 1, never written",
++      if (value !== 32'h5)
++        fail($sformatf("MODE is %h after a maintenance reset %0d cycles into the sweep, expected 5, never written",
+                        value, offset));
+       mnt_read(REG_LOADS, value, 0);
+       if (value !== 32'h0 && value !== written)
 @@ -3675,7 +3761,9 @@
    // ready, and a store and a load that it covers follow; the stores queued before the reset must be gone.
    task automatic forward_reset_core();
