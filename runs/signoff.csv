@@ -2,32 +2,32 @@ name,figure,value
 fantail_l1d,bench_access_rate_pct,99.98
 fantail_l1d,bench_cycles,9583
 fantail_l1d,bench_load_gbps,3.199
-fantail_l1d,cell_area_um2,7648.54
+fantail_l1d,cell_area_um2,7645.18
 fantail_l1d,core_area_um2,41685.3
 fantail_l1d,die_area_um2,42828.3
 fantail_l1d,excepted_endpoints,1280
 fantail_l1d,exceptions,14
-fantail_l1d,hold_slack_ns,0.009674
+fantail_l1d,hold_slack_ns,0.013252
 fantail_l1d,max_delays_ns,1.25
 fantail_l1d,period_ns,1.25
-fantail_l1d,power_mw,145.692
-fantail_l1d,setup_slack_ns,0.137274
+fantail_l1d,power_mw,145.781
+fantail_l1d,setup_slack_ns,0.156946
 fantail_l1d,synth_cells,35573
-fantail_l1d,timed_endpoints,49006
-fantail_l1d,wire_length_um,724127
+fantail_l1d,timed_endpoints,49186
+fantail_l1d,wire_length_um,725868
 fantail_l1d_final,bench_access_rate_pct,99.98
 fantail_l1d_final,bench_cycles,9583
 fantail_l1d_final,bench_load_gbps,3.199
-fantail_l1d_final,cell_area_um2,7867.6
+fantail_l1d_final,cell_area_um2,7926.26
 fantail_l1d_final,core_area_um2,41685.3
 fantail_l1d_final,die_area_um2,42828.3
 fantail_l1d_final,excepted_endpoints,1280
 fantail_l1d_final,exceptions,14
-fantail_l1d_final,hold_slack_ns,0.009673
+fantail_l1d_final,hold_slack_ns,0.012539
 fantail_l1d_final,max_delays_ns,1.25
 fantail_l1d_final,period_ns,1.25
-fantail_l1d_final,power_mw,146.202
-fantail_l1d_final,setup_slack_ns,0.128189
+fantail_l1d_final,power_mw,146.19
+fantail_l1d_final,setup_slack_ns,0.16381
 fantail_l1d_final,synth_cells,37016
-fantail_l1d_final,timed_endpoints,49298
-fantail_l1d_final,wire_length_um,781811
+fantail_l1d_final,timed_endpoints,49478
+fantail_l1d_final,wire_length_um,779095

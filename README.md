@@ -6,43 +6,47 @@ core's 64-bit effective address. One load or store is taken per cycle and a load
 pin to pin. The block is built flat in ASAP7 at 800 MHz as one level, `fantail_l1d`, a strip of 432 x 99 um between
 the load-store unit (north) and the L2 slice (south), with 16 data SRAMs (256x128) and 8 tag SRAMs (128x64).
 
-It comes in two revisions with the same outline, pins and targets. The base replays a load that overlaps a queued
+It comes in two revisions with the same outline, pins and targets, and from release 1.2 both carry 45 clusters of
+spare cells for metal-only fixes (`doc/spares.png`). The base replays a load that overlaps a queued
 store until the store has been credited. The final revision adds store-to-load forwarding: a load whose doubleword
 is covered by older queued stores takes each byte from the youngest of them and is answered in 4 cycles. The final
 is the base's frozen RTL with the patch `eco/final.patch`, built in the base's floorplan.
 
 ![Routed base: four data ways on each side of the spine, which holds the tag SRAMs](doc/layout_routed.png)
 
+![Spare clusters of the routed final (red) between the SRAMs (blue)](doc/spares.png)
+
 ## Targets and results
 
-Figures of both revisions come from the whole sign-off runs in the outline of 359 rows
-(`runs/signoff_06_outline_359.rst`, commit 4ba2547). Both runs ended **SIGNOFF PASS**, the final's with the frozen
-check of its ports, pins, pin order and outline against the base. `runs/signoff.csv` holds the recorded figures of
-both.
+Figures of both revisions come from the whole sign-off runs of the layouts with spare cells
+(`runs/spares_01_release_1_2.rst`, layouts of commit e7f3815). Both runs ended **SIGNOFF PASS**, the final's with
+the frozen check of its ports, pins, pin order and outline against the base. `runs/signoff.csv` holds the recorded
+figures of both.
 
 | target | required | base | final |
 |---|---|---|---|
-| core clock, setup at SS | 800 MHz, 0.63 V, 100 C | +137.3 ps, TNS 0 | +128.2 ps, TNS 0 |
-| setup at TT and FF (func) | met | +259.1, +324.7 ps | +282.9, +341.5 ps |
-| hold at SS, TT and FF (func and shift) | met | +30.6, +18.2, +9.7 ps | +32.7, +20.3, +9.7 ps |
-| scan shift, both clocks | 100 MHz | setup +287.8 ps at SS | setup +497.2 ps at SS |
+| core clock, setup at SS | 800 MHz, 0.63 V, 100 C | +157.0 ps, TNS 0 | +163.8 ps, TNS 0 |
+| setup at TT and FF (func) | met | +288.7, +350.7 ps | +284.5, +340.5 ps |
+| hold at SS, TT and FF (func and shift) | met | +30.0, +19.8, +13.3 ps | +32.2, +18.7, +12.5 ps |
+| scan shift, both clocks | 100 MHz | setup +362.5 ps at SS | setup +491.8 ps at SS |
 | maintenance clock | 100 MHz, asynchronous | timed, crossings pass | timed, crossings pass |
-| uncertainty, OCV, port delays | 40/8 ps; 5%, 10% on SRAMs; LSU 500, L2 625, mnt 4,500 ps | sdc check passes, port skew 10.1 ps | sdc check passes, port skew 14.4 ps |
+| uncertainty, OCV, port delays | 40/8 ps; 5%, 10% on SRAMs; LSU 500, L2 625, mnt 4,500 ps | sdc check passes, port skew 15.1 ps | sdc check passes, port skew 18.9 ps |
 | load hit, forwarded load | at most 4 cycles pin to pin | 4 cycles on every uncontended hit | 4 cycles, forwarded loads included |
 | throughput | access_rate_pct at least 99.5 | 99.98 (load_gbps 3.2) | 99.98 (load_gbps 3.2) |
-| SLVT share | at most 35% of cells | 0.9% | 1.6% |
-| utilization | about 44% base, 48% final | **46.9%, missed** (pending) | 48.2% |
+| SLVT share | at most 35% of cells | 2.1% | 1.4% |
+| utilization | about 44% base, 48% final | **46.8%, missed** (pending) | 48.6% |
 | outline | strip of about 4:1, die at most 42,829 um² | die 432.216 x 99.09 um (4.4:1), 42,828 um², goal met | the same, frozen check passes |
 | pin sides | LSU north, L2 south, rest east | 287 north, 490 south, 96 east | the same, pin order unchanged |
 | signal layers | M1 to M7 | M2 to M7 | M2 to M7 |
 | static IR drop | 3% per rail, 2% for the block | 0.58% VDD, 0.74% VSS (estimate) | 0.58%, 0.74% (estimate) |
-| modes, scan | func and shift, full scan, clock gating | 8 chains, 10,623 flops | 8 chains, 10,696 flops |
+| modes, scan | func and shift, full scan, clock gating | 8 chains, 10,713 flops (90 spare) | 8 chains, 10,786 flops (90 spare) |
 | router violations, DRC, LVS | none | 0; 0 beyond stock; pass | 0; 0 beyond stock; pass |
-| global-route edges over the reserve | (flow) | 20, none short of tracks | 17, none short of tracks |
+| global-route edges over the reserve | (flow) | 50, none short of tracks | 72, none short of tracks |
 | mutants, coverage | (sign-off bars) | 30 of 30, 20 of 20; 100% | 30 of 30, 20 of 20; 100% |
 | cells, from synthesis | planned 35,573 base, about 38,500 final | 35,573 | 37,016 |
+| spare cells | clusters reaching every logic cell within about 20 um, under 1% of cell area | 45 clusters, 630 cells, 75.6 um², farthest cell 21.0 um | 45 clusters, 630 cells, 75.5 um², farthest cell 21.2 um |
 
-Cells after layout (taps, clock tree, hold and port buffers added) are 47,712 for the base and 49,771 for the final;
+Cells after layout (taps, clock tree, hold and port buffers and spares added) are 48,359 for the base and 50,772 for the final;
 they are not compared with the plan. The requirements' first estimate of about 47,000 cells was not reached with the
 segment buffer at its largest size, so the plan was corrected to the synthesized count and nothing was added or cut.
 Timing on SRAM paths rests on typical-only SRAM views and the IR drop on a feed along every M7 strap, so both are
@@ -50,20 +54,29 @@ estimates.
 
 ## Status
 
-Release 1.1 lays out both revisions again in an outline of 359 rows (core 430.056 x 96.93 um, die 432.216 x 99.09
-um), derived from the routed final at 48% (`runs/route_03_outline_359.rst`). Release 1.0 (commit 46c2e96, tagged
-`v1.0`, `runs/release_1_0.rst`) used the outline frozen at RTL freeze (die 432.216 x 101.25 um), in which the base
-took 44.4% and the final 45.2%, and it stays tagged as it was. The RTL, the pin order, the pin sides and the north
-and south pin positions are unchanged. Only the north band is 2.16 um shorter. The east pins are spaced again in
-the new height, and the straps, taps and clock entry follow it by query.
+Release 1.2 puts spare cells into both revisions, so that a fix after the masks are cut can be made in metal alone:
+45 clusters of two scan flops and twelve gates each, 630 cells and 75.5 um² in all, placed by query and stitched into
+the scan chains (the specification, section Spare cells; the integration notes, section Spare cells and metal-only
+fixes). The RTL, outline, pins and pin order are unchanged. Hold delay at setup-critical ends now goes onto the short
+path's branch, which took the four hold buffers off the final's S1 segment register, and hold repair may use the
+kit's delay cells. Both revisions were laid out again and signed off with `--record` (SIGNOFF PASS for both, layouts
+of commit e7f3815), and CI passed on a clean clone of e7f3815 (13 of 13). The release runs of 1.2 (`signoff run
+--release` on both at the release commit and `make signoff` on a clean clone) have not been run yet, so release 1.2
+is not tagged. From release 1.2 the routed final is the reference for metal-only fixes, and its base layers and the
+scripts and settings that build them are frozen.
 
-Release 1.1 is commit 2ae3558, tagged `v1.1` (`runs/release_1_1.rst`). At that commit `signoff run --release` gave
-SIGNOFF PASS for the base (29 checks passed) and the final (30 passed, with the frozen check), each record check
-equal to `runs/signoff.csv`. `make signoff` on a clean clone of it (85 minutes on 8 cores, under the release bars)
-rebuilt both revisions to GDS and gave the same two verdicts. Every own check passed there except the base's
-utilization target (below).
+Release 1.1 is commit 2ae3558, tagged `v1.1` (`runs/release_1_1.rst`), in the outline of 359 rows (core 430.056 x
+96.93 um, die 432.216 x 99.09 um, `runs/route_03_outline_359.rst`). Release 1.0 (commit 46c2e96, tagged `v1.0`,
+`runs/release_1_0.rst`) used the outline frozen at RTL freeze (die 432.216 x 101.25 um). Both stay tagged as they
+were.
 
-Closed: the specification, interface description and design review (R1 to R32, forwarding reviewed before its
+The final's ECO revision (release 1.3) adds `MODE` bit 2, forward disable. Its specification and two reviews are in
+(the interface description, section Forward disable (ECO revision); design review R33 to R50), with `eco/eco1.patch` (RTL),
+`make eco1_tree` and the final's Murphi model with the bit free in every cycle (`make model` passes, and its two new
+broken copies fail). Its bench patch `eco/eco1_bench.patch` is not yet applied by make, and the metal-only stage,
+its sign-off configuration and its release are not started.
+
+Closed: the specification, interface description and design review (R1 to R50, forwarding reviewed before its
 RTL, the outline of 359 rows reviewed with its first layout); Murphi models of the L2 link and the pipeline of both
 revisions (`make model`); the base RTL (frozen as of commit 8f37af4) and the final's patch; the testbench of twelve
 runs for each revision, with every mutant caught; constraints by mode; the flow to GDS for both revisions in one
@@ -71,7 +84,7 @@ floorplan; the hand-off views with a stand-alone SDC of each mode (`make handoff
 handoff_check`, passing on both); the integration notes; CI for both revisions.
 
 Open:
-- The base fills 46.9% of the free core area against the requirements' "about 44%", so the base is signed off by
+- The base fills 46.8% of the free core area against the requirements' "about 44%", so the base is signed off by
   the sign-off command but not against every target. No outline meets both utilization targets with the drop as
   built, since the final has only 1.016 times the base's cell area where 48% and 44% need 1.091. The outline is
   sized for the final, as the requirements size the block, and nothing is added or removed to move either figure,
@@ -81,6 +94,15 @@ Open:
 - A second access to a line whose miss is open waits for it (design review R16, accepted).
 - The replay-timing and read-window checks of the testbench have run on the RTL and in the gate-level runs of
   sign-off only.
+- The hand-off views were not written again for the layouts with spares, so `make handoff` and `make
+  final-handoff` give views that have not been read back by `make handoff_check`, and the clock arrivals and port
+  figures in the integration notes are still those of release 1.1.
+- The global router leaves 50 (base) and 72 (final) edges one or two tracks over its reserve, none short of tracks;
+  the detailed router finishes clean on both.
+- ECO revision: the bench patch ran 11 of its 12 runs in Verilator against the RTL patch (`reset_mnt` failed on its
+  first version, and the fix has not been run), it has not run in the simulator, its mutants have not run, and make
+  does not yet apply it; the ECO stage, its `[frozen]` configuration against the release 1.2 final, and its own
+  checks are not started.
 
 ## Using the repository
 
@@ -96,6 +118,8 @@ Open:
 | `make model` | the Murphi models of the L2 link and the pipeline (not in CI; needs the Debian package rumur) |
 | `make model-broken` | broken copies of the final's pipeline model, each of which must fail with its error |
 | `make image`, `make image_routed` | `doc/layout.png` from the placed DEF, `doc/layout_routed.png` from the routed one |
+| `make image_spares` | `doc/spares.png`, the spare clusters of the routed final (needs `PYTHON_EXE` with the klayout module) |
+| `make eco1_tree`, `make eco1-TARGET` | the final's ECO revision: `eco/eco1.patch` applied on top of the final's tree in `build/eco1/tree/` |
 | `make cts`, `make route`, `make final` | clock tree, routing, fill, GDS and the final DEF in `build/flow/final/` |
 | `make final_check`, `make clock_report`, `make scan_shift` | own checks of the routed design |
 | `make handoff` | hand-off views of the routed base in `build/handoff/`: GDS, abstract LEF, Liberty for SS, TT and FF, netlist, SPEF, a stand-alone SDC of each mode, the pin order |
