@@ -10,7 +10,7 @@ interface description, and the block itself in the specification.
 
 The block comes in two revisions, the base and the final (store-to-load forwarding), with the same outline, pins,
 supply straps and view names. Unless a figure names another source, figures of both revisions come from the
-whole sign-off runs in the outline of 359 rows, as recorded in the run record "Sign-off in the outline of 359 rows".
+whole sign-off runs of the layouts of release 1.2, as recorded in the run record "Spare cells in both revisions".
 Pin and strap positions are read from the hand-off abstract and agree with the routed DEF. All
 positions are in um from the lower left corner of the die.
 
@@ -75,22 +75,22 @@ midway between the early and late arrival under the 5% derate.
 revision   corner              ``clk``      ``clk``      ``clk_mnt``      ``clk_mnt``
                                arrival      port skew    arrival          port skew
 =========  ==================  ===========  ===========  ===============  ===============
-base       SS, 0.63 V, 100 C   362 ps       10.1 ps      346 ps           0.7 ps
-base       TT, 0.70 V, 25 C    274 ps       9.8 ps       257 ps           0.7 ps
-base       FF, 0.77 V, 0 C     223 ps       11.1 ps      204 ps           0.9 ps
-final      SS, 0.63 V, 100 C   412 ps       14.4 ps      400 ps           1.7 ps
-final      TT, 0.70 V, 25 C    307 ps       13.0 ps      294 ps           1.5 ps
-final      FF, 0.77 V, 0 C     248 ps       12.5 ps      231 ps           1.4 ps
+base       SS, 0.63 V, 100 C   405 ps       15.1 ps      320 ps           1.6 ps
+base       TT, 0.70 V, 25 C    301 ps       11.3 ps      237 ps           1.2 ps
+base       FF, 0.77 V, 0 C     242 ps       9.8 ps       189 ps           1.1 ps
+final      SS, 0.63 V, 100 C   417 ps       18.9 ps      399 ps           1.7 ps
+final      TT, 0.70 V, 25 C    310 ps       16.4 ps      292 ps           2.0 ps
+final      FF, 0.77 V, 0 C     250 ps       14.1 ps      229 ps           2.1 ps
 =========  ==================  ===========  ===========  ===============  ===============
 
 The port budgets below count from the mean arrival of the same row, so the insertion delay of the block does not
 eat into them. The tile should therefore balance the clock of the LSU and L2 registers against these arrivals, and
-any difference comes out of the budget. The two revisions differ by 50 ps in ``clk`` arrival at SS and by 54 ps in
+any difference comes out of the budget. The two revisions differ by 12 ps in ``clk`` arrival at SS and by 79 ps in
 ``clk_mnt``, so a tile that swaps the base for the final must take the final's figures from its own views and
 balance again.
 
 The flow's own clock report (``make clock_report``) reads the same tree with the extracted wires and agrees with
-the sign-off's mean arrival (362.4 ps at SS on the base) to the tenth of a picosecond.
+the sign-off's mean arrival (405.4 ps at SS on the base) to the tenth of a picosecond.
 
 Port budgets
 ============
@@ -104,12 +104,12 @@ interface         ports              clock        input and     left inside the 
                                                   output delay  block            SS (in, out), base
                                                                                  and final
 ================  =================  ===========  ============  ===============  ======================
-LSU               ``lsu_*``          ``clk``      500 ps        710 ps           +140, +405 ps;
-                                                                                 +128, +397 ps
-L2                ``l2_*``           ``clk``      625 ps        585 ps           +137, +230 ps;
-                                                                                 +166, +197 ps
-maintenance       ``mnt_*``          ``clk_mnt``  4,500 ps      5,460 ps         +5,236, +5,231 ps;
-                                                                                 +5,237, +5,242 ps
+LSU               ``lsu_*``          ``clk``      500 ps        710 ps           +181, +407 ps;
+                                                                                 +167, +392 ps
+L2                ``l2_*``           ``clk``      625 ps        585 ps           +175, +226 ps;
+                                                                                 +169, +214 ps
+maintenance       ``mnt_*``          ``clk_mnt``  4,500 ps      5,460 ps         +5,217, +5,250 ps;
+                                                                                 +5,238, +5,208 ps
 scan, chains 0-6  ``scan_en``,       ``clk``      500 ps
                   ``scan_in[6:0]``,
                   ``scan_out[6:0]``
@@ -210,11 +210,12 @@ The two revisions' chains differ in length and order, so each revision's scan pa
 Spare cells and metal-only fixes
 ================================
 
-From release 1.2 both revisions carry 45 clusters of spare cells, 630 cells and 75.5 um² in all, laid out as the
-specification's section Spare cells gives. A cluster holds two scan flops, two inverters, NAND2, NOR2, AND2, OR2,
-AO21, OAI21, two AO22 (one of which serves as the 2:1 mux that the kit lacks) and a BUFx4, all LVT, with every
-input tied low through the cluster's own ``TIELOx1`` and every gate output open. The spare flops are clocked from
-``clk`` through the tree and sit on scan chains 0 to 6, with their functional input tied low.
+From release 1.2 both revisions carry 45 clusters of spare cells, 630 cells and 75.6 um² in the base (75.5 um² in
+the final), laid out as the specification's section Spare cells gives. A cluster holds two scan flops, two
+inverters, NAND2, NOR2, AND2, OR2, AO21, OAI21, two AO22 (one of which serves as the 2:1 mux that the kit lacks) and
+a BUFx4, all LVT, with every input tied low through the cluster's own ``TIELOx1`` and every gate output open. The
+spare flops are clocked from ``clk`` through the tree and sit on scan chains 0 to 6, with their functional input
+tied low.
 
 A fix finds its spares by name. Every spare is ``spare_CLUSTER_ROLE``, with the cluster named by its place
 (``way3_lower``, ``way3_upper``, ``way3_south``, ``way3_north``, ``spine_north_0`` to ``spine_north_3``,
@@ -241,7 +242,7 @@ tree supplies that. Each model is written in a session that loads only its own c
 loaded the fast model can take the slow corner's delays. ``make handoff_check`` holds the three models to their
 corners: each must state its corner's voltage and temperature, all three must have the same pins and arcs, and on
 every clock-to-output arc the delay must rise from FF to TT to SS. Both revisions' models pass (802 arcs on 401
-outputs; median clock-to-output 314, 397 and 544 ps for the base, 344, 438 and 602 ps for the final), and the check
+outputs; median clock-to-output 330, 420 and 578 ps for the base, 343, 435 and 595 ps for the final), and the check
 fails on ``tests/cases/handoff_views_mixed/``, whose fast model carries the slow one's delays.
 
 ==================  ==========================================  ============================================
@@ -288,20 +289,21 @@ of that clock, at both corners. It does not count from the block's clock pin.
 ========  =========  ========================================================  =================  =================
 revision  clock      reference pin                                             SS arrival (mean)  FF arrival (mean)
 ========  =========  ========================================================  =================  =================
-base      clk        ``u_store_queue.g_entry[5].data[125]$_DFF_P_/CLK``        362.0 ps (362.4)   220.9 ps (223.1)
-base      clk_mnt    ``u_maint.write_data_held[14]$_DFFE_PP_/CLK``             346.4 ps (346.4)   203.9 ps (204.4)
-final     clk        ``u_segment_buffer.g_entry[35].gsid[12]$_DFF_P_/CLK``     411.5 ps (411.6)   244.5 ps (247.5)
-final     clk_mnt    ``u_maint.mnt_rdata[3]$_DFFE_PP_/CLK``                    398.7 ps (400.3)   229.8 ps (231.1)
+base      clk        ``u_way_6.captured[43]$_DFFE_PP_/CLK``                    404.8 ps (404.8)   239.8 ps (239.8)
+base      clk_mnt    ``u_maint.mnt_rdata[25]$_DFFE_PP_/CLK``                   319.3 ps (319.4)   188.2 ps (188.1)
+final     clk        ``s3_wdata[43]$_DFF_P_/CLK``                              417.6 ps (417.5)   248.5 ps (248.5)
+final     clk_mnt    ``u_maint.mnt_rdata[17]$_DFFE_PP_/CLK``                   397.3 ps (397.2)   227.4 ps (227.5)
 ========  =========  ========================================================  =================  =================
 
-Arrivals count from the clock port, midway between early and late, on each revision's routed layout (``make
-handoff`` and ``make final-handoff``). To express a budget from the clock port, add the reference's arrival at that
-corner. For example, on the base an LSU input may reach its pin up to 862.0 ps after the ``clk`` edge at SS (720.9
-ps at FF), and an LSU output is valid by 1,250 + 362.0 - 500 = 1,112.0 ps at SS, before the 40 ps of uncertainty.
-``make handoff_check`` passed on both revisions' views.
+Arrivals count from the clock port, midway between early and late, on each revision's routed layout of release 1.2
+(``make handoff`` and ``make final-handoff``). The means in parentheses lie within 2 ps of those in the Clocks
+table, which sign-off reads with its own extraction of the wires. To express a budget from the clock port, add the
+reference's arrival at that corner. For example, on the base an LSU input may reach its pin up to 904.8 ps after the
+``clk`` edge at SS (739.8 ps at FF), and an LSU output is valid by 1,250 + 404.8 - 500 = 1,154.8 ps at SS, before
+the 40 ps of uncertainty. ``make handoff_check`` passed on both revisions' views.
 
 In ``shift`` the file holds ``scan_en`` at 1 on the pins of its buffer tree that lead to no clock gate (0 behind an
-inverter) rather than on the port, 16 pins in the base and 14 in the final. With the kit's own Liberty, the timer
+inverter) rather than on the port, 539 pins in the base and 992 in the final. With the kit's own Liberty, the timer
 passes no clock edge through a clock gate whose SE is held at 1, which would leave the registers behind the 84
 clock gates unclocked. The scan flops and SRAM enables see the
 same values as with the port held.
