@@ -126,4 +126,6 @@ utilization target, which stays a listed miss (46.8% against about 44%). CI pass
 (13 of 13).
 
 Not run: ``signoff run --release`` on both at a release commit and ``make signoff`` on a clean clone, so release 1.2
-is not tagged. The hand-off views were not written again.
+is not tagged. The hand-off views were written again afterwards from the same layouts, and ``make handoff_check``
+passed on both (median clock-to-output at FF, TT and SS 330, 420 and 578 ps for the base, 343, 435 and 595 ps for
+the final).

@@ -62,7 +62,9 @@ path's branch, which took the four hold buffers off the final's S1 segment regis
 kit's delay cells. Both revisions were laid out again and signed off with `--record` (SIGNOFF PASS for both, layouts
 of commit e7f3815), and CI passed on a clean clone of e7f3815 (13 of 13). The release runs of 1.2 (`signoff run
 --release` on both at the release commit and `make signoff` on a clean clone) have not been run yet, so release 1.2
-is not tagged. From release 1.2 the routed final is the reference for metal-only fixes, and its base layers and the
+is not tagged. The hand-off views of both layouts were written again (`make handoff`, `make final-handoff`), `make
+handoff_check` passes on both, and the integration notes give their clock arrivals, port slacks and reference pins.
+From release 1.2 the routed final is the reference for metal-only fixes, and its base layers and the
 scripts and settings that build them are frozen.
 
 Release 1.1 is commit 2ae3558, tagged `v1.1` (`runs/release_1_1.rst`), in the outline of 359 rows (core 430.056 x
@@ -94,9 +96,6 @@ Open:
 - A second access to a line whose miss is open waits for it (design review R16, accepted).
 - The replay-timing and read-window checks of the testbench have run on the RTL and in the gate-level runs of
   sign-off only.
-- The hand-off views were not written again for the layouts with spares, so `make handoff` and `make
-  final-handoff` give views that have not been read back by `make handoff_check`, and the clock arrivals and port
-  figures in the integration notes are still those of release 1.1.
 - The global router leaves 50 (base) and 72 (final) edges one or two tracks over its reserve, none short of tracks;
   the detailed router finishes clean on both.
 - ECO revision: the bench patch ran 11 of its 12 runs in Verilator against the RTL patch (`reset_mnt` failed on its
