@@ -550,7 +550,7 @@ def spare_targets(design, masters, core, net_of):
     return targets
 
 
-def check_spares(report, design, masters, core, reach):
+def check_spares(report, design, masters, core, reach, expected_used=None):
     components = design["components"]
     net_of = pin_nets(design)
     targets = spare_targets(design, masters, core, net_of)
@@ -646,10 +646,16 @@ def check_spares(report, design, masters, core, reach):
                                 f"inputs tied, {len(loaded)} outputs loaded")
             else:
                 used.append(name)
+    # A fix names the spares that it wires, and no other spare may be in use
+    if expected_used is not None and sorted(used) != sorted(expected_used):
+        problems.append(f"spares in use {sorted(used)} against the fix's {sorted(expected_used)}")
+    free = Counter(targets[cluster][2] for cluster, roles in found.items() if cluster in targets
+                   for role, name in roles.items() if role not in ("tie", "unknown") and name not in used)
     report.item(not problems, "spares/connections",
                 "; ".join(problems[:4]) if problems else
                 f"every spare input tied through its cluster's tie cell, every spare flop clocked by clk and on "
-                f"a scan chain; {len(used)} spares in use" + (f" ({', '.join(used)})" if used else ""))
+                f"a scan chain; {len(used)} spares in use" + (f" ({', '.join(used)})" if used else "")
+                + f"; free by region: {', '.join(f'{count} {region}' for region, count in sorted(free.items()))}")
 
     # Reach
     # Only a legalized layout is judged: global placement leaves cells where no row is, over the SRAMs.
@@ -699,6 +705,7 @@ def main():
     parser.add_argument("--reference", help="DEF of the base, whose macro places a later revision keeps")
     parser.add_argument("--utilization-target", type=float,
                         help="utilization in percent that a routed revision must reach, within 1 point")
+    parser.add_argument("--spares-used", help="file naming the spares that a fix wires, one a line")
     parser.add_argument("--spare-reach", action="store_true",
                         help="hold every logic cell to the reach of a spare cluster, on a legalized layout")
     args = parser.parse_args()
@@ -743,7 +750,11 @@ def main():
             check_reference(report, design, read_def(args.reference), masters)
         check_pins(report, design)
         check_scan(report, design, masters)
-        check_spares(report, design, masters, core, args.spare_reach)
+        expected_used = None
+        if args.spares_used:
+            with open(args.spares_used) as listing:
+                expected_used = listing.read().split()
+        check_spares(report, design, masters, core, args.spare_reach, expected_used)
 
         layers = (config["MIN_ROUTING_LAYER"], config["MAX_ROUTING_LAYER"])
         report.item(layers == ROUTING_LAYERS, "routing/layers", f"{layers[0]} to {layers[1]}")

@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# Both revisions built to GDS, each with the whole sign-off run and the own checks of its routed design
+# Both revisions and the ECO revision built to GDS, each with the whole sign-off run and the own checks of its
+# routed design
 set -u
 cd "$(dirname "$0")/.."
 
@@ -54,6 +55,17 @@ if [ "$failed" -eq "$failed_before" ]; then
   step final_clock_report make final-clock_report
   step final_scan_shift make final-scan_shift
   step final_four_state make final-fourstate
+fi
+
+# ECO revision, wired from spares on the routed final of release 1.2, which is built again from its tag
+failed_before=$failed
+step eco1_layout make eco1-synth eco1_layout
+if [ "$failed" -eq "$failed_before" ]; then
+  step eco1_signoff signoff run signoff/fantail_l1d_final_eco1.toml -j "${SIGNOFF_THREADS:-8}" "${record[@]}"
+  step eco1_layout_targets make eco1-final_check
+  step eco1_clock_report make eco1-clock_report
+  step eco1_scan_shift make eco1-scan_shift
+  step eco1_four_state make eco1-fourstate
 fi
 
 if [ ${#failures[@]} -gt 0 ]; then

@@ -18,8 +18,8 @@ reason = "the fix is made in the metal layers of the final whose base layers wer
 
 [files]
 synth = "build/eco1/synth/fantail_l1d.v"
-def = "build/eco1/layout/fantail_l1d.def"
-gds = "build/eco1/layout/fantail_l1d.gds"
+def = "build/eco1/flow/final/fantail_l1d.def"
+gds = "build/eco1/flow/final/fantail_l1d.gds"
 
 [[mode]]
 name = "func"
