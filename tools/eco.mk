@@ -1,6 +1,6 @@
 # Metal-only ECO on a routed final, run by laypnr inside a revision's tree (make eco1_layout)
 #
-# ECO_START holds the start's 6_final.odb and 6_final.sdc, ECO_SCRIPT wires the change from spares and writes the
+# ECO_START holds the start's 6_final.odb and 6_final.sdc with the constraint files of each mode, ECO_SCRIPT wires the change from spares and writes the
 # patched DEF and the list of touched nets, and ECO_DIR holds the routing and import scripts. The touched nets are
 # routed in a scratch session that holds every other wire, and the result goes through the flow's own final
 # report, GDS merge and export, so that its files sit where the revision's other targets look for them.
@@ -11,6 +11,7 @@ eco_layout:
 	rm -f $(FLOW_RESULTS)/6_*
 	cp $(ECO_START)/6_final.odb $(FLOW_RESULTS)/6_0_eco_start.odb
 	cp $(ECO_START)/6_final.sdc $(FLOW_RESULTS)/6_0_eco_start.sdc
+	cp $(ECO_START)/fantail_l1d*.sdc $(FLOW_RESULTS)/
 	$(ORFS) run RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_0_eco
 	$(ORFS) run RUN_SCRIPT=$(ECO_DIR)/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route ECO_DIR=$(ECO_DIR)
 	$(ORFS) run RUN_SCRIPT=$(ECO_DIR)/eco_import.tcl RUN_LOG_NAME_STEM=6_0_eco_import ECO_DIR=$(ECO_DIR)
