@@ -39,7 +39,8 @@ eco1_start:
 	ln -sfn ../build $(ECO1_RELEASE)/tree/build
 	rm -rf $(ECO1_RELEASE)/stage
 	$(MAKE) --no-print-directory -C $(ECO1_RELEASE)/tree final-final FLOW_THREADS=$(ECO1_START_THREADS)
-	cp $(ECO1_START_RESULTS)/6_final.odb $(ECO1_START_RESULTS)/6_final.sdc $(ECO1_START)/
+	cp $(ECO1_START_RESULTS)/6_final.odb $(ECO1_START_RESULTS)/6_final.sdc $(ECO1_START_RESULTS)/$(TOP)*.sdc \
+	  $(ECO1_START)/
 	cp $(ECO1_RELEASE)/build/final/flow/final/$(TOP).def $(ECO1_START)/$(TOP).def
 
 # The ECO stage on that database, in the ECO revision's tree, into build/eco1/flow/final/
