@@ -55,3 +55,7 @@ release_1_1 clean clone base,signoff,0.137,0.000,0.010,20,0,7649,46.9,2ae3558
 release_1_1 clean clone final,signoff,0.128,0.000,0.010,17,0,7868,48.2,2ae3558
 spares_01 base,signoff,0.157,0.000,0.013,50,0,7645,46.8,e7f3815
 spares_01 final,signoff,0.164,0.000,0.013,72,0,7926,48.6,e7f3815
+release_1_2 base,signoff,0.157,0.000,0.013,50,0,7645,46.8,bf84c88
+release_1_2 final,signoff,0.164,0.000,0.013,72,0,7926,48.6,bf84c88
+release_1_2 clean clone base,signoff,0.157,0.000,0.013,50,0,7645,46.8,bf84c88
+release_1_2 clean clone final,signoff,0.164,0.000,0.013,72,0,7926,48.6,bf84c88

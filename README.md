@@ -60,9 +60,10 @@ the scan chains (the specification, section Spare cells; the integration notes, 
 fixes). The RTL, outline, pins and pin order are unchanged. Hold delay at setup-critical ends now goes onto the short
 path's branch, which took the four hold buffers off the final's S1 segment register, and hold repair may use the
 kit's delay cells. Both revisions were laid out again and signed off with `--record` (SIGNOFF PASS for both, layouts
-of commit e7f3815), and CI passed on a clean clone of e7f3815 (13 of 13). The release runs of 1.2 (`signoff run
---release` on both at the release commit and `make signoff` on a clean clone) have not been run yet, so release 1.2
-is not tagged. The hand-off views of both layouts were written again (`make handoff`, `make final-handoff`), `make
+of commit e7f3815), and CI passed on a clean clone of e7f3815 (13 of 13). Release 1.2 is commit bf84c88, tagged
+`v1.2` (`runs/release_1_2.rst`): `signoff run --release` passed on both, and `make signoff` on a clean clone gave
+SIGNOFF PASS for both with every own check passing but the base's utilization target, on layouts byte for byte
+those of e7f3815. The hand-off views of both layouts were written again (`make handoff`, `make final-handoff`), `make
 handoff_check` passes on both, and the integration notes give their clock arrivals, port slacks and reference pins.
 From release 1.2 the routed final is the reference for metal-only fixes, and its base layers and the
 scripts and settings that build them are frozen.
