@@ -83,3 +83,24 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout flow swaps every flop for a scan flop and stitches eight chains between these ports"
+
+# Forward disable
+# The mutant draw has not reached the gated term, so these faults of the RTL patch are planted by hand. None of
+# them changes the bytes that a load returns, only when it is answered, and each must still fail the bench.
+[[fault]]
+name = "gate_inverted"
+patch = "tests/cases/eco1_gate_inverted.patch"
+build = "make eco1_tree"
+fails = "bench"
+
+[[fault]]
+name = "gate_dropped"
+patch = "tests/cases/eco1_gate_dropped.patch"
+build = "make eco1_tree"
+fails = "bench"
+
+[[fault]]
+name = "allocate_ungated"
+patch = "tests/cases/eco1_allocate_ungated.patch"
+build = "make eco1_tree"
+fails = "bench"
