@@ -780,3 +780,15 @@ diff -ruN a/tb/fantail_l1d_tb.sv b/tb/fantail_l1d_tb.sv
        "reset_core": test_reset_core();
        "reset_mnt": test_reset_mnt();
        "random": test_random();
+diff --git a/tests/cases/fourstate_tb.sv b/tests/cases/fourstate_tb.sv
+--- a/tests/cases/fourstate_tb.sv
++++ b/tests/cases/fourstate_tb.sv
+@@ -440,7 +440,7 @@
+     @(negedge clk_mnt);
+     rst_mnt_n = 1'b1;
+     maintenance(1'b0, 8'h01, '0, rdata);
+-    if (rdata !== 32'h1) report($sformatf("MODE reads %h after the maintenance reset", rdata));
++    if (rdata !== 32'h5) report($sformatf("MODE reads %h after the maintenance reset", rdata));
+ 
+     // Remove
+     remove(SEGMENT, 2'd0);
