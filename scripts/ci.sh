@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
-# Checks of every landing for the base and the final revision: the bench and its mutants, then the flow
-# through global placement
+# Checks of every landing for the base and the final revision (the bench and its mutants, then the flow through
+# global placement) and for the ECO revision (the bench)
 set -u
 cd "$(dirname "$0")/.."
 
@@ -44,6 +44,13 @@ step final_placement make final-place_global
 step final_layout_check make final-layout_check
 step final_equivalence make final-equivalence
 step final_early make final-early
+
+# the ECO revision: its bench and coverage on the patched copy. Its mutants and planted faults run in make signoff
+# only, since the two revisions above already take the time that CI aims at.
+step eco1_tree make eco1_tree
+step eco1_function signoff run signoff/fantail_l1d_final_eco1.toml --only lock,design,bench,coverage \
+  --out build/signoff/ci_eco1_function -j 8
+step eco1_four_state make eco1-fourstate
 
 if [ ${#failures[@]} -gt 0 ]; then
   echo "failed: ${failures[*]}"
