@@ -232,6 +232,30 @@ release on, and the base and final scripts and settings that build them (the RTL
 base-layer release. A fix after release 1.2 changes only wires and vias, and the tile can keep every view except
 the netlist, SPEF, GDS and timing models.
 
+Forward disable (ECO revision)
+==============================
+
+Release 1.3 adds ``MODE`` bit 2, forward disable, to the final by a change in metal only on the routed final of
+release 1.2. The result is the ECO revision. Its cells and their places, fill included, its pins, pin order and
+outline are those of release 1.2, and the frozen check of its sign-off holds them. The change takes ten spares: the
+flop, both inverters, the NOR2, AO22, OR2, AO21 and buffer of cluster ``way7_upper``, the buffer of ``way4_upper``
+and the OR2 of ``spine_west``. The other 620 stay free for later fixes.
+
+The bit resets to 1 with ``rst_n``, so the ECO revision starts every core reset with forwarding off, and loads that
+the final would forward are answered later, as the interface description gives (section Forward disable (ECO
+revision)). ``MODE`` then reads 0x00000005. Software that wants forwarding writes ``MODE`` with bit 2 clear after
+each core reset, as a read, modify and write that keeps bits 0 and 1. ``rst_mnt_n`` alone leaves the bit as it was,
+and a write may land while loads are in flight (the window is given in section Maintenance access during traffic of
+the interface description). The bit changes when a load is answered, never what it returns, so software that
+leaves it set loses only the latency gain of forwarding.
+
+A tile that holds the final can take the ECO revision by swapping the netlist, SPEF, GDS, timing models and
+hand-off SDC (``make eco1-handoff``, into ``build/eco1/handoff/``). The abstract has the same pins and shapes as the
+final's, listed in another order, and the pin order file is the same. The new wires run beside the maintenance
+registers, whose ``clk_mnt`` arrivals rise by about 1 ps, so the hand-off SDC names another ``clk_mnt`` reference
+register (``u_maint.write_data_held[13]``, 398.3 ps at SS and 228.0 ps at FF as means) while the ``clk`` reference
+stays as in the final. ``make eco1-handoff_check`` passes on these views.
+
 Hand-off views
 ==============
 

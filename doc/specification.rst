@@ -911,17 +911,21 @@ Gates
 ~~~~~
 
 ASAP7's scan flops have only an inverted output (QN), and the flop must hold the bit itself to stay equivalent to
-the RTL register, so an inverter gives the bit. A spare cluster has no 2:1 mux, so the next state is built as
+the RTL register, so an inverter gives the bit. A spare cluster has no 2:1 mux. The final's netlist already builds
+the write and hold terms of ``MODE`` bits 0 and 1 as one net each, with the hold term low in reset, so the next
+state is built from them as
 
-   mode_forward_disable <= (mode_write & write_data_held[2]) | ((~mode_write & mode_forward_disable) | rst)
+   mode_forward_disable <= (hold & mode_forward_disable) | ~(hold | write_data_held_n[2]) | rst
 
-from a second inverter (``~mode_write``), an AO22 for the inner term with ``rst`` on both inputs of its second
-product, and an AO21 for the rest. The read term is another AO22 put in front of the D pin of ``read_data_held[2]``,
-with the ``MODE`` select and the bit in one product and the net that drove that pin on both inputs of the other. The
-readers of ``s3_covered`` already take the flop's QN net, so the gated term is an OR2 of that net and the bit, whose
-output is ``~s3_forward``. That makes six gates, two inverters, two AO22, an AO21 and an OR2, besides the decode of
-``address_held``, which the change takes from the netlist's ``MODE`` decode or, where no net carries it alone,
-builds from spares.
+where ``hold`` is the netlist's hold term of ``MODE``, whose inverse is its write term ``mode_write``, and
+``write_data_held_n[2]`` is the QN net of the held write data. A NOR2 gives the write term, an AO22 adds the hold
+term (with the NOR2's output on both inputs of its second product) and an OR2 adds ``rst``. The read term is an
+AO21 put in front of the D pin of ``read_data_held[2]``, with the bit and the ``MODE`` select in its product and
+the net that drove that pin on its third input. The select is the inverse of the netlist's decode of
+``address_held`` that the read-back of bit 1 uses, so the second inverter gives it. The readers of ``s3_covered``
+already take the flop's QN net, so the gated term is an OR2 of that net and the bit, whose output is
+``~s3_forward``. That makes seven gates of one cluster, two inverters, a NOR2, an AO22, an OR2, an AO21 and the
+buffer that drives the bit towards the spine, and the OR2 of another cluster, with one more buffer between the two.
 
 The OR2 drives only the functional loads of the QN net. The same net also feeds the scan input of the next flop in
 the chain, and that pin must stay on the flop, since in shift the chain has to carry the flop's own value. A gate
@@ -946,15 +950,20 @@ release 1.2 gives. After shifting the bit holds shifted data like every register
 Placement and timing
 ~~~~~~~~~~~~~~~~~~~~
 
-We take the flop, its inverter, the next-state gates and the OR2 from the cluster nearest the ``s3_covered`` flop
-in the spine, and the AO22 of the read term from a cluster beside ``read_data_held``. The gated term then adds one
-gate and a short wire to the replay and response paths, which already start at S3 flops. We expect under 0.1 ns at
-SS for one OR2 and at most about 40 um of wire to a cluster within the 20 um reach (estimate). The other two paths
-start at shallow logic. ``mode_write`` and ``rst`` reach the next-state gates, and the bit reaches the read term,
-over the distance between the maintenance registers and the spine, which the placement of release 1.2 fixes and
-spare buffers can repeat. Both are ordinary single-cycle ``clk`` paths and should keep most of the cycle. The
-change's sign-off gives the routed slack of all three paths, and its run record lists each next to the slack of the
-same endpoint in release 1.2.
+Four of the cone's inputs and its read term lie beside the maintenance registers at the east end (``mode_write``,
+the hold term, ``rst``, ``write_data_held[2]`` and ``read_data_held[2]``), and only the OR2 belongs in the spine.
+The change therefore takes the flop, its next-state gates, the read term and the first buffer from the cluster
+nearest the middle of ``count_enable``, ``read_data_held[2]`` and ``write_data_held[2]``, the OR2 from the cluster
+nearest the ``s3_covered`` flop, and a buffer from the cluster nearest the midpoint of the two to repeat the bit
+over its run of about 250 um. In the routed final of release 1.2 these are the clusters ``way7_upper``,
+``spine_west`` and ``way4_upper``. A single buffer over the whole run left a slew of 362 ps at the OR2 at SS,
+against the limit of 320 ps, and the held write data's own inverter, an ``INVxp33``, took 543 ps to reach the
+cluster, which is why the NOR2 reads the flop's QN net (an ``SDFHx4``) instead.
+
+The gated term adds the path from the flop through the inverter, two buffers and the OR2 to the replay and response
+logic. It starts at a ``clk`` flop like the ``s3_covered`` path it joins, and the change's run record gives its
+routed slack next to that of the same endpoints in release 1.2. The next-state and read paths stay inside one
+cluster and the maintenance registers beside it.
 
 The gated term must meet one cycle, with no exception. Every S3 reader has to see the same value of the bit in the
 same cycle, or a load could be replayed by one reader and answered by another. The argument that a load acts on one
