@@ -179,7 +179,25 @@ diff -ruN a/tb/fantail_l1d_tb.sv b/tb/fantail_l1d_tb.sv
    bit fault_valid;
    logic [1:0] fault_code;
    bit fault_store;
-@@ -452,7 +465,7 @@
+@@ -311,7 +324,7 @@
+   bit workload_watch;
+ 
+   // Maintenance master
+-  typedef enum int {M_IDLE, M_REQ, M_DROP, M_HELD} mnt_state_t;
++  typedef enum int {M_IDLE, M_REQ, M_LATE, M_DROP, M_HELD} mnt_state_t;
+   mnt_state_t mnt_state;
+   longint mcycle;
+   bit mnt_reset_seen;
+@@ -327,6 +340,8 @@
+   bit mnt_cmd_check;
+   bit mnt_cmd_hold;
+   int mnt_hold_after;
++  int mnt_drop_after;
++  int mnt_late_left;
+   bit mnt_drop_payload;
+   logic [7:0] mnt_drop_addr;
+   logic [31:0] mnt_drop_wdata;
+@@ -452,7 +467,7 @@
      end
      count_enable_lo = 1;
      count_enable_hi = 1;
@@ -188,7 +206,7 @@ diff -ruN a/tb/fantail_l1d_tb.sv b/tb/fantail_l1d_tb.sv
      fault_valid = 0;
      fault_code = '0;
      fault_store = 0;
-@@ -518,7 +531,7 @@
+@@ -518,7 +533,7 @@
          end
        end
        REG_MODE: begin
@@ -197,7 +215,7 @@ diff -ruN a/tb/fantail_l1d_tb.sv b/tb/fantail_l1d_tb.sv
        end
        REG_FAULT_STATUS, REG_FAULT_ADDR_LO, REG_FAULT_ADDR_HI: begin
          if (fault_exact && start_view.fault_events == end_view.fault_events) begin
-@@ -566,7 +579,7 @@
+@@ -566,7 +581,7 @@
    // Bookkeeping of a completed write
    function automatic void apply_register_write(logic [7:0] addr, logic [31:0] value, register_view_t start_view);
      if (addr == REG_MODE) begin
@@ -206,7 +224,7 @@ diff -ruN a/tb/fantail_l1d_tb.sv b/tb/fantail_l1d_tb.sv
        count_enable_lo = value[0];
        count_enable_hi = value[0];
      end else if (addr == REG_FAULT_STATUS && value[0]) begin
-@@ -785,6 +798,7 @@
+@@ -785,6 +800,7 @@
        if (driven_beat == 3) begin
          miss_open[l2_fill_id] = 0;
          refill_log.push_back(miss_line[l2_fill_id]);
@@ -214,7 +232,7 @@ diff -ruN a/tb/fantail_l1d_tb.sv b/tb/fantail_l1d_tb.sv
        end
      end
  
-@@ -800,6 +814,8 @@
+@@ -800,6 +816,8 @@
          longint latency;
          problem = model.check_response(r, lsu_rsp_data, lsu_rsp_fault);
          if (problem != "") fail(problem);
@@ -223,7 +241,7 @@ diff -ruN a/tb/fantail_l1d_tb.sv b/tb/fantail_l1d_tb.sv
          r.answered = 1;
          r.answer_cycle = cycle;
          latency = cycle - r.accept_cycle;
-@@ -843,6 +859,22 @@
+@@ -843,6 +861,22 @@
        end
      end
  
@@ -246,7 +264,7 @@ diff -ruN a/tb/fantail_l1d_tb.sv b/tb/fantail_l1d_tb.sv
      // accepted requests
      accepted_now = 0;
      if (lsu_req_valid && lsu_req_ready === 1'b1 && outputs_judged) begin
-@@ -874,6 +906,8 @@
+@@ -874,6 +908,8 @@
              r.offered_forward = 1;
              r.expect_hit = 1;
              waits_forwarded++;
@@ -255,7 +273,16 @@ diff -ruN a/tb/fantail_l1d_tb.sv b/tb/fantail_l1d_tb.sv
            end else if (r.op == OP_LOAD && r.cover_unsure) begin
              fail($sformatf("test: %s may or may not forward", r.describe()));
            end
-@@ -1206,6 +1240,10 @@
+@@ -1172,7 +1208,7 @@
+     if (mnt_quiet && mnt_ack === 1'b1) fail("mnt_ack high while the maintenance domain is in reset");
+ 
+     if (!rst_mnt_n) begin
+-      if (mnt_state == M_REQ || mnt_state == M_DROP) begin
++      if (mnt_state == M_REQ || mnt_state == M_LATE || mnt_state == M_DROP) begin
+         if (mnt_cmd_hold) begin
+           mnt_state = M_HELD;
+         end else begin
+@@ -1206,6 +1242,10 @@
              mnt_snap0 = take_view();
              mnt_deadline = mcycle + 11;
              if (mnt_cmd_write && mnt_cmd_addr == REG_MODE) begin
@@ -266,7 +293,7 @@ diff -ruN a/tb/fantail_l1d_tb.sv b/tb/fantail_l1d_tb.sv
                count_enable_lo = count_enable_lo & mnt_cmd_wdata[0];
                count_enable_hi = count_enable_hi | mnt_cmd_wdata[0];
              end
-@@ -1223,10 +1261,15 @@
+@@ -1223,16 +1263,26 @@
              if (!mnt_overlap) begin
                if (mnt_we) apply_register_write(mnt_addr, mnt_wdata, mnt_snap0);
                else if (mnt_cmd_check) check_register_read(mnt_addr, mnt_rdata, mnt_snap0, mnt_snap1, mnt_snap_taken);
@@ -283,7 +310,39 @@ diff -ruN a/tb/fantail_l1d_tb.sv b/tb/fantail_l1d_tb.sv
                count_enable_lo = 0;
                count_enable_hi = 1;
              end
-@@ -1637,6 +1680,13 @@
+-            mnt_req <= 1'b0;
+-            mnt_deadline = mcycle + 11;
+-            mnt_state = M_DROP;
++            if (mnt_drop_after > 0) begin
++              mnt_late_left = mnt_drop_after;
++              mnt_state = M_LATE;
++            end else begin
++              mnt_req <= 1'b0;
++              mnt_deadline = mcycle + 11;
++              mnt_state = M_DROP;
++            end
+           end else begin
+             if (fall) fail("mnt_ack fell while mnt_req was high");
+             if (mcycle > mnt_deadline) begin
+@@ -1241,6 +1291,17 @@
+             end
+           end
+         end
++        // mnt_req held for some cycles after the acknowledge, which must stay high meanwhile
++        M_LATE: begin
++          if (fall) fail("mnt_ack fell while mnt_req was still high after the acknowledge");
++          if (!mnt_we && mnt_rdata !== mnt_rdata_seen) fail("mnt_rdata changed while mnt_ack was high");
++          mnt_late_left--;
++          if (mnt_late_left <= 0) begin
++            mnt_req <= 1'b0;
++            mnt_deadline = mcycle + 11;
++            mnt_state = M_DROP;
++          end
++        end
+         M_DROP: begin
+           if (fall) begin
+             mnt_state = M_IDLE;
+@@ -1637,6 +1698,13 @@
      read_line(SEG_A, 11, 0);
      settle();
      forward_store_chunk();
@@ -297,10 +356,51 @@ diff -ruN a/tb/fantail_l1d_tb.sv b/tb/fantail_l1d_tb.sv
    endtask
  
    // A full set, a miss with its refill held, and a burst of requests around one refill beat
-@@ -2653,6 +2703,287 @@
+@@ -2388,11 +2456,27 @@
+     load(make_ea(SEG_A, set, tag, chunk, 1));
+   endtask
+ 
++  // Every GSID bit of every entry as 1 and as 0, seen in the miss request of a load through it. The inserts
++  // fill the entries in order from an empty buffer. The first pass maps ones above the complement of the entry
++  // number, and the second zeros above the entry number.
++  task automatic segment_gsid_sweep(int entries);
++    for (int pass = 0; pass < 2; pass++) begin
++      for (int entry = 0; entry < entries; entry++)
++        insert_segment(36'h3_0000_0000 + 36'(entry), pass ? {40'h0, 6'(entry)} : {40'hFF_FFFF_FFFF, ~6'(entry)}, 0);
++      settle();
++      for (int entry = 0; entry < entries; entry++) load(make_ea(36'h3_0000_0000 + 36'(entry), 20, pass, entry % 4));
++      settle();
++      for (int entry = 0; entry < entries; entry++) remove_segment(36'h3_0000_0000 + 36'(entry));
++      settle();
++    end
++  endtask
++
+   task automatic test_segments();
+     int entries;
+     logic [35:0] numbers [$];
+     logic [35:0] number;
+     entries = model.segments.entries;
++    segment_gsid_sweep(entries);
+ 
+     // every entry filled, each insert followed at once by a load and a store through it
+     for (int i = 0; i < entries; i++) begin
+@@ -2653,6 +2737,300 @@
      mnt_write(REG_MODE, 32'h1);
      mnt_write(REG_FAULT_STATUS, 32'h1);
      check_all_registers();
++
++    // the master lowers mnt_req 1 to 3 cycles after the acknowledge, and mnt_ack must wait for it
++    for (int late = 1; late <= 3; late++) begin
++      logic [31:0] written;
++      mnt_drop_after = late;
++      written = 32'h7000_0000 + 32'(late);
++      mnt_write(REG_LOADS, written);
++      mnt_read(REG_LOADS, value);
++      if (value !== written) fail($sformatf("LOADS reads %h after a write of %h with a late drop", value, written));
++      mnt_read(REG_MODE, value);
++    end
++    mnt_drop_after = 0;
++    mnt_write(REG_LOADS, 32'h0);
 +
 +    test_forward_disable();
 +  endtask
@@ -585,7 +685,7 @@ diff -ruN a/tb/fantail_l1d_tb.sv b/tb/fantail_l1d_tb.sv
    endtask
  
    task automatic test_reset_core();
-@@ -2857,8 +3188,8 @@
+@@ -2857,8 +3235,8 @@
        wait_out_of_reset();
        while (mnt_busy) @(negedge clk);
        mnt_read(REG_MODE, value, 0);
@@ -596,7 +696,7 @@ diff -ruN a/tb/fantail_l1d_tb.sv b/tb/fantail_l1d_tb.sv
                         value, offset));
        mnt_read(REG_LOADS, value, 0);
        if (value !== 32'h0 && value !== written)
-@@ -3247,6 +3578,9 @@
+@@ -3247,6 +3625,9 @@
        if (s != null && r != null && s.credit_cycle - r.accept_cycle != d)
          fail($sformatf("%s: the credit came %0d cycles after the load", what, s.credit_cycle - r.accept_cycle));
        if (r != null && r.covered != (d > 0)) fail($sformatf("%s: covered is %0d", what, r.covered));
@@ -606,7 +706,7 @@ diff -ruN a/tb/fantail_l1d_tb.sv b/tb/fantail_l1d_tb.sv
        settle();
        if (!resident && d != 0) check_misses(what, line, from, (d > 0) ? 0 : 1, 1);
      end
-@@ -3675,7 +4009,9 @@
+@@ -3675,7 +4056,9 @@
    // ready, and a store and a load that it covers follow; the stores queued before the reset must be gone.
    task automatic forward_reset_core();
      int first;
@@ -616,7 +716,7 @@ diff -ruN a/tb/fantail_l1d_tb.sv b/tb/fantail_l1d_tb.sv
        insert_segment(SEG_A, GSID_A, 0);
        insert_segment(SEG_C, GSID_S, 1);
        insert_segment(SEG_D, GSID_S, 1);
-@@ -3696,7 +4032,7 @@
+@@ -3696,7 +4079,7 @@
        external_write_permille = 0;
        invalidate_only_permille = 0;
        command_queue.delete();
@@ -625,7 +725,7 @@ diff -ruN a/tb/fantail_l1d_tb.sv b/tb/fantail_l1d_tb.sv
        credit_delay_max = 4;
  
        insert_segment(SEG_A, GSID_A, 0);
-@@ -3712,9 +4048,16 @@
+@@ -3712,9 +4095,16 @@
        if (first_accept_edge != first_ready_edge)
          fail($sformatf("the insert offered through the reset was taken in cycle %0d, ready rose in cycle %0d",
                         first_accept_edge, first_ready_edge));
@@ -642,7 +742,7 @@ diff -ruN a/tb/fantail_l1d_tb.sv b/tb/fantail_l1d_tb.sv
  
        // an offer held through the reset may be taken ahead of the insert
        first = -1;
-@@ -3723,45 +4066,62 @@
+@@ -3723,45 +4113,62 @@
        for (int i = first + 3; i < first + 5; i++)
          if (logged(i) != null && logged(i).overlapped) fail("a load after rst_n overlapped a store from before it");
      end
@@ -736,7 +836,7 @@ diff -ruN a/tb/fantail_l1d_tb.sv b/tb/fantail_l1d_tb.sv
    endtask
  
    // Heavy overlap: six chunks of three lines, one of them reached through two segments of one GSID
-@@ -3911,6 +4271,7 @@
+@@ -3911,6 +4318,7 @@
  
    initial begin
      logic [31:0] ignored;
@@ -744,7 +844,16 @@ diff -ruN a/tb/fantail_l1d_tb.sv b/tb/fantail_l1d_tb.sv
      model = new(32);
      test_name = "basic";
      seed = 1;
-@@ -4042,6 +4403,10 @@
+@@ -4028,6 +4436,8 @@
+     mnt_cmd_check = 0;
+     mnt_cmd_hold = 0;
+     mnt_hold_after = 20;
++    mnt_drop_after = 0;
++    mnt_late_left = 0;
+     mnt_drop_payload = 0;
+     mnt_drop_addr = '0;
+     mnt_drop_wdata = '0;
+@@ -4042,6 +4452,10 @@
      rdata_kept = '0;
      rdata_kept_valid = 0;
      ack_rise_time = 0.0;
@@ -755,7 +864,7 @@ diff -ruN a/tb/fantail_l1d_tb.sv b/tb/fantail_l1d_tb.sv
      foreach (view_time[i]) view_time[i] = 0.0;
  
      // pins at rest, both domains in reset
-@@ -4076,6 +4441,13 @@
+@@ -4076,6 +4490,13 @@
      wait_out_of_reset();
      read_config();
  
@@ -769,7 +878,7 @@ diff -ruN a/tb/fantail_l1d_tb.sv b/tb/fantail_l1d_tb.sv
      case (test_name)
        "basic": test_basic();
        "store_chunk": test_store_chunk();
-@@ -4084,6 +4456,10 @@
+@@ -4084,6 +4505,10 @@
        "invalidate": test_invalidate();
        "segments": test_segments();
        "maint": test_maint();
