@@ -427,6 +427,103 @@ R22 offset counted one cycle late                      ``store ... was not repla
 Review case R24 (a partly covered load whose stores have all left by its S3 cycle) has no directed case. Such a
 load can occur in the credit and invalidation cases, and its data are checked there like those of any load.
 
+Forward disable (ECO revision)
+==============================
+
+The ECO revision adds ``MODE`` bit 2, which holds back every load that the final would answer from the store
+queue. Its testbench is the final's with ``eco/eco1_bench.patch`` on top, which ``make eco1_tree`` applies after
+the RTL patch, and its sign-off runs the same twelve runs. A held-back load returns the same bytes as a forwarded
+one, so the checks below are all on the cycle in which a load is answered. The cases hold the credits back, so
+that a forwarded answer (4 cycles after acceptance) and a held one (after the credit) lie far apart.
+
+Every run reads ``MODE`` right after the start-up reset and expects 0x5, then clears bit 2, so the final's
+forwarding cases run as released. The random state is put back after these two accesses, so each run draws the
+final's stimulus and the workload measures the same traffic in both revisions.
+
+What the model predicts
+-----------------------
+
+The model keeps the bit and a write of it in flight. A covered load accepted while a write is between its capture
+and ``mnt_ack`` may act on either value, so in general traffic it is checked for its data only. For a load that the
+bit holds back, the model gives the answer cycle from the credits of the stores that it overlapped at acceptance.
+Each wait ends with the credit of the oldest of them still queued, the load is in S3 again 4 cycles later, and it
+replays once more if a store credited in the cycle before or later still overlaps. For example, a load accepted
+in cycle 10 with covering credits in cycles 15 and 19 replays in cycles 13 and 19 and is answered in cycle 24. In
+random traffic, where other requests can delay it, the model only checks that such a load is answered after the
+last covering credit and at least 3 cycles after it.
+
+The directed cases also know the cycle in which a write acts. The launch register rises 10 ns after the capture
+edge, the synchronizer's first flop takes it at the next ``clk`` edge, which the testbench calls the launch edge,
+and the second flop at the edge after. The write then acts at the end of the following cycle. So the load accepted
+one cycle before the launch edge is in S3 in the access cycle and acts on the old value, and the load accepted at
+the launch edge is the first to act on the new one.
+
+Cases
+-----
+
+==================================  ====================  ==============================================================
+case                                run                   check
+==================================  ====================  ==============================================================
+reset value and read-back           every run             ``MODE`` reads 0x5 after every core reset, 0x4 after a write
+                                                          of 0xFFFFFFFC and 0x3 after a write of 3
+bit set, one covering store         ``test=maint``        answered 5 cycles after the credit, which is held for 30
+                                                          cycles, and after 4 cycles with the bit clear
+bit set, several covering stores    ``test=maint``        two and three stores, the first credit 2 or 5 cycles after the
+                                                          load and the others 1 to 4 cycles apart, the answer in exactly
+                                                          the cycle that the model gives (R48)
+bit set, credit around the compare  ``test=store_chunk``  the credit race of the final on a cached line, answered in the
+                                                          cycle that the model gives (from the cache after 4 cycles for
+                                                          a credit up to one cycle after acceptance, R39), and one miss
+                                                          request on an absent line
+bit set, open miss on the line      ``test=maint``        a store credited in the load's S2 cycle and an open miss on
+                                                          its line, with one miss request and the answer 5 cycles after
+                                                          the last beat (R39)
+bit set, the final's cases          ``test=store_chunk``  every forwarding case of the run again, with the expectations
+                                                          of the base, so every covered load must replay and ``REPLAYS``
+                                                          must move
+write from 0 to 1                   ``test=maint``        one covered load per cycle at four phases of ``clk_mnt``.
+                                                          Every load accepted before the launch edge is forwarded, and
+                                                          the one at the launch edge and all later ones wait for the
+                                                          credit (R33, R40, R46)
+write from 1 to 0                   ``test=maint``        single covered loads before the window, in S3, S2 and S1 of
+                                                          the access cycle and after ``mnt_ack``, at four phases. The
+                                                          first two wait for the credit, and the others are forwarded
+``rst_n`` alone                     ``test=reset_core``   three times in heavy overlap after the bit was cleared, then
+                                                          an insert in the first cycle of ready and a store and a
+                                                          covered load behind it, which must still wait 30 cycles later
+                                                          with the credits held (R35)
+``rst_mnt_n`` alone                 ``test=reset_mnt``    covered loads are forwarded across the reset with the bit
+                                                          clear, and none is answered with it set while the credits are
+                                                          held. ``MODE`` reads back unchanged (R49)
+==================================  ====================  ==============================================================
+
+The twelve sign-off runs have no room for another, so these cases end ``test=maint``, and ``+test=forward_disable``
+runs them alone. The ECO revision with the bit left set also passes all twelve runs with ``+forwarding=0``, that is,
+with the expectations of the base.
+
+Four copies of the RTL patch were run by hand against the testbench before and after these cases were added. The
+previous version caught neither a copy in which ``load_forward_done`` or ``load_allocate`` reads the ungated covered
+bit nor one in which the bit acts a cycle late or at the S2 register, and it now catches all four. The first two of
+them fail only in ``test=store_chunk`` and the last two only in the window cases of ``test=maint``. The sign-off
+configuration of the ECO revision plants the gate inverted, the gate dropped and ``load_allocate`` left ungated as
+faults, since the mutant draw does not reach the gated term. The run record ``runs/eco1_bench_01.rst`` has the
+figures.
+
+A second draw of mutants (the sign-off's ``--seed 2``) left four survivors in the logic that the revisions
+share. Two left one GSID bit of one segment entry out of the lookup, which no run saw because the entries held
+small GSIDs. One let ``mnt_ack`` fall while the master still held ``mnt_req``, which no run saw because the master
+always lowered it at once. So ``test=segments`` now starts with a sweep that maps every GSID bit of every entry as
+1 and as 0 and loads through each entry, and ``test=maint`` holds ``mnt_req`` 1 to 3 cycles after the acknowledge.
+Both catch their mutants. The last survivor, and one of the control draw, change the value to which the tag sweep
+clears the pseudo-LRU tree of one set. No port shows that value. A set chooses by its tree only when every invalid
+way is taken by another open miss. With at most three others, the installs since the sweep have then written
+every bit on the path except a pair bit whose two ways are both invalid and taken, and there the lowest untaken
+way wins whatever the bit holds.
+
+The first covered load after a core reset is the third request after ready rises, because the reset empties the
+segment buffer and a store must cover the load. A covered load accepted inside the window of a write is timed only
+in the directed cases, where the launch edge is known. The value of the bit after scan shift is not simulated.
+
 Review cases and protocol-model counterexamples
 ===============================================
 
