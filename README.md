@@ -73,8 +73,10 @@ were.
 The final's ECO revision (release 1.3) adds `MODE` bit 2, forward disable. Its specification and two reviews are in
 (the interface description, section Forward disable (ECO revision); design review R33 to R50), with `eco/eco1.patch` (RTL),
 `make eco1_tree` and the final's Murphi model with the bit free in every cycle (`make model` passes, and its two new
-broken copies fail). Its bench patch `eco/eco1_bench.patch` is not yet applied by make, and the metal-only stage,
-its sign-off configuration and its release are not started.
+broken copies fail). `make eco1_tree` also applies its bench patch `eco/eco1_bench.patch`, and the function checks
+of its sign-off configuration pass: the twelve runs in Verilator and in the four-state simulator, 30 of 30 and 20
+of 20 mutants, 100% of lines and branches, and three faults of the gate planted by hand
+(`runs/eco1_bench_01.rst`). The metal-only stage and its release are not started.
 
 Closed: the specification, interface description and design review (R1 to R50, forwarding reviewed before its
 RTL, the outline of 359 rows reviewed with its first layout); Murphi models of the L2 link and the pipeline of both
@@ -99,10 +101,9 @@ Open:
   figures in the integration notes are still those of release 1.1.
 - The global router leaves 50 (base) and 72 (final) edges one or two tracks over its reserve, none short of tracks;
   the detailed router finishes clean on both.
-- ECO revision: the bench patch ran 11 of its 12 runs in Verilator against the RTL patch (`reset_mnt` failed on its
-  first version, and the fix has not been run), it has not run in the simulator, its mutants have not run, and make
-  does not yet apply it; the ECO stage, its `[frozen]` configuration against the release 1.2 final, and its own
-  checks are not started.
+- ECO revision: only the function checks of its sign-off have run, on the RTL. The ECO stage, its netlists and
+  its `[frozen]` check against the release 1.2 final, and its own checks are not started. A review draw of mutants
+  (`--seed 2`) leaves two survivors in the pseudo-LRU clear, which no port shows.
 
 ## Using the repository
 
@@ -119,7 +120,8 @@ Open:
 | `make model-broken` | broken copies of the final's pipeline model, each of which must fail with its error |
 | `make image`, `make image_routed` | `doc/layout.png` from the placed DEF, `doc/layout_routed.png` from the routed one |
 | `make image_spares` | `doc/spares.png`, the spare clusters of the routed final (needs `PYTHON_EXE` with the klayout module) |
-| `make eco1_tree`, `make eco1-TARGET` | the final's ECO revision: `eco/eco1.patch` applied on top of the final's tree in `build/eco1/tree/` |
+| `make eco1_tree`, `make eco1-TARGET` | the final's ECO revision: `eco/eco1.patch` and `eco/eco1_bench.patch` applied on top of the final's tree in `build/eco1/tree/` |
+| `make bench_sim`, `make eco1-bench_sim` | every bench run in the four-state simulator, for the base or the ECO revision (`BENCH_EXTRA` adds plusargs, see `tools/README.rst`) |
 | `make cts`, `make route`, `make final` | clock tree, routing, fill, GDS and the final DEF in `build/flow/final/` |
 | `make final_check`, `make clock_report`, `make scan_shift` | own checks of the routed design |
 | `make handoff` | hand-off views of the routed base in `build/handoff/`: GDS, abstract LEF, Liberty for SS, TT and FF, netlist, SPEF, a stand-alone SDC of each mode, the pin order |
