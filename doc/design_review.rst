@@ -394,10 +394,11 @@ low where a rule of the PDK or the flow is broken without a functional effect.
        exception on the bit would let one S3 reader see the old value while another sees the new one, so a load
        is answered and replayed at once, or neither.
      - low
-     - The specification gives the expected cost of the gated term (one OR2 and at most about 40 um of wire,
-       under 0.1 ns at SS, an estimate), names the three paths, and states that the gated term must meet one cycle
-       with no exception. The routed slack of all three paths comes from the change's sign-off.
-     - sign-off ``slack`` of the ECO revision at SS and FF, and its run record listing the three paths
+     - The specification names the three paths and states that the gated term must meet one cycle with no
+       exception. As built, the bit's flop sits with the rest of the cone at the east end and reaches the OR2 in
+       the spine over about 250 um through two buffers, and the specification gives why.
+     - sign-off ``slack`` of the ECO revision at SS and FF (the gated term's worst end, ``ready_q``, at +196.6 ps
+       at SS), and run ``eco1_01`` listing every endpoint the change reaches before and after
    * - R46
      - Maintenance access. The interface description said a ``MODE`` write "takes effect in the cycle of the
        access", while the flop takes the new value at the end of that cycle, so a load in S3 in the access cycle

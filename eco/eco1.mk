@@ -24,10 +24,12 @@ eco1_tree: final_tree
 eco1-%: eco1_tree
 	$(MAKE) --no-print-directory -C $(ECO1_TREE) $*
 
-# Start of the ECO: the routed final of release 1.2, built from its tag in a tree of its own, so that no later
-# change of the sources can move the database whose base layers are taken as cut. The release's layouts were
+# Start of the ECO: the routed final of release 1.2, built from its commit in a tree of its own, so that no later
+# change of the sources can move the database whose base layers are taken as cut. A clone without tags still has
+# the commit, and where the tag is present it must name the same one. The release's layouts were
 # built with 8 threads, and the layout repeats exactly only at the same count.
 ECO1_START_TAG     := v1.2
+ECO1_START_COMMIT  := bf84c88
 ECO1_START_THREADS := 8
 ECO1_RELEASE       := $(ECO1_BUILD)/release_1_2
 ECO1_START         := $(ECO1_BUILD)/start
@@ -37,7 +39,10 @@ ECO1_START_RESULTS := $(ECO1_RELEASE)/build/final/flow/results/asap7/$(TOP)/base
 eco1_start:
 	rm -rf $(ECO1_RELEASE)/stage
 	mkdir -p $(ECO1_RELEASE)/stage $(ECO1_RELEASE)/tree $(ECO1_RELEASE)/build $(ECO1_START)
-	git -C $(ROOT) archive $(ECO1_START_TAG) | tar -x -C $(ECO1_RELEASE)/stage
+	if tagged=$$(git -C $(ROOT) rev-parse -q --verify $(ECO1_START_TAG)^{commit}); then \
+	  test "$$tagged" = "$$(git -C $(ROOT) rev-parse $(ECO1_START_COMMIT)^{commit})" || \
+	  { echo "$(ECO1_START_TAG) is not commit $(ECO1_START_COMMIT)"; exit 1; }; fi
+	git -C $(ROOT) archive $(ECO1_START_COMMIT) | tar -x -C $(ECO1_RELEASE)/stage
 	rsync -rc --delete --exclude /build $(ECO1_RELEASE)/stage/ $(ECO1_RELEASE)/tree/
 	ln -sfn ../build $(ECO1_RELEASE)/tree/build
 	rm -rf $(ECO1_RELEASE)/stage
