@@ -31,3 +31,19 @@ fantail_l1d_final,setup_slack_ns,0.16381
 fantail_l1d_final,synth_cells,37016
 fantail_l1d_final,timed_endpoints,49478
 fantail_l1d_final,wire_length_um,779095
+fantail_l1d_final_eco1,bench_access_rate_pct,99.98
+fantail_l1d_final_eco1,bench_cycles,9743
+fantail_l1d_final_eco1,bench_load_gbps,3.199
+fantail_l1d_final_eco1,cell_area_um2,7926.26
+fantail_l1d_final_eco1,core_area_um2,41685.3
+fantail_l1d_final_eco1,die_area_um2,42828.3
+fantail_l1d_final_eco1,excepted_endpoints,1284
+fantail_l1d_final_eco1,exceptions,14
+fantail_l1d_final_eco1,hold_slack_ns,0.012001
+fantail_l1d_final_eco1,max_delays_ns,1.25
+fantail_l1d_final_eco1,period_ns,1.25
+fantail_l1d_final_eco1,power_mw,146.06
+fantail_l1d_final_eco1,setup_slack_ns,0.163714
+fantail_l1d_final_eco1,synth_cells,37028
+fantail_l1d_final_eco1,timed_endpoints,49480
+fantail_l1d_final_eco1,wire_length_um,779547

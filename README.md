@@ -21,30 +21,32 @@ is the base's frozen RTL with the patch `eco/final.patch`, built in the base's f
 Figures of both revisions come from the whole sign-off runs of the layouts with spare cells
 (`runs/spares_01_release_1_2.rst`, layouts of commit e7f3815). Both runs ended **SIGNOFF PASS**, the final's with
 the frozen check of its ports, pins, pin order and outline against the base. `runs/signoff.csv` holds the recorded
-figures of both.
+figures of both. The ECO revision's figures come from its whole sign-off run with `--record` on the layout of the
+ECO stage (`runs/eco1_01_forward_disable.rst`, layout of commit 28a8fe4, run on commit 6c3a2ff), which ended **SIGNOFF PASS** with the frozen check
+of its base layers, ports, pins, pin order and outline against the final of release 1.2.
 
-| target | required | base | final |
-|---|---|---|---|
-| core clock, setup at SS | 800 MHz, 0.63 V, 100 C | +157.0 ps, TNS 0 | +163.8 ps, TNS 0 |
-| setup at TT and FF (func) | met | +288.7, +350.7 ps | +284.5, +340.5 ps |
-| hold at SS, TT and FF (func and shift) | met | +30.0, +19.8, +13.3 ps | +32.2, +18.7, +12.5 ps |
-| scan shift, both clocks | 100 MHz | setup +362.5 ps at SS | setup +491.8 ps at SS |
-| maintenance clock | 100 MHz, asynchronous | timed, crossings pass | timed, crossings pass |
-| uncertainty, OCV, port delays | 40/8 ps; 5%, 10% on SRAMs; LSU 500, L2 625, mnt 4,500 ps | sdc check passes, port skew 15.1 ps | sdc check passes, port skew 18.9 ps |
-| load hit, forwarded load | at most 4 cycles pin to pin | 4 cycles on every uncontended hit | 4 cycles, forwarded loads included |
-| throughput | access_rate_pct at least 99.5 | 99.98 (load_gbps 3.2) | 99.98 (load_gbps 3.2) |
-| SLVT share | at most 35% of cells | 2.1% | 1.4% |
-| utilization | about 44% base, 48% final | **46.8%, missed** (pending) | 48.6% |
-| outline | strip of about 4:1, die at most 42,829 um² | die 432.216 x 99.09 um (4.4:1), 42,828 um², goal met | the same, frozen check passes |
-| pin sides | LSU north, L2 south, rest east | 287 north, 490 south, 96 east | the same, pin order unchanged |
-| signal layers | M1 to M7 | M2 to M7 | M2 to M7 |
-| static IR drop | 3% per rail, 2% for the block | 0.58% VDD, 0.74% VSS (estimate) | 0.58%, 0.74% (estimate) |
-| modes, scan | func and shift, full scan, clock gating | 8 chains, 10,713 flops (90 spare) | 8 chains, 10,786 flops (90 spare) |
-| router violations, DRC, LVS | none | 0; 0 beyond stock; pass | 0; 0 beyond stock; pass |
-| global-route edges over the reserve | (flow) | 50, none short of tracks | 72, none short of tracks |
-| mutants, coverage | (sign-off bars) | 30 of 30, 20 of 20; 100% | 30 of 30, 20 of 20; 100% |
-| cells, from synthesis | planned 35,573 base, about 38,500 final | 35,573 | 37,016 |
-| spare cells | clusters reaching every logic cell within about 20 um, under 1% of cell area | 45 clusters, 630 cells, 75.6 um², farthest cell 21.0 um | 45 clusters, 630 cells, 75.5 um², farthest cell 21.2 um |
+| target | required | base | final | ECO revision (forward disable) |
+|---|---|---|---|---|
+| core clock, setup at SS | 800 MHz, 0.63 V, 100 C | +157.0 ps, TNS 0 | +163.8 ps, TNS 0 | +163.7 ps, TNS 0 |
+| setup at TT and FF (func) | met | +288.7, +350.7 ps | +284.5, +340.5 ps | +284.7, +339.8 ps |
+| hold at SS, TT and FF (func and shift) | met | +30.0, +19.8, +13.3 ps | +32.2, +18.7, +12.5 ps | +32.5, +19.0, +12.0 ps |
+| scan shift, both clocks | 100 MHz | setup +362.5 ps at SS | setup +491.8 ps at SS | setup +491.7 ps at SS |
+| maintenance clock | 100 MHz, asynchronous | timed, crossings pass | timed, crossings pass | timed, crossings pass |
+| uncertainty, OCV, port delays | 40/8 ps; 5%, 10% on SRAMs; LSU 500, L2 625, mnt 4,500 ps | sdc check passes, port skew 15.1 ps | sdc check passes, port skew 18.9 ps | sdc check passes, port skew 18.9 ps |
+| load hit, forwarded load | at most 4 cycles pin to pin | 4 cycles on every uncontended hit | 4 cycles, forwarded loads included | 4 cycles with `MODE` bit 2 clear; with it set, after the covering store's credit |
+| throughput | access_rate_pct at least 99.5 | 99.98 (load_gbps 3.2) | 99.98 (load_gbps 3.2) | 99.98 (load_gbps 3.2) |
+| SLVT share | at most 35% of cells | 2.1% | 1.4% | 1.4% (cells of the final) |
+| utilization | about 44% base, 48% final | **46.8%, missed** (pending) | 48.6% | 48.6% (cells of the final) |
+| outline | strip of about 4:1, die at most 42,829 um² | die 432.216 x 99.09 um (4.4:1), 42,828 um², goal met | the same, frozen check passes | the same, frozen check against release 1.2 passes with base layers kept |
+| pin sides | LSU north, L2 south, rest east | 287 north, 490 south, 96 east | the same, pin order unchanged | the same, pin order unchanged |
+| signal layers | M1 to M7 | M2 to M7 | M2 to M7 | M2 to M7 |
+| static IR drop | 3% per rail, 2% for the block | 0.58% VDD, 0.74% VSS (estimate) | 0.58%, 0.74% (estimate) | 0.58%, 0.74% (estimate) |
+| modes, scan | func and shift, full scan, clock gating | 8 chains, 10,713 flops (90 spare) | 8 chains, 10,786 flops (90 spare) | 8 chains, 10,786 flops (89 spare, 1 in use) |
+| router violations, DRC, LVS | none | 0; 0 beyond stock; pass | 0; 0 beyond stock; pass | 0; 0 beyond stock; pass |
+| global-route edges over the reserve | (flow) | 50, none short of tracks | 72, none short of tracks | 19 nets routed again, every other wire held |
+| mutants, coverage | (sign-off bars) | 30 of 30, 20 of 20; 100% | 30 of 30, 20 of 20; 100% | 30 of 30, 20 of 20; 100%; 3 planted faults caught |
+| cells, from synthesis | planned 35,573 base, about 38,500 final | 35,573 | 37,016 | 37,028 (patched RTL) |
+| spare cells | clusters reaching every logic cell within about 20 um, under 1% of cell area | 45 clusters, 630 cells, 75.6 um², farthest cell 21.0 um | 45 clusters, 630 cells, 75.5 um², farthest cell 21.2 um | 10 in use, 575 gates and flops free in 45 clusters |
 
 Cells after layout (taps, clock tree, hold and port buffers and spares added) are 48,359 for the base and 50,772 for the final;
 they are not compared with the plan. The requirements' first estimate of about 47,000 cells was not reached with the
@@ -73,20 +75,27 @@ Release 1.1 is commit 2ae3558, tagged `v1.1` (`runs/release_1_1.rst`), in the ou
 `runs/release_1_0.rst`) used the outline frozen at RTL freeze (die 432.216 x 101.25 um). Both stay tagged as they
 were.
 
-The final's ECO revision (release 1.3) adds `MODE` bit 2, forward disable. Its specification and two reviews are in
-(the interface description, section Forward disable (ECO revision); design review R33 to R50), with `eco/eco1.patch` (RTL),
-`make eco1_tree` and the final's Murphi model with the bit free in every cycle (`make model` passes, and its two new
-broken copies fail). `make eco1_tree` also applies its bench patch `eco/eco1_bench.patch`, and the function checks
-of its sign-off configuration pass: the twelve runs in Verilator and in the four-state simulator, 30 of 30 and 20
-of 20 mutants, 100% of lines and branches, and three faults of the gate planted by hand
-(`runs/eco1_bench_01.rst`). The metal-only stage and its release are not started.
+The final's ECO revision (release 1.3, not yet released) adds `MODE` bit 2, forward disable. Its specification and
+two reviews are in (the interface description, section Forward disable (ECO revision); design review R33 to R50),
+with `eco/eco1.patch` (RTL), `make eco1_tree` and the final's Murphi model with the bit free in every cycle (`make
+model` passes, and its two new broken copies fail). `make eco1_tree` also applies its bench patch
+`eco/eco1_bench.patch`, whose twelve runs pass in Verilator and in the four-state simulator, with 30 of 30 and 20 of
+20 mutants, 100% of lines and branches, and three faults of the gate planted by hand (`runs/eco1_bench_01.rst`).
+The change itself is a metal-only stage (`make eco1_layout`) on the routed final of release 1.2, which `make
+eco1_start` builds from the tag `v1.2` byte for byte as released. It wires ten spares and routes 19 nets again with
+every other wire held, and adds, removes, resizes or moves no cell (`runs/eco1_01_forward_disable.rst`). Its
+sign-off configuration `fantail_l1d_final_eco1` gives SIGNOFF PASS with 30 checks, faults included, and equivalence
+of the routed netlist with the patched RTL. The own checks pass on its database (layout check with the spares in
+use, clock report, scan shift through all 8 chains, four-state run), and its hand-off views pass `make
+eco1-handoff_check`. `make signoff` now builds and signs off the ECO revision after the final, and CI runs its bench
+and coverage.
 
 Closed: the specification, interface description and design review (R1 to R50, forwarding reviewed before its
 RTL, the outline of 359 rows reviewed with its first layout); Murphi models of the L2 link and the pipeline of both
 revisions (`make model`); the base RTL (frozen as of commit 8f37af4) and the final's patch; the testbench of twelve
 runs for each revision, with every mutant caught; constraints by mode; the flow to GDS for both revisions in one
 floorplan; the hand-off views with a stand-alone SDC of each mode (`make handoff`, `make final-handoff`, `make
-handoff_check`, passing on both); the integration notes; CI for both revisions.
+handoff_check`, passing on both); the integration notes; CI for both revisions; release 1.2 (`v1.2`).
 
 Open:
 - The base fills 46.8% of the free core area against the requirements' "about 44%", so the base is signed off by
@@ -101,15 +110,19 @@ Open:
   sign-off only.
 - The global router leaves 50 (base) and 72 (final) edges one or two tracks over its reserve, none short of tracks;
   the detailed router finishes clean on both.
-- ECO revision: only the function checks of its sign-off have run, on the RTL. The ECO stage, its netlists and
-  its `[frozen]` check against the release 1.2 final, and its own checks are not started. A review draw of mutants
-  (`--seed 2`) leaves two survivors in the pseudo-LRU clear, which no port shows.
+- ECO revision: the release runs of 1.3 (`signoff run --release` on the three configurations and `make signoff` on
+  a clean clone) have not been run, so release 1.3 is not tagged. CI runs the ECO revision's bench and coverage
+  but not its mutants and planted faults, which `make signoff` runs, because the two revisions' checks already
+  take CI's time aim.
+- A review draw of the ECO revision's mutants (`--seed 2`) leaves two survivors in the pseudo-LRU clear, which no
+  port shows. The same draw found gaps (a GSID bit of a segment entry, an early fall of `mnt_ack`) that the ECO
+  bench now covers and the base's and final's benches, which are frozen, still have.
 
 ## Using the repository
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: what CI runs on every landing, for the base and then the final (sign-off's function checks with mutants and coverage, the four-state simulation, the flow through global placement, the layout check, the equivalence proof and the early sign-off); ends with `N passed, N failed` |
+| `make ci` | the test command: what CI runs on every landing, for the base and then the final (sign-off's function checks with mutants and coverage, the four-state simulation, the flow through global placement, the layout check, the equivalence proof and the early sign-off), then the ECO revision (bench, coverage and four-state simulation); ends with `N passed, N failed` |
 | `make synth` | synthesis into `build/synth/` |
 | `make place_global`, `make place` | the layout flow through global or detailed placement, into `build/flow/` |
 | `make layout_check` | the placed design held to the floorplan and scan targets |
@@ -121,6 +134,9 @@ Open:
 | `make image`, `make image_routed` | `doc/layout.png` from the placed DEF, `doc/layout_routed.png` from the routed one |
 | `make image_spares` | `doc/spares.png`, the spare clusters of the routed final (needs `PYTHON_EXE` with the klayout module) |
 | `make eco1_tree`, `make eco1-TARGET` | the final's ECO revision: `eco/eco1.patch` and `eco/eco1_bench.patch` applied on top of the final's tree in `build/eco1/tree/` |
+| `make eco1_start` | the routed final of release 1.2, built from the tag `v1.2` in `build/eco1/release_1_2/`, with its database, DEF and constraints in `build/eco1/start/` |
+| `make eco1_layout` | the ECO stage on that database: spares wired by `eco/eco1_layout.tcl`, the touched nets routed with every other wire held, and the layout in `build/eco1/flow/final/`; then `make eco1-final_check`, `eco1-clock_report`, `eco1-scan_shift`, `eco1-handoff` |
+| `make eco1_import_fault` | plants a short on a touched net and requires the ECO stage's rule check to stop |
 | `make bench_sim`, `make eco1-bench_sim` | every bench run in the four-state simulator, for the base or the ECO revision (`BENCH_EXTRA` adds plusargs, see `tools/README.rst`) |
 | `make cts`, `make route`, `make final` | clock tree, routing, fill, GDS and the final DEF in `build/flow/final/` |
 | `make final_check`, `make clock_report`, `make scan_shift` | own checks of the routed design |
@@ -128,7 +144,7 @@ Open:
 | `make handoff_check` | each hand-off SDC read back on the hand-off netlist and SPEF at SS and FF, failing on any warning or unconstrained endpoint, and the SS, TT and FF timing models held to their own corners |
 | `make final_tree`, `make final-TARGET` | the final revision: `eco/final.patch` applied to a copy in `build/final/tree/`, then any target above run on it into `build/final/` (for example `make final-final`, `make final-handoff`) |
 | `make final-layout_check`, `make final-final_check`, `make final-early` | the final's layout check (macros held to the base's places) and early sign-off |
-| `make signoff` | both revisions from the sources to GDS, the whole sign-off run of each and their own checks (`SIGNOFF_RECORD=1` writes `runs/signoff.csv`, `SIGNOFF_RELEASE=1` applies the release bars); about 90 minutes on 8 cores |
+| `make signoff` | both revisions from the sources to GDS, then the ECO revision on the final of release 1.2 rebuilt from its tag, the whole sign-off run of each and their own checks (`SIGNOFF_RECORD=1` writes `runs/signoff.csv`, `SIGNOFF_RELEASE=1` applies the release bars); about 90 minutes on 8 cores for the two revisions, and about 45 more for the ECO revision (estimate, not yet run whole) |
 
 `build/` is where every result goes. It may be a link to a folder elsewhere, and nothing in it is committed.
 
