@@ -25,7 +25,7 @@ FLOW_CTS_ARGS ?= -sink_clustering_enable -repair_clock_nets -max_skew 30
 # After detailed routing, route_repair.tcl repairs timing on extracted parasitics with laypnr's own command.
 
 .PHONY: floorplan place_global place image image_routed layout_check cts global_route route final
-.PHONY: final_check clock_report scan_shift handoff
+.PHONY: final_check clock_report scan_en_tree scan_shift handoff
 
 # A copy only when the content differs keeps the layout stages when synthesis only rewrote the same netlist.
 $(FLOW_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST)
@@ -112,6 +112,14 @@ clock_report:
 	  openroad -exit -no_splash -no_init -threads 4 $(ROOT)/scripts/clock_report.tcl \
 	  > $(FLOW_BUILD)/final/clock_report.log 2>&1 || { tail -3 $(FLOW_BUILD)/final/clock_report.log; exit 1; }
 	sed -n '/^corner /,$$p' $(FLOW_BUILD)/final/clock_report.log
+
+# How the buffer tree of scan_en shares its nets between clock gates and other loads (the integration notes,
+# section Hand-off views)
+scan_en_tree:
+	SCAN_EN_TREE_DEF=$(FLOW_BUILD)/final/fantail_l1d.def \
+	  openroad -exit -no_splash -no_init $(ROOT)/scripts/scan_en_tree.tcl \
+	  > $(FLOW_BUILD)/final/scan_en_tree.log 2>&1 || { tail -3 $(FLOW_BUILD)/final/scan_en_tree.log; exit 1; }
+	grep '^scan_en tree:' $(FLOW_BUILD)/final/scan_en_tree.log
 
 scan_shift:
 	bash $(ROOT)/tools/scan_shift.sh --netlist $(FLOW_BUILD)/final/fantail_l1d.v --out $(BUILD)/scan_shift
