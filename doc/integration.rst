@@ -328,9 +328,15 @@ the 40 ps of uncertainty. ``make handoff_check`` passed on both revisions' views
 
 In ``shift`` the file holds ``scan_en`` at 1 on the pins of its buffer tree that lead to no clock gate (0 behind an
 inverter) rather than on the port, 539 pins in the base and 992 in the final. With the kit's own Liberty, the timer
-passes no clock edge through a clock gate whose SE is held at 1, which would leave the registers behind the 84
-clock gates unclocked. The scan flops and SRAM enables see the
-same values as with the port held.
+passes no clock edge through a clock gate whose SE is held at 1, which would leave the registers behind the 84 clock
+gates unclocked. The scan flops and SRAM enables see the same values as with the port held. The count follows the
+buffer tree of ``scan_en`` that the flow builds (``make scan_en_tree`` and ``make final-scan_en_tree`` print it). In
+the routed base of release 1.2, 40 of the tree's 917 nets reach the 84 clock gates' pins, and 26 of those 40 also
+drive 368 scan flop and logic pins directly, each of which then takes the value on its own pin; a branch that
+reaches no clock gate takes it once, at its driver. In the final, 48 of 623 nets reach the clock gates, and 44 of
+them also drive 795 other pins. The layouts of release 1.1 gave 16 pins in the base and 14 in the final; their trees
+were not read again. The figures come from these targets on the base and the final built by the clean-clone run of
+release 1.3, whose layouts are those of release 1.2.
 
 Estimates
 =========
