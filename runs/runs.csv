@@ -60,3 +60,9 @@ release_1_2 final,signoff,0.164,0.000,0.013,72,0,7926,48.6,bf84c88
 release_1_2 clean clone base,signoff,0.157,0.000,0.013,50,0,7645,46.8,bf84c88
 release_1_2 clean clone final,signoff,0.164,0.000,0.013,72,0,7926,48.6,bf84c88
 eco1_01 ECO revision,signoff,0.164,0.000,0.012,,0,7926,48.6,6c3a2ff
+release_1_3 base,signoff,0.157,0.000,0.013,50,0,7645,46.8,e763c15
+release_1_3 final,signoff,0.164,0.000,0.013,72,0,7926,48.6,e763c15
+release_1_3 ECO revision,signoff,0.164,0.000,0.012,,0,7926,48.6,e763c15
+release_1_3 clean clone base,signoff,0.157,0.000,0.013,50,0,7645,46.8,e763c15
+release_1_3 clean clone final,signoff,0.164,0.000,0.013,72,0,7926,48.6,e763c15
+release_1_3 clean clone ECO revision,signoff,0.164,0.000,0.012,,0,7926,48.6,e763c15

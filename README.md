@@ -22,8 +22,10 @@ Figures of both revisions come from the whole sign-off runs of the layouts with 
 (`runs/spares_01_release_1_2.rst`, layouts of commit e7f3815). Both runs ended **SIGNOFF PASS**, the final's with
 the frozen check of its ports, pins, pin order and outline against the base. `runs/signoff.csv` holds the recorded
 figures of both. The ECO revision's figures come from its whole sign-off run with `--record` on the layout of the
-ECO stage (`runs/eco1_01_forward_disable.rst`, layout of commit 28a8fe4, run on commit 6c3a2ff), which ended **SIGNOFF PASS** with the frozen check
-of its base layers, ports, pins, pin order and outline against the final of release 1.2.
+ECO stage (`runs/eco1_01_forward_disable.rst`, layout of commit 28a8fe4, run on commit 6c3a2ff), which ended
+**SIGNOFF PASS** with the frozen check of its base layers, ports, pins, pin order and outline against the final of
+release 1.2. Release 1.3 (commit e763c15, `runs/release_1_3.rst`) rebuilt all three on a clean clone and found every
+recorded figure again under the release bars.
 
 | target | required | base | final | ECO revision (forward disable) |
 |---|---|---|---|---|
@@ -75,7 +77,15 @@ Release 1.1 is commit 2ae3558, tagged `v1.1` (`runs/release_1_1.rst`), in the ou
 `runs/release_1_0.rst`) used the outline frozen at RTL freeze (die 432.216 x 101.25 um). Both stay tagged as they
 were.
 
-The final's ECO revision (release 1.3, not yet released) adds `MODE` bit 2, forward disable. Its specification and
+Release 1.3 is commit e763c15, tagged `v1.3` (`runs/release_1_3.rst`). `make signoff` on a clean clone of it,
+with an empty build folder, home and environment and 8 threads, took 80 minutes and gave SIGNOFF PASS under the
+release bars for the base, the final and the ECO revision (29, 30 and 31 checks, every record check 18 of 18), the
+ECO revision's frozen check against the final of release 1.2 passing with its base layers kept, and every own check
+passing but the base's utilization target (17 passed, 1 failed). `signoff run --release` on the three
+configurations in the working tree of that commit also gave SIGNOFF PASS for each. The final's DEF came out byte
+for byte the final of release 1.2.
+
+The final's ECO revision (release 1.3) adds `MODE` bit 2, forward disable. Its specification and
 two reviews are in (the interface description, section Forward disable (ECO revision); design review R33 to R50),
 with `eco/eco1.patch` (RTL), `make eco1_tree` and the final's Murphi model with the bit free in every cycle (`make
 model` passes, and its two new broken copies fail). `make eco1_tree` also applies its bench patch
@@ -87,7 +97,7 @@ every other wire held, and adds, removes, resizes or moves no cell (`runs/eco1_0
 sign-off configuration `fantail_l1d_final_eco1` gives SIGNOFF PASS with 30 checks, faults included, and equivalence
 of the routed netlist with the patched RTL. The own checks pass on its database (layout check with the spares in
 use, clock report, scan shift through all 8 chains, four-state run), and its hand-off views pass `make
-eco1-handoff_check`. `make signoff` now builds and signs off the ECO revision after the final, and CI runs its bench
+eco1-handoff_check`. `make signoff` builds and signs off the ECO revision after the final, and CI runs its bench
 and coverage.
 
 Closed: the specification, interface description and design review (R1 to R50, forwarding reviewed before its
@@ -95,7 +105,8 @@ RTL, the outline of 359 rows reviewed with its first layout); Murphi models of t
 revisions (`make model`); the base RTL (frozen as of commit 8f37af4) and the final's patch; the testbench of twelve
 runs for each revision, with every mutant caught; constraints by mode; the flow to GDS for both revisions in one
 floorplan; the hand-off views with a stand-alone SDC of each mode (`make handoff`, `make final-handoff`, `make
-handoff_check`, passing on both); the integration notes; CI for both revisions; release 1.2 (`v1.2`).
+handoff_check`, passing on both); the integration notes; CI for both revisions; release 1.2 (`v1.2`); the ECO
+revision with `MODE` bit 2 and release 1.3 (`v1.3`).
 
 Open:
 - The base fills 46.8% of the free core area against the requirements' "about 44%", so the base is signed off by
@@ -110,10 +121,8 @@ Open:
   sign-off only.
 - The global router leaves 50 (base) and 72 (final) edges one or two tracks over its reserve, none short of tracks;
   the detailed router finishes clean on both.
-- ECO revision: the release runs of 1.3 (`signoff run --release` on the three configurations and `make signoff` on
-  a clean clone) have not been run, so release 1.3 is not tagged. CI runs the ECO revision's bench and coverage
-  but not its mutants and planted faults, which `make signoff` runs, because the two revisions' checks already
-  take CI's time aim.
+- ECO revision: CI runs its bench and coverage but not its mutants and planted faults, which `make signoff` runs,
+  because the two revisions' checks already take CI's time aim.
 - A review draw of the ECO revision's mutants (`--seed 2`) leaves two survivors in the pseudo-LRU clear, which no
   port shows. The same draw found gaps (a GSID bit of a segment entry, an early fall of `mnt_ack`) that the ECO
   bench now covers and the base's and final's benches, which are frozen, still have.
@@ -140,11 +149,12 @@ Open:
 | `make bench_sim`, `make eco1-bench_sim` | every bench run in the four-state simulator, for the base or the ECO revision (`BENCH_EXTRA` adds plusargs, see `tools/README.rst`) |
 | `make cts`, `make route`, `make final` | clock tree, routing, fill, GDS and the final DEF in `build/flow/final/` |
 | `make final_check`, `make clock_report`, `make scan_shift` | own checks of the routed design |
+| `make scan_en_tree` | how many nets of the routed `scan_en` tree reach clock gates and how many of those also drive other pins (the count behind the shift hand-off SDC's held pins) |
 | `make handoff` | hand-off views of the routed base in `build/handoff/`: GDS, abstract LEF, Liberty for SS, TT and FF, netlist, SPEF, a stand-alone SDC of each mode, the pin order |
 | `make handoff_check` | each hand-off SDC read back on the hand-off netlist and SPEF at SS and FF, failing on any warning or unconstrained endpoint, and the SS, TT and FF timing models held to their own corners |
 | `make final_tree`, `make final-TARGET` | the final revision: `eco/final.patch` applied to a copy in `build/final/tree/`, then any target above run on it into `build/final/` (for example `make final-final`, `make final-handoff`) |
 | `make final-layout_check`, `make final-final_check`, `make final-early` | the final's layout check (macros held to the base's places) and early sign-off |
-| `make signoff` | both revisions from the sources to GDS, then the ECO revision on the final of release 1.2 rebuilt from its tag, the whole sign-off run of each and their own checks (`SIGNOFF_RECORD=1` writes `runs/signoff.csv`, `SIGNOFF_RELEASE=1` applies the release bars); about 90 minutes on 8 cores for the two revisions, and about 45 more for the ECO revision (estimate, not yet run whole) |
+| `make signoff` | both revisions from the sources to GDS, then the ECO revision on the final of release 1.2 rebuilt from its tag, the whole sign-off run of each and their own checks (`SIGNOFF_RECORD=1` writes `runs/signoff.csv`, `SIGNOFF_RELEASE=1` applies the release bars); 80 minutes on 8 cores for all three on a clean clone of release 1.3 |
 
 `build/` is where every result goes. It may be a link to a folder elsewhere, and nothing in it is committed.
 
