@@ -45,10 +45,10 @@ step final_layout_check make final-layout_check
 step final_equivalence make final-equivalence
 step final_early make final-early
 
-# the ECO revision: its bench and coverage on the patched copy. Its mutants and planted faults run in make signoff
-# only, since the two revisions above already take the time that CI aims at.
+# the ECO revision: its bench, mutants, coverage and the faults of its gate planted by hand, on the patched copy
+# (about 6 minutes on 8 cores)
 step eco1_tree make eco1_tree
-step eco1_function signoff run signoff/fantail_l1d_final_eco1.toml --only lock,design,bench,coverage \
+step eco1_function signoff run signoff/fantail_l1d_final_eco1.toml --only lock,design,bench,mutants,coverage,faults \
   --out build/signoff/ci_eco1_function -j 8
 step eco1_four_state make eco1-fourstate
 

@@ -97,8 +97,8 @@ every other wire held, and adds, removes, resizes or moves no cell (`runs/eco1_0
 sign-off configuration `fantail_l1d_final_eco1` gives SIGNOFF PASS with 30 checks, faults included, and equivalence
 of the routed netlist with the patched RTL. The own checks pass on its database (layout check with the spares in
 use, clock report, scan shift through all 8 chains, four-state run), and its hand-off views pass `make
-eco1-handoff_check`. `make signoff` builds and signs off the ECO revision after the final, and CI runs its bench
-and coverage.
+eco1-handoff_check`. `make signoff` builds and signs off the ECO revision after the final, and CI runs its bench,
+mutants, coverage and planted faults.
 
 Closed: the specification, interface description and design review (R1 to R50, forwarding reviewed before its
 RTL, the outline of 359 rows reviewed with its first layout); Murphi models of the L2 link and the pipeline of both
@@ -121,8 +121,6 @@ Open:
   sign-off only.
 - The global router leaves 50 (base) and 72 (final) edges one or two tracks over its reserve, none short of tracks;
   the detailed router finishes clean on both.
-- ECO revision: CI runs its bench and coverage but not its mutants and planted faults, which `make signoff` runs,
-  because the two revisions' checks already take CI's time aim.
 - A review draw of the ECO revision's mutants (`--seed 2`) leaves two survivors in the pseudo-LRU clear, which no
   port shows. The same draw found gaps (a GSID bit of a segment entry, an early fall of `mnt_ack`) that the ECO
   bench now covers and the base's and final's benches, which are frozen, still have.
@@ -131,7 +129,7 @@ Open:
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: what CI runs on every landing, for the base and then the final (sign-off's function checks with mutants and coverage, the four-state simulation, the flow through global placement, the layout check, the equivalence proof and the early sign-off), then the ECO revision (bench, coverage and four-state simulation); ends with `N passed, N failed` |
+| `make ci` | the test command: what CI runs on every landing, for the base and then the final (sign-off's function checks with mutants and coverage, the four-state simulation, the flow through global placement, the layout check, the equivalence proof and the early sign-off), then the ECO revision (bench, mutants, coverage, the planted faults of its gate and the four-state simulation); ends with `N passed, N failed` |
 | `make synth` | synthesis into `build/synth/` |
 | `make place_global`, `make place` | the layout flow through global or detailed placement, into `build/flow/` |
 | `make layout_check` | the placed design held to the floorplan and scan targets |
