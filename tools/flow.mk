@@ -25,7 +25,7 @@ FLOW_CTS_ARGS ?= -sink_clustering_enable -repair_clock_nets -max_skew 30
 # After detailed routing, route_repair.tcl repairs timing on extracted parasitics with laypnr's own command.
 
 .PHONY: floorplan place_global place image image_routed layout_check cts global_route route final
-.PHONY: final_check clock_report scan_en_tree scan_shift handoff
+.PHONY: final_check clock_report scan_en_tree scan_shift handoff path_classes
 
 # A copy only when the content differs keeps the layout stages when synthesis only rewrote the same netlist.
 $(FLOW_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST)
@@ -120,6 +120,17 @@ scan_en_tree:
 	  openroad -exit -no_splash -no_init $(ROOT)/scripts/scan_en_tree.tcl \
 	  > $(FLOW_BUILD)/final/scan_en_tree.log 2>&1 || { tail -3 $(FLOW_BUILD)/final/scan_en_tree.log; exit 1; }
 	grep '^scan_en tree:' $(FLOW_BUILD)/final/scan_en_tree.log
+
+# Worst setup slack of each path class on a stage's database, for example
+# make path_classes PATH_CLASSES_STAGE=5_1_grt PATH_CLASSES_PARASITICS=global_routing
+PATH_CLASSES_STAGE ?= 3_place
+PATH_CLASSES_PARASITICS ?= placement
+
+path_classes:
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/scripts/path_classes.tcl RUN_LOG_NAME_STEM=path_classes_$(PATH_CLASSES_STAGE) \
+	  PATH_CLASSES_STAGE=$(PATH_CLASSES_STAGE) PATH_CLASSES_PARASITICS=$(PATH_CLASSES_PARASITICS) > /dev/null \
+	  || { tail -5 $(FLOW_LOGS)/path_classes_$(PATH_CLASSES_STAGE).log; exit 1; }
+	sed -n '/^path classes:/,$$p' $(FLOW_LOGS)/path_classes_$(PATH_CLASSES_STAGE).log
 
 scan_shift:
 	bash $(ROOT)/tools/scan_shift.sh --netlist $(FLOW_BUILD)/final/fantail_l1d.v --out $(BUILD)/scan_shift
