@@ -17,6 +17,9 @@ After release 1.1 the final gains a switch that turns forwarding off, made in me
 release of their own places first. One reviewer who had the requirements and the plan of that change worked its
 cases and found R33 to R37. A second reviewer who had only the interface description and the specification of the
 change, as written after that review, worked six cases through them and found R38 to R50.
+The 1 GHz speed grade lays the shipping function out again as a new mask set, so its plan was reviewed the same
+way. One reviewer who had the requirements, the plan, the draft limits and the design as released at 800 MHz
+worked the budgets through it and found R51 to R55.
 Severity is high where a function or a target breaks, medium where a redesign or a missed closure is likely, and
 low where a rule of the PDK or the flow is broken without a functional effect.
 
@@ -444,3 +447,52 @@ low where a rule of the PDK or the flow is broken without a functional effect.
      - Reworded in both documents.
      - ``test=maint`` (read data of the access cycle at the acknowledge), ``test=reset_mnt``. The other two are
        wording only.
+   * - R51
+     - Speed grade, utilization. The plan allowed the speed grade up to 50% of the free area, while the
+       requirements give the final RTL 48% and the layout check holds a routed revision to it within a point. The
+       final is at 48.6% (7,926 um² of cells in 16,324 um²), so about 70 um² are left to spend, not the 245 um²
+       that 1.5 points would give, and 48.6% plus 1.5 points is itself over 50%. A layout at 49.5% would meet the
+       plan's bound and fail the target.
+     - high
+     - 48% within a point, the final's target. The levers that cost no area come first (Vt swaps on shared
+       footprints, placement, skew), and hold padding stays on short-path branches.
+     - the layout check's utilization item on the routed speed grade (48% within a point)
+   * - R52
+     - Speed grade, port budgets. The plan gave the LSU and the L2 slice 40% and 50% of the 1.0 ns cycle, where
+       the requirements give fixed times of 500 and 625 ps. The neighbours' clock-to-output, buffers and boundary
+       wire do not shrink with our clock, and their owners have agreed to no new budget. With the fixed times the
+       final's worst LSU and L2 input paths (+167 and +169 ps at 800 MHz) come to about -80 ps at 1.0 ns, and its
+       worst output path (+214 ps) to about -35 ps.
+     - high
+     - The limits keep 500, 625 and 4,500 ps, and the specification names the port paths as the first class of
+       path to close.
+     - sign-off's port budgets (``sdc``) and setup (``slack``) on the speed grade
+   * - R53
+     - Speed grade, ``scan_en``. The flow leaves ``scan_en`` free so that the chains get their hold repair, and
+       times it against ``clk`` with the scan ports' 500 ps budget. At 800 MHz it already started at -68.9 ps
+       after global placement. At 1.0 ns repair would spend buffers and SLVT cells on a net of about 10,900 loads
+       that sign-off holds low in ``func`` and times at 10 ns in ``shift``, and would take them out of the 70 um²
+       of R51.
+     - medium
+     - The speed grade's flow spends no setup repair on ``scan_en`` at the core period, and hold on the chains is
+       still repaired.
+     - the speed grade's first placement run record (repair's buffer count on the ``scan_en`` tree) and its
+       utilization
+   * - R54
+     - Speed grade, shared files. The constraints shared by the three released configurations hold 1,250 ps as
+       literals (period, reset and crossing bounds), the clock report fixes its period at 1,250 ps, and the
+       testbench computes ``load_gbps`` at 800 MHz. Setting the new period in these files would change the
+       released revisions, whose layouts would then no longer come out as released.
+     - low
+     - The speed grade's constraints and own checks that depend on the period live in files of its own, so the
+       released layouts come out byte for byte as released. Its GB/s is derived from its access rate and period.
+     - the DEF comparison of the released revisions in ``make signoff``
+   * - R55
+     - Speed grade, verification. New logic added for timing draws new mutants and coverage that the testbench,
+       locked as released, cannot be improved to catch, and the plan left the speed grade's equivalence proof out
+       of CI.
+     - low
+     - Tests of new logic go into files of the speed grade's own (an extra bench in its configuration), never into
+       the locked files. CI proves the speed grade's placed netlist equal to its RTL.
+     - the speed grade's mutants and coverage in sign-off, its extra bench, and CI's equivalence proof of its
+       placed netlist

@@ -979,6 +979,115 @@ endpoints and no constraint is added. A bound below 2.5 ns is enough. The held f
 access cycle, at least two ``clk`` periods after that launch (interface description, section Handshake). The paths
 from ``mode_write``, ``rst`` and the bit carry no exception at all.
 
+Speed grade of 1 GHz
+====================
+
+The speed grade ``fantail_l1d_final_1ghz`` is the shipping function laid out again for a 1.0 ns core clock, as a
+new mask set for the same place in the core tile. Its RTL is that of the ECO revision, the final with ``MODE`` bit 2
+(forward disable), which here is synthesized as ordinary logic with ``SEG_ENTRIES`` at 40. The base, the final and
+the ECO revision stay released at 800 MHz and keep building as released.
+
+Targets at 1.0 ns
+-----------------
+
+=========================  ======================================================  ================================
+target                     value                                                   checked by
+=========================  ======================================================  ================================
+core clock                 1.0 ns at SS (0.63 V, 100 C), hold at SS and FF          sign-off ``slack``
+                           (0.77 V, 0 C)
+uncertainty                setup 40 ps, hold 8 ps                                  sign-off ``sdc``
+on-chip variation          5% on cells and nets, 10% on the typical-only SRAM      sign-off ``sdc``
+                           views
+port delays                LSU 500 ps, L2 625 ps, maintenance 4.5 ns               sign-off ``sdc``, ``slack``
+reset and crossing bounds  1.0 ns, one core period                                 sign-off ``constrained``,
+                                                                                   ``crossings``
+load hit                   at most 4 cycles (4 ns) pin to pin without contention   ``test=basic``
+throughput                 access_rate_pct at least 99.5, 8 GB/s of 8-byte loads   ``test=workload``, sign-off goal
+SLVT share                 at most 35% of cells                                    layout check
+utilization                48% within a point, the final's target                  layout check
+static IR drop             3% per rail (2% for the block), 5 mW per data SRAM      sign-off ``ir`` and its goal
+                           and 2.5 mW per tag SRAM
+signal layers              M1 to M7                                                sign-off ``routing``
+die area                   at most 42,829 um²                                      sign-off goal, ``frozen``
+=========================  ======================================================  ================================
+
+The port delays are fixed times and are not scaled with the period, because the neighbours' clock-to-output,
+buffers and boundary wire do not get faster with our clock. The LSU and L2 paths therefore lose the whole 250 ps
+of the shorter cycle inside the block:
+
+================  ===========  ============  =================================
+interface         clock        input/output  left inside the block
+================  ===========  ============  =================================
+``lsu_*``         ``clk``      500 ps        1,000 - 500 - 40 = 460 ps
+``l2_*``          ``clk``      625 ps        1,000 - 625 - 40 = 335 ps
+``mnt_*``         ``clk_mnt``  4.5 ns        10,000 - 4,500 - 40 = 5,460 ps
+================  ===========  ============  =================================
+
+The final holds 48.6% of the free area (7,926 um² of cells in 16,324 um²), so the speed grade has only about 70 um²
+of cell area to spend within the point. An SRAM is read in every cycle and its power scales with the clock, so the
+IR analysis takes 100 mW for the 24 macros instead of 80 mW.
+
+What stays
+----------
+
+The function, ``SEG_ENTRIES`` at 40, the outline (die 432.216 x 99.09 um), the pins and their order, the clocks
+``clk`` and ``clk_mnt``, the modes ``func`` and ``shift`` and the port prefixes ``lsu_``, ``l2_`` and ``mnt_`` are
+those of the ECO revision. ``clk_mnt`` and scan shift stay at 100 MHz. The SRAMs keep their rows and order, and the spare
+cells are placed as in release 1.2, so that the speed grade can take a fix in metal too. Its sign-off configuration
+holds the ports, pins, pin order and outline against the routed final of release 1.2, rebuilt from its commit. The
+base layers are not held, since this is a new mask set.
+
+Where the time goes
+-------------------
+
+At 800 MHz the final's worst setup at SS is +163.8 ps with 1.4% of its cells SLVT, so repair has had little to do.
+With the same port times, the worst LSU and L2 input paths (+167 and +169 ps at 800 MHz) come to about -80 ps at
+1.0 ns, and the worst output path (+214 ps, on the L2 port) to about -35 ps. We expect these classes of path to fail
+first:
+
+* the carry of the 32-bit maintenance counters
+* ``l2_miss_ready`` into the miss unit's address register
+* ``lsu_req_valid`` into the S1 segment registers
+* the SRAM read into the way select and the load data
+* clock-gate enables, because the gate sits early in the tree
+
+We close them in this order. First come the placement of the port registers and of the spine logic, then Vt swaps
+and sizing within the SLVT cap, then useful skew on registers off the port paths. The kit's Vt flavours share
+footprints, so a swap costs no area. The RTL changes only where a path report shows that the flow can't close a
+path, as a further patch on top of the ECO revision's. Such a patch keeps every port's behaviour cycle for cycle
+(the 4-cycle hit and the timing of ready and credits), so the testbench passes unchanged. The classic case is an
+input that enables a wide register, such as a valid or a ready. The register then loads in every cycle, and the
+input qualifies only a valid bit or a select. No multicycle path is written inside ``clk`` and no target is
+relaxed. Hold padding stays on short-path branches as in release 1.2, because padding every hold end once took the
+final to 49.1%, outside the point.
+
+The S2 budget at 1.0 ns
+-----------------------
+
+=============================================================  ========
+item                                                           ns
+=============================================================  ========
+period                                                         1.000
+setup uncertainty                                              -0.040
+tag SRAM clock to output, 0.218 ns with 10% derate             -0.240
+left for compare, hit vector and distribution                  0.720
+=============================================================  ========
+
+The estimates of section The S2 budget add up to about 0.75 ns, so on paper the stage has no margin left, and we
+watch the tag block's comparators and the hit distribution from the first placement on.
+
+Flow and sign-off
+-----------------
+
+The 800 MHz constraints and the clock report hold 1,250 ps as literals. The speed grade's constraints, settings
+and own checks that depend on the period therefore live in files of its own, so the base's and the final's layouts
+still come out byte for byte as released. Its flow spends no setup repair on ``scan_en`` at the core period, since
+sign-off holds it low in ``func`` and times it at 10 ns in ``shift``. Hold on the chains is still repaired. The
+testbench reports ``load_gbps`` at 800 MHz, so the speed grade's figure is derived from its access rate and period,
+as access_rate_pct / 100 x 8 bytes x 1 GHz. New logic that the testbench leaves untested gets its tests in an extra
+bench of the speed grade's own, and the testbench itself is not edited. Equivalence holds the routed netlist to the
+speed grade's RTL, and CI proves its placed netlist equal to that RTL too.
+
 Targets
 =======
 
@@ -1006,3 +1115,5 @@ cells                           35,573 base, 37,016 final (corrected plan)      
 The measured figures, with the run that gave each, are kept in the README and in the run records.
 
 Every target holds for both revisions, and none is relaxed for either.
+
+The 1 GHz speed grade has targets of its own, given in section Speed grade of 1 GHz.
