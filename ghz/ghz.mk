@@ -1,0 +1,50 @@
+# Speed grade of 1 GHz: the ECO revision's RTL laid out again for a 1.0 ns core clock, from a copy of the ECO
+# revision's tree with the speed grade's constraints (and settings, where they differ) in place of the 800 MHz ones
+
+GHZ_BUILD ?= $(BUILD)/ghz
+GHZ_TREE  := $(GHZ_BUILD)/tree
+GHZ_STAGE := $(GHZ_BUILD)/stage
+GHZ_PATCHES ?= $(sort $(wildcard ghz/*.patch))
+
+# Staged and synced by content as for the other revisions, so unchanged files keep their dates. The tree's build/
+# points back at build/ghz, so every make target of the base runs unchanged inside it.
+.PHONY: ghz_tree
+ghz_tree: eco1_tree
+	rm -rf $(GHZ_STAGE)
+	mkdir -p $(GHZ_STAGE) $(GHZ_TREE)
+	cd $(ECO1_TREE) && cp -r $(FINAL_COPY) $(GHZ_STAGE)/
+	cp ghz/constraints/*.sdc $(GHZ_STAGE)/constraints/
+	for file in $(GHZ_PATCHES); do \
+	  patch -d $(GHZ_STAGE) -p1 --forward --no-backup-if-mismatch < $$file || exit 1; done
+	rsync -rc --delete --exclude /build $(GHZ_STAGE)/ $(GHZ_TREE)/
+	ln -sfn .. $(GHZ_TREE)/build
+	rm -rf $(GHZ_STAGE)
+
+# Any target of the base for the speed grade, for example make ghz-synth or make ghz-route
+ghz-%: ghz_tree
+	$(MAKE) --no-print-directory -C $(GHZ_TREE) $*
+
+# Sign-off runs from the project's root with the speed grade's own configuration.
+.PHONY: ghz-early
+ghz-early: ghz_tree
+	$(MAKE) --no-print-directory -C $(GHZ_TREE) place_global
+	mkdir -p $(GHZ_BUILD)/early
+	signoff run signoff/$(TOP)_final_1ghz.toml --early $(GHZ_BUILD)/flow/place_global/$(TOP).def \
+	  > $(GHZ_BUILD)/early/early.log 2>&1; status=$$?; cat $(GHZ_BUILD)/early/early.log; exit $$status
+
+# Layout checks against the final's targets, with the macros held to the base's places
+.PHONY: ghz-layout_check ghz-final_check
+ghz-layout_check: ghz_tree
+	$(MAKE) --no-print-directory -C $(GHZ_TREE) place_global
+	python3 scripts/check_layout.py --def $(GHZ_BUILD)/flow/place_global/$(TOP).def \
+	  --config $(GHZ_TREE)/flow/config.mk --reference $(BUILD)/flow/place_global/$(TOP).def
+
+ghz-final_check: ghz_tree
+	python3 scripts/check_layout.py --def $(GHZ_BUILD)/flow/final/$(TOP).def \
+	  --config $(GHZ_TREE)/flow/config.mk --reference $(BUILD)/flow/final/$(TOP).def --utilization-target 48 \
+	  --spare-reach
+
+# Clock skew at the port registers within 5% of the 1.0 ns period
+.PHONY: ghz-clock_report
+ghz-clock_report: ghz_tree
+	CLOCK_REPORT_LIMIT_PS=50 $(MAKE) --no-print-directory -C $(GHZ_TREE) clock_report
