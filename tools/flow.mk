@@ -20,7 +20,11 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_BUILD) -f $(FLOW_HOME)/Makefile -f
 # laypnr's tree builder trades skew for setup slack unless -max_skew bounds it, and the port registers must stay
 # close to the mean clock arrival at sign-off. CTS_ARGS replaces the stock options, so they are repeated here. The
 # cells come from flow/cts.tcl.
-FLOW_CTS_ARGS ?= -sink_clustering_enable -repair_clock_nets -max_skew 30
+FLOW_CTS_ARGS ?= -sink_clustering_enable -repair_clock_nets -max_skew 30$(if $(filter 1,$(FLOW_CTS_UNTIMED)), -no_timing)
+
+# FLOW_CTS_UNTIMED=1 builds the tree without looking at the data paths. At 1.0 ns the timed tree split the leaves
+# of the speed grade's first layout into 1,556 buffers (1,156 in the final at 800 MHz, 31 um2 less); the untimed one
+# took 1,208, and setup repair behind it ended 17 ps better.
 
 # After detailed routing, route_repair.tcl repairs timing on extracted parasitics with laypnr's own command.
 
