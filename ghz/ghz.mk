@@ -6,6 +6,9 @@ GHZ_TREE  := $(GHZ_BUILD)/tree
 GHZ_STAGE := $(GHZ_BUILD)/stage
 GHZ_PATCHES ?= $(sort $(wildcard ghz/*.patch))
 
+# Every make call in the tree builds the clock tree without timing (tools/flow.mk says why).
+GHZ_MAKE = $(MAKE) --no-print-directory -C $(GHZ_TREE) FLOW_CTS_UNTIMED=1
+
 # Staged and synced by content as for the other revisions, so unchanged files keep their dates. The tree's build/
 # points back at build/ghz, so every make target of the base runs unchanged inside it.
 .PHONY: ghz_tree
@@ -22,12 +25,12 @@ ghz_tree: eco1_tree
 
 # Any target of the base for the speed grade, for example make ghz-synth or make ghz-route
 ghz-%: ghz_tree
-	$(MAKE) --no-print-directory -C $(GHZ_TREE) $*
+	$(GHZ_MAKE) $*
 
 # Sign-off runs from the project's root with the speed grade's own configuration.
 .PHONY: ghz-early
 ghz-early: ghz_tree
-	$(MAKE) --no-print-directory -C $(GHZ_TREE) place_global
+	$(GHZ_MAKE) place_global
 	mkdir -p $(GHZ_BUILD)/early
 	signoff run signoff/$(TOP)_final_1ghz.toml --early $(GHZ_BUILD)/flow/place_global/$(TOP).def \
 	  > $(GHZ_BUILD)/early/early.log 2>&1; status=$$?; cat $(GHZ_BUILD)/early/early.log; exit $$status
@@ -35,7 +38,7 @@ ghz-early: ghz_tree
 # Layout checks against the final's targets, with the macros held to the base's places
 .PHONY: ghz-layout_check ghz-final_check
 ghz-layout_check: ghz_tree
-	$(MAKE) --no-print-directory -C $(GHZ_TREE) place_global
+	$(GHZ_MAKE) place_global
 	python3 scripts/check_layout.py --def $(GHZ_BUILD)/flow/place_global/$(TOP).def \
 	  --config $(GHZ_TREE)/flow/config.mk --reference $(BUILD)/flow/place_global/$(TOP).def
 
@@ -47,4 +50,4 @@ ghz-final_check: ghz_tree
 # Clock skew at the port registers within 5% of the 1.0 ns period
 .PHONY: ghz-clock_report
 ghz-clock_report: ghz_tree
-	CLOCK_REPORT_LIMIT_PS=50 $(MAKE) --no-print-directory -C $(GHZ_TREE) clock_report
+	CLOCK_REPORT_LIMIT_PS=50 $(GHZ_MAKE) clock_report
