@@ -1,5 +1,6 @@
 # Speed grade of 1 GHz: the ECO revision's RTL laid out again for a 1.0 ns core clock, from a copy of the ECO
-# revision's tree with the speed grade's constraints (and settings, where they differ) in place of the 800 MHz ones
+# revision's tree with the speed grade's constraints (and settings, where they differ) in place of the 800 MHz ones.
+# The tree also holds the stand-in bench: a copy of the testbench that maint_stream_bench.patch changes.
 
 GHZ_BUILD ?= $(BUILD)/ghz
 GHZ_TREE  := $(GHZ_BUILD)/tree
@@ -17,6 +18,7 @@ ghz_tree: eco1_tree
 	mkdir -p $(GHZ_STAGE) $(GHZ_TREE)
 	cd $(ECO1_TREE) && cp -r $(FINAL_COPY) $(GHZ_STAGE)/
 	cp ghz/constraints/*.sdc $(GHZ_STAGE)/constraints/
+	cp $(GHZ_STAGE)/tb/fantail_l1d_tb.sv $(GHZ_STAGE)/tb/fantail_l1d_1ghz_tb.sv
 	for file in $(GHZ_PATCHES); do \
 	  patch -d $(GHZ_STAGE) -p1 --forward --no-backup-if-mismatch < $$file || exit 1; done
 	rsync -rc --delete --exclude /build $(GHZ_STAGE)/ $(GHZ_TREE)/
@@ -51,3 +53,16 @@ ghz-final_check: ghz_tree
 .PHONY: ghz-clock_report
 ghz-clock_report: ghz_tree
 	CLOCK_REPORT_LIMIT_PS=50 $(GHZ_MAKE) clock_report
+
+# Stand-in for the testbench at 1.0 ns: its twelve runs with the stream of hits under test=maint's six reads of
+# LOADS twice as long (tb/pending says why the testbench's own test=maint stays open). ghz-standin runs them in the
+# four-state simulator, ghz-standin_signoff gives them to sign-off's bench, mutant, coverage and gate-level checks.
+# GHZ_STANDIN_DESIGN=ghz/design_1ghz.json runs the testbench's own runs in the simulator the same way.
+GHZ_STANDIN_DESIGN ?= ghz/design_standin.json
+
+.PHONY: ghz-standin ghz-standin_signoff
+ghz-standin: ghz_tree
+	bash tools/bench_sim.sh --design $(GHZ_STANDIN_DESIGN) --out $(GHZ_BUILD)/standin --extra +period_ns=1.0
+
+ghz-standin_signoff: ghz_tree
+	signoff run ghz/standin.toml --only bench,mutants,coverage,gatesim --out build/signoff/ghz_standin -j 8

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Checks of every landing for the base and the final revision (the bench and its mutants, then the flow through
-# global placement) and for the ECO revision (the bench)
+# global placement), for the ECO revision (the bench) and for the speed grade (the flow through global placement)
 set -u
 cd "$(dirname "$0")/.."
 
@@ -51,6 +51,17 @@ step eco1_tree make eco1_tree
 step eco1_function signoff run signoff/fantail_l1d_final_eco1.toml --only lock,design,bench,mutants,coverage,faults \
   --out build/signoff/ci_eco1_function -j 8
 step eco1_four_state make eco1-fourstate
+
+# the speed grade at 1.0 ns: its configuration, the stand-in for test=maint, the flow through global placement, the equivalence of the placed
+# netlist with its RTL, and the early run of its constraints and taps
+step ghz_tree make ghz_tree
+step ghz_design signoff run signoff/fantail_l1d_final_1ghz.toml --only lock,design --out build/signoff/ci_ghz_design -j 8
+step ghz_standin make ghz-standin
+step ghz_standin_signoff make ghz-standin_signoff
+step ghz_placement make ghz-place_global
+step ghz_layout_check make ghz-layout_check
+step ghz_equivalence make ghz-equivalence
+step ghz_early make ghz-early
 
 if [ ${#failures[@]} -gt 0 ]; then
   echo "failed: ${failures[*]}"

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
-# Both revisions and the ECO revision built to GDS, each with the whole sign-off run and the own checks of its
-# routed design
+# Both revisions, the ECO revision and the 1 GHz speed grade built to GDS, each with the whole sign-off run and the
+# own checks of its routed design
 set -u
 cd "$(dirname "$0")/.."
 
@@ -66,6 +66,20 @@ if [ "$failed" -eq "$failed_before" ]; then
   step eco1_clock_report make eco1-clock_report
   step eco1_scan_shift make eco1-scan_shift
   step eco1_four_state make eco1-fourstate
+fi
+
+# Speed grade at 1.0 ns, held to the outline, pins and pin order of the final of release 1.2, which the ECO stage
+# builds from its tag
+failed_before=$failed
+step ghz_layout make eco1_start ghz-final
+if [ "$failed" -eq "$failed_before" ]; then
+  step ghz_signoff signoff run signoff/fantail_l1d_final_1ghz.toml -j "${SIGNOFF_THREADS:-8}" "${record[@]}"
+  step ghz_layout_targets make ghz-final_check
+  step ghz_clock_report make ghz-clock_report
+  step ghz_scan_shift make ghz-scan_shift
+  step ghz_four_state make ghz-fourstate
+  step ghz_standin make ghz-standin
+  step ghz_standin_signoff make ghz-standin_signoff
 fi
 
 if [ ${#failures[@]} -gt 0 ]; then
