@@ -256,6 +256,46 @@ registers, whose ``clk_mnt`` arrivals rise by about 1 ps, so the hand-off SDC na
 register (``u_maint.write_data_held[13]``, 398.3 ps at SS and 228.0 ps at FF as means) while the ``clk`` reference
 stays as in the final. ``make eco1-handoff_check`` passes on these views.
 
+Speed grade of 1 GHz
+====================
+
+The speed grade ``fantail_l1d_final_1ghz`` is the ECO revision's function laid out again as a new mask set for
+``clk`` at 1.0 ns. Its outline, pins, pin shapes, pin order and M7 straps are those of the final, and its sign-off
+holds the first four against the final of release 1.2. Everything inside is new: cells, clock tree, wires and the
+spare cells' places (placed by the same rules as in release 1.2). A tile that takes it swaps every view
+(``make ghz-handoff``, into ``build/ghz/handoff/``), and ``make ghz-handoff_check`` passes on them. Its figures come
+from the whole sign-off run of the layout of commit e9927cb (run record of the speed grade's sign-off).
+
+=========  ==================  ===========  ===========  ===============
+corner                         ``clk``      ``clk``      ``clk_mnt``
+                               arrival      port skew    arrival
+=========  ==================  ===========  ===========  ===============
+SS         0.63 V, 100 C       412 ps       12.9 ps      90 ps
+TT         0.70 V, 25 C        307 ps                    65 ps
+FF         0.77 V, 0 C         247 ps       12.1 ps      51 ps
+=========  ==================  ===========  ===========  ===============
+
+The speed grade's clock tree is built without regard to the data paths, so its ``clk_mnt`` tree is not delayed
+to match ``clk`` as in the final (399 ps at SS there), and a tile that balances the maintenance master's clock
+against the final must do it again. The ``clk`` arrival differs from the final's by 5 ps at SS. Port skew is the
+clock report's largest offset of a port register from the mean arrival.
+
+The port times are the same fixed times as at 800 MHz, so less is left inside the block:
+
+================  ===========  ============  ===============  ============================
+interface         clock        input and     left inside the  worst setup slack at SS
+                               output delay  block            (in, out)
+================  ===========  ============  ===============  ============================
+LSU               ``clk``      500 ps        460 ps           +23.2, +157.6 ps
+L2                ``clk``      625 ps        335 ps           +21.1, +62.3 ps
+maintenance       ``clk_mnt``  4,500 ps      5,460 ps         +5,292, +5,218 ps
+================  ===========  ============  ===============  ============================
+
+Hold at FF is met at every port, by at least 12.0 ps on the inputs and 52.1 ps on the outputs. The reset pins and the
+maintenance crossing are bounded to 1,000 ps, one core period. ``clk_mnt`` and scan shift stay at 100 MHz, with the
+scan ports at 500 ps as before. Two neighbours have less room than at 800 MHz: an LSU or L2 driver that is late by
+more than about 20 ps beyond its budget now fails timing at SS, where the final had about 170 ps in hand.
+
 Hand-off views
 ==============
 

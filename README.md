@@ -10,7 +10,10 @@ It comes in two revisions with the same outline, pins and targets, and from rele
 spare cells for metal-only fixes (`doc/spares.png`). The base replays a load that overlaps a queued
 store until the store has been credited. The final revision adds store-to-load forwarding: a load whose doubleword
 is covered by older queued stores takes each byte from the youngest of them and is answered in 4 cycles. The final
-is the base's frozen RTL with the patch `eco/final.patch`, built in the base's floorplan.
+is the base's frozen RTL with the patch `eco/final.patch`, built in the base's floorplan. The ECO revision (release
+1.3) adds `MODE` bit 2, forward disable, to the routed final in metal alone. The speed grade
+`fantail_l1d_final_1ghz` is the ECO revision's function laid out again as a new mask set for a 1.0 ns core clock in
+the same outline and pins (`make ghz-final`).
 
 ![Routed base: four data ways on each side of the spine, which holds the tag SRAMs](doc/layout_routed.png)
 
@@ -25,30 +28,32 @@ figures of both. The ECO revision's figures come from its whole sign-off run wit
 ECO stage (`runs/eco1_01_forward_disable.rst`, layout of commit 28a8fe4, run on commit 6c3a2ff), which ended
 **SIGNOFF PASS** with the frozen check of its base layers, ports, pins, pin order and outline against the final of
 release 1.2. Release 1.3 (commit e763c15, `runs/release_1_3.rst`) rebuilt all three on a clean clone and found every
-recorded figure again under the release bars.
+recorded figure again under the release bars. The speed grade's figures come from its whole sign-off run on the
+layout of commit e9927cb (`runs/ghz_03_signoff.rst`), which ended **SIGNOFF OPEN** on the testbench's `test=maint`
+alone; its targets are those of 800 MHz but for the 1.0 ns period (the specification, section Speed grade of 1 GHz).
 
-| target | required | base | final | ECO revision (forward disable) |
-|---|---|---|---|---|
-| core clock, setup at SS | 800 MHz, 0.63 V, 100 C | +157.0 ps, TNS 0 | +163.8 ps, TNS 0 | +163.7 ps, TNS 0 |
-| setup at TT and FF (func) | met | +288.7, +350.7 ps | +284.5, +340.5 ps | +284.7, +339.8 ps |
-| hold at SS, TT and FF (func and shift) | met | +30.0, +19.8, +13.3 ps | +32.2, +18.7, +12.5 ps | +32.5, +19.0, +12.0 ps |
-| scan shift, both clocks | 100 MHz | setup +362.5 ps at SS | setup +491.8 ps at SS | setup +491.7 ps at SS |
-| maintenance clock | 100 MHz, asynchronous | timed, crossings pass | timed, crossings pass | timed, crossings pass |
-| uncertainty, OCV, port delays | 40/8 ps; 5%, 10% on SRAMs; LSU 500, L2 625, mnt 4,500 ps | sdc check passes, port skew 15.1 ps | sdc check passes, port skew 18.9 ps | sdc check passes, port skew 18.9 ps |
-| load hit, forwarded load | at most 4 cycles pin to pin | 4 cycles on every uncontended hit | 4 cycles, forwarded loads included | 4 cycles with `MODE` bit 2 clear; with it set, after the covering store's credit |
-| throughput | access_rate_pct at least 99.5 | 99.98 (load_gbps 3.2) | 99.98 (load_gbps 3.2) | 99.98 (load_gbps 3.2) |
-| SLVT share | at most 35% of cells | 2.1% | 1.4% | 1.4% (cells of the final) |
-| utilization | about 44% base, 48% final | **46.8%, missed** (pending) | 48.6% | 48.6% (cells of the final) |
-| outline | strip of about 4:1, die at most 42,829 um² | die 432.216 x 99.09 um (4.4:1), 42,828 um², goal met | the same, frozen check passes | the same, frozen check against release 1.2 passes with base layers kept |
-| pin sides | LSU north, L2 south, rest east | 287 north, 490 south, 96 east | the same, pin order unchanged | the same, pin order unchanged |
-| signal layers | M1 to M7 | M2 to M7 | M2 to M7 | M2 to M7 |
-| static IR drop | 3% per rail, 2% for the block | 0.58% VDD, 0.74% VSS (estimate) | 0.58%, 0.74% (estimate) | 0.58%, 0.74% (estimate) |
-| modes, scan | func and shift, full scan, clock gating | 8 chains, 10,713 flops (90 spare) | 8 chains, 10,786 flops (90 spare) | 8 chains, 10,786 flops (89 spare, 1 in use) |
-| router violations, DRC, LVS | none | 0; 0 beyond stock; pass | 0; 0 beyond stock; pass | 0; 0 beyond stock; pass |
-| global-route edges over the reserve | (flow) | 50, none short of tracks | 72, none short of tracks | 19 nets routed again, every other wire held |
-| mutants, coverage | (sign-off bars) | 30 of 30, 20 of 20; 100% | 30 of 30, 20 of 20; 100% | 30 of 30, 20 of 20; 100%; 3 planted faults caught |
-| cells, from synthesis | planned 35,573 base, about 38,500 final | 35,573 | 37,016 | 37,028 (patched RTL) |
-| spare cells | clusters reaching every logic cell within about 20 um, under 1% of cell area | 45 clusters, 630 cells, 75.6 um², farthest cell 21.0 um | 45 clusters, 630 cells, 75.5 um², farthest cell 21.2 um | 10 in use, 575 gates and flops free in 45 clusters |
+| target | required | base | final | ECO revision (forward disable) | speed grade (1.0 ns) |
+|---|---|---|---|---|---|
+| core clock, setup at SS | 800 MHz, 0.63 V, 100 C | +157.0 ps, TNS 0 | +163.8 ps, TNS 0 | +163.7 ps, TNS 0 | +21.1 ps at 1.0 ns, TNS 0 |
+| setup at TT and FF (func) | met | +288.7, +350.7 ps | +284.5, +340.5 ps | +284.7, +339.8 ps | +112.4, +159.5 ps |
+| hold at SS, TT and FF (func and shift) | met | +30.0, +19.8, +13.3 ps | +32.2, +18.7, +12.5 ps | +32.5, +19.0, +12.0 ps | +31.3, +19.3, +12.0 ps |
+| scan shift, both clocks | 100 MHz | setup +362.5 ps at SS | setup +491.8 ps at SS | setup +491.7 ps at SS | setup +314.5 ps at SS |
+| maintenance clock | 100 MHz, asynchronous | timed, crossings pass | timed, crossings pass | timed, crossings pass | timed, crossings pass |
+| uncertainty, OCV, port delays | 40/8 ps; 5%, 10% on SRAMs; LSU 500, L2 625, mnt 4,500 ps | sdc check passes, port skew 15.1 ps | sdc check passes, port skew 18.9 ps | sdc check passes, port skew 18.9 ps | sdc check passes, port skew 12.9 ps; LSU in +23.2 ps, L2 in +21.1 ps, L2 out +62.3 ps |
+| load hit, forwarded load | at most 4 cycles pin to pin | 4 cycles on every uncontended hit | 4 cycles, forwarded loads included | 4 cycles with `MODE` bit 2 clear; with it set, after the covering store's credit | as the ECO revision (the same RTL) |
+| throughput | access_rate_pct at least 99.5 | 99.98 (load_gbps 3.2) | 99.98 (load_gbps 3.2) | 99.98 (load_gbps 3.2) | 99.91; 3.99 GB/s in the workload, 7.99 GB/s for a stream of loads (derived from the 1.0 ns period) |
+| SLVT share | at most 35% of cells | 2.1% | 1.4% | 1.4% (cells of the final) | 12.9% |
+| utilization | about 44% base, 48% final | **46.8%, missed** (pending) | 48.6% | 48.6% (cells of the final) | 48.6% (against 48% within a point) |
+| outline | strip of about 4:1, die at most 42,829 um² | die 432.216 x 99.09 um (4.4:1), 42,828 um², goal met | the same, frozen check passes | the same, frozen check against release 1.2 passes with base layers kept | the same, frozen check against release 1.2 passes |
+| pin sides | LSU north, L2 south, rest east | 287 north, 490 south, 96 east | the same, pin order unchanged | the same, pin order unchanged | the same, pin order unchanged |
+| signal layers | M1 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 |
+| static IR drop | 3% per rail, 2% for the block | 0.58% VDD, 0.74% VSS (estimate) | 0.58%, 0.74% (estimate) | 0.58%, 0.74% (estimate) | 0.92% (estimate, SRAMs at 5 and 2.5 mW) |
+| modes, scan | func and shift, full scan, clock gating | 8 chains, 10,713 flops (90 spare) | 8 chains, 10,786 flops (90 spare) | 8 chains, 10,786 flops (89 spare, 1 in use) | 8 chains, 10,787 flops (90 spare) |
+| router violations, DRC, LVS | none | 0; 0 beyond stock; pass | 0; 0 beyond stock; pass | 0; 0 beyond stock; pass | 0; 0 beyond stock; pass |
+| global-route edges over the reserve | (flow) | 50, none short of tracks | 72, none short of tracks | 19 nets routed again, every other wire held | 7, none short of tracks |
+| mutants, coverage | (sign-off bars) | 30 of 30, 20 of 20; 100% | 30 of 30, 20 of 20; 100% | 30 of 30, 20 of 20; 100%; 3 planted faults caught | **cannot run** on the testbench (`test=maint`, pending); the stand-in: 30 of 30, 20 of 20; 100% |
+| cells, from synthesis | planned 35,573 base, about 38,500 final | 35,573 | 37,016 | 37,028 (patched RTL) | 36,837 |
+| spare cells | clusters reaching every logic cell within about 20 um, under 1% of cell area | 45 clusters, 630 cells, 75.6 um², farthest cell 21.0 um | 45 clusters, 630 cells, 75.5 um², farthest cell 21.2 um | 10 in use, 575 gates and flops free in 45 clusters | 45 clusters, 630 cells, 75.5 um², farthest cell 21.3 um |
 
 Cells after layout (taps, clock tree, hold and port buffers and spares added) are 48,359 for the base and 50,772 for the final;
 they are not compared with the plan. The requirements' first estimate of about 47,000 cells was not reached with the
@@ -100,6 +105,21 @@ use, clock report, scan shift through all 8 chains, four-state run), and its han
 eco1-handoff_check`. `make signoff` builds and signs off the ECO revision after the final, and CI runs its bench,
 mutants, coverage and planted faults.
 
+The speed grade `fantail_l1d_final_1ghz` (the specification, section Speed grade of 1 GHz; design review R51 to
+R55) is the ECO revision's RTL synthesized as ordinary logic and laid out again for `clk` at 1.0 ns, with the port
+times of 800 MHz, in the final's outline, pins and pin order. Its constraints, flow settings and own checks are its
+own (`ghz/`), so the released layouts come out as before. The first layout met timing but held 49.1% of the free
+core (`runs/ghz_01_first_layout.rst`); a branch floor of 150 ps for hold delay, slack given back to area and a
+clock tree built without timing took it to 48.6% (`runs/ghz_02_area.rst`, commit e9927cb). Its whole sign-off run
+(`runs/ghz_03_signoff.rst`) passes every check of the layout: setup +21.1 ps at SS, hold +12.0 ps at FF, the
+port paths, the frozen outline and pins, equivalence, LVS, DRC, IR drop and the planted faults. It ends **SIGNOFF
+OPEN**, not PASS, because the locked testbench's `test=maint` fails at 1.0 ns on its own check that its stream of
+512 hits outlasts six maintenance reads (512 ns against 640 ns at 800 MHz); the mutant and coverage checks then
+cannot start. The five items stand in `tb/pending`. A stand-in, the testbench with 1,024 hits, passes all twelve
+runs at 1.0 ns and catches 30 of 30 and 20 of 20 mutants with 100% coverage (`make ghz-standin_signoff`). The own
+checks pass (layout check 17 of 17, clock report at 5% of the period, scan shift, four-state run, hand-off views).
+Release 1.4 is not made, since its bar is SIGNOFF PASS for the speed grade.
+
 Closed: the specification, interface description and design review (R1 to R50, forwarding reviewed before its
 RTL, the outline of 359 rows reviewed with its first layout); Murphi models of the L2 link and the pipeline of both
 revisions (`make model`); the base RTL (frozen as of commit 8f37af4) and the final's patch; the testbench of twelve
@@ -109,11 +129,14 @@ handoff_check`, passing on both); the integration notes; CI for both revisions; 
 revision with `MODE` bit 2 and release 1.3 (`v1.3`).
 
 Open:
+- The speed grade is SIGNOFF OPEN: the locked testbench's `test=maint` needs a longer stream of hits at 1.0 ns, a
+  change that only the testbench's owner can make, and until then bench, gatesim (two runs), coverage and mutants
+  stand in `tb/pending` with the stand-in's results beside them. Release 1.4 waits for it.
 - The base fills 46.8% of the free core area against the requirements' "about 44%", so the base is signed off by
   the sign-off command but not against every target. No outline meets both utilization targets with the drop as
   built, since the final has only 1.016 times the base's cell area where 48% and 44% need 1.091. The outline is
   sized for the final, as the requirements size the block, and nothing is added or removed to move either figure,
-  so the miss stands in `signoff/pending` (`base_utilization`) and the base's own layout check fails that one item.
+  so the miss stands in `tb/pending` (`base_utilization`) and the base's own layout check fails that one item.
   The choice between the two outlines is the block owner's.
 - The IR drop is an estimate until the tile's landing points on the M7 straps are known.
 - A second access to a line whose miss is open waits for it (design review R16, accepted).
@@ -129,7 +152,7 @@ Open:
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: what CI runs on every landing, for the base and then the final (sign-off's function checks with mutants and coverage, the four-state simulation, the flow through global placement, the layout check, the equivalence proof and the early sign-off), then the ECO revision (bench, mutants, coverage, the planted faults of its gate and the four-state simulation); ends with `N passed, N failed` |
+| `make ci` | the test command: what CI runs on every landing, for the base and then the final (sign-off's function checks with mutants and coverage, the four-state simulation, the flow through global placement, the layout check, the equivalence proof and the early sign-off), then the ECO revision (bench, mutants, coverage, the planted faults of its gate and the four-state simulation), then the speed grade (its configuration, the stand-in testbench, the flow through global placement at 1.0 ns, the layout check, the equivalence proof and the early sign-off); ends with `N passed, N failed` |
 | `make synth` | synthesis into `build/synth/` |
 | `make place_global`, `make place` | the layout flow through global or detailed placement, into `build/flow/` |
 | `make layout_check` | the placed design held to the floorplan and scan targets |
@@ -152,7 +175,11 @@ Open:
 | `make handoff_check` | each hand-off SDC read back on the hand-off netlist and SPEF at SS and FF, failing on any warning or unconstrained endpoint, and the SS, TT and FF timing models held to their own corners |
 | `make final_tree`, `make final-TARGET` | the final revision: `eco/final.patch` applied to a copy in `build/final/tree/`, then any target above run on it into `build/final/` (for example `make final-final`, `make final-handoff`) |
 | `make final-layout_check`, `make final-final_check`, `make final-early` | the final's layout check (macros held to the base's places) and early sign-off |
-| `make signoff` | both revisions from the sources to GDS, then the ECO revision on the final of release 1.2 rebuilt from its tag, the whole sign-off run of each and their own checks (`SIGNOFF_RECORD=1` writes `runs/signoff.csv`, `SIGNOFF_RELEASE=1` applies the release bars); 80 minutes on 8 cores for all three on a clean clone of release 1.3 |
+| `make ghz_tree`, `make ghz-TARGET` | the speed grade: the ECO revision's tree with the constraints of `ghz/constraints/` and the settings of `ghz/flow.patch`, in `build/ghz/tree/`, then any target above run on it into `build/ghz/` (for example `make ghz-final`, `make ghz-handoff`, `make ghz-path_classes`) |
+| `make ghz-early`, `make ghz-layout_check`, `make ghz-final_check`, `make ghz-clock_report` | the speed grade's early sign-off, layout checks against the final's targets and clock report at 5% of 1.0 ns |
+| `make ghz-standin`, `make ghz-standin_signoff` | the stand-in testbench at 1.0 ns in the four-state simulator, and in sign-off's bench, mutant, coverage and gate-level checks |
+| `make path_classes` | worst setup slack of each path class on a stage's database (`PATH_CLASSES_STAGE`, `PATH_CLASSES_PARASITICS`) |
+| `make signoff` | both revisions from the sources to GDS, then the ECO revision on the final of release 1.2 rebuilt from its tag, then the speed grade, the whole sign-off run of each and their own checks (`SIGNOFF_RECORD=1` writes `runs/signoff.csv`, `SIGNOFF_RELEASE=1` applies the release bars); 80 minutes on 8 cores for all three on a clean clone of release 1.3 |
 
 `build/` is where every result goes. It may be a link to a folder elsewhere, and nothing in it is committed.
 
@@ -167,13 +194,14 @@ equivalence checker that the flow uses, with their versions and the step each on
 |---|---|
 | `rtl/` | the base RTL, one module per file (frozen) |
 | `eco/` | the final revision: its patch of the RTL, testbench and reference model, its make include and design description |
+| `ghz/` | the speed grade: its make include, constraints at 1.0 ns, flow settings patch, design descriptions, and the stand-in testbench's patch and configuration |
 | `tb/`, `model/` | the self-checking testbench, the SRAM and clock-gate models, and the reference model |
 | `murphi/` | protocol models of the L2 link and of the pipeline |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | layout settings and hooks: floorplan, pins, macros, power grid, taps, scan, clock tree, routing |
 | `tools/` | synthesis, the layout driver, equivalence, simulation scripts and their README |
 | `scripts/` | own checks (layout check, layout picture, CI steps) |
-| `signoff/` | sign-off configurations of the base and the final, the locked limits and the pending list |
+| `signoff/` | sign-off configurations of the base, the final, the ECO revision and the speed grade, and the locked limits |
 | `doc/` | specification, interface, pipeline, segment buffer and maintenance unit, verification, models, constraints, flow, integration notes, design review |
 | `runs/` | the table of runs (`runs.csv`) and a record of each run that decided something |
 | `tests/cases/` | test inputs written here (four-state and scan benches, Murphi counterexample scenarios) |
