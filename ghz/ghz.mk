@@ -66,3 +66,19 @@ ghz-standin: ghz_tree
 
 ghz-standin_signoff: ghz_tree
 	signoff run ghz/standin.toml --only bench,mutants,coverage,gatesim --out build/signoff/ghz_standin -j 8
+
+# The released layouts, which the speed grade's files must leave alone: the base's and the final's routed DEF byte
+# for byte those of release 1.2, built from its commit in the tree of make eco1_start (the final is built there
+# already, the base beside it).
+.PHONY: released_layouts
+released_layouts: eco1_start
+	$(MAKE) --no-print-directory -C $(ECO1_RELEASE)/tree final FLOW_THREADS=$(ECO1_START_THREADS)
+	cmp $(BUILD)/flow/final/$(TOP).def $(ECO1_RELEASE)/build/flow/final/$(TOP).def
+	cmp $(BUILD)/final/flow/final/$(TOP).def $(ECO1_RELEASE)/build/final/flow/final/$(TOP).def
+	@echo "RELEASED LAYOUTS PASS: base and final as in release 1.2"
+
+# Picture of the routed speed grade
+.PHONY: ghz-image_routed
+ghz-image_routed:
+	LAYOUT_DEF=$(GHZ_BUILD)/flow/final/$(TOP).def LAYOUT_VIEW=routing LAYOUT_IMAGE=$(ROOT)/doc/layout_1ghz_routed.png \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -no_init $(ROOT)/scripts/layout_image.tcl

@@ -68,6 +68,9 @@ if [ "$failed" -eq "$failed_before" ]; then
   step eco1_four_state make eco1-fourstate
 fi
 
+# The released layouts, unchanged by the speed grade's files: base and final byte for byte as in release 1.2
+step released_layouts make released_layouts
+
 # Speed grade at 1.0 ns, held to the outline, pins and pin order of the final of release 1.2, which the ECO stage
 # builds from its tag
 failed_before=$failed
