@@ -153,3 +153,19 @@ func    FF      +332.5              +333.3              +13.9              +13.9
 shift   SS      +446.5              +462.2              +33.6              +34.1
 shift   FF      +791.8              +798.7              +13.9              +13.9
 ======  ======  ==================  ==================  =================  =================
+
+Speed grade of 1 GHz
+--------------------
+
+The speed grade has constraint files of its own in ``ghz/constraints/``, because the files above hold 1250 ps as
+literals and feed the released layouts. They differ in three places. ``clk`` has a period of 1000 ps. Every bound
+of the exceptions above is 1000 ps, one core period, which still leaves the held words settled a cycle before
+they are used. And the layout flow, which leaves ``scan_en`` free in ``func``, cuts its setup paths
+(``set_false_path -setup -from [get_ports scan_en]``) while keeping their hold checks.
+
+This last exception is for the flow only. Sign-off and the hand-off SDC read the file with the case analysis of
+``scan_en`` low instead, so they never see it. ``scan_en`` is a test input with no at-speed mode of
+its own (the specification, section Modes and scan): sign-off holds it low in ``func`` and times its setup to every
+flop and clock gate in ``shift`` at 10 ns, where the speed grade has more than 300 ps in hand. Without the cut, repair at 1.0 ns would buffer and speed up a net of about 10,900
+loads for a path that sign-off never times at that period. The chains' hold repair, which needs ``scan_en`` free,
+is unchanged. The ``scan_en`` tree of the routed speed grade has 278 nets, the final's 623.

@@ -476,8 +476,8 @@ low where a rule of the PDK or the flow is broken without a functional effect.
      - medium
      - The speed grade's flow spends no setup repair on ``scan_en`` at the core period, and hold on the chains is
        still repaired.
-     - the speed grade's first placement run record (repair's buffer count on the ``scan_en`` tree) and its
-       utilization
+     - the speed grade's sign-off run record (its ``scan_en`` tree has 278 nets, the final's 623) and its
+       utilization, 48.6%
    * - R54
      - Speed grade, shared files. The constraints shared by the three released configurations hold 1,250 ps as
        literals (period, reset and crossing bounds), the clock report fixes its period at 1,250 ps, and the
@@ -486,7 +486,7 @@ low where a rule of the PDK or the flow is broken without a functional effect.
      - low
      - The speed grade's constraints and own checks that depend on the period live in files of its own, so the
        released layouts come out byte for byte as released. Its GB/s is derived from its access rate and period.
-     - the DEF comparison of the released revisions in ``make signoff``
+     - the DEF comparison of the released revisions in ``make signoff`` (``make released_layouts``)
    * - R55
      - Speed grade, verification. New logic added for timing draws new mutants and coverage that the testbench,
        locked as released, cannot be improved to catch, and the plan left the speed grade's equivalence proof out
@@ -494,5 +494,6 @@ low where a rule of the PDK or the flow is broken without a functional effect.
      - low
      - Tests of new logic go into files of the speed grade's own (an extra bench in its configuration), never into
        the locked files. CI proves the speed grade's placed netlist equal to its RTL.
-     - the speed grade's mutants and coverage in sign-off, its extra bench, and CI's equivalence proof of its
-       placed netlist
+     - the speed grade needed no timing patch, so no new logic. Its mutants and coverage in sign-off cannot run
+       while the testbench's ``test=maint`` fails at 1.0 ns (pending), and run on the stand-in testbench instead
+       (30 of 30, 20 of 20, 100%). CI proves its placed netlist equal to its RTL.

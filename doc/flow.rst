@@ -376,3 +376,26 @@ Open items
 * The south band is full at both ends of the spine, where global routing leaves 2 edges one track over the
   reserve. The detailed router closes them.
 * The IR drop is an estimate, fed at every M7 strap, because the tile's landing points from M8 are not known yet.
+
+Speed grade of 1 GHz
+--------------------
+
+The speed grade is built by ``make ghz-TARGET`` in a copy of the ECO revision's tree (``build/ghz/tree/``), with the
+constraints of ``ghz/constraints/`` and the settings of ``ghz/flow.patch`` in place of the 800 MHz ones, so the
+released layouts and their scripts stay as they are (``make released_layouts`` compares both DEFs with release
+1.2 built from its commit). Floorplan, macros, pins, grid, taps, scan, spares and routing are those of the final.
+
+Three settings differ, all for area, since the first layout at 1.0 ns met timing but held 49.1% of the free
+core:
+
+* Hold delay goes onto a short branch only at ends with less than 150 ps of setup slack
+  (``HOLD_BRANCH_SETUP_FLOOR``), not 250 ps. At 1.0 ns the old floor counted 1,513 ends as setup-critical and
+  padded each branch to 20 ps above the hold margin.
+* Setup repair gives slack beyond its target back to area (``set_opt_config -spend_slack 1`` in the placement's
+  repair hook).
+* The clock tree is built without looking at the data paths (``FLOW_CTS_UNTIMED=1``, passed by every ``ghz-``
+  target). The timed tree split its leaves into 1,556 buffers at 1.0 ns, the untimed one into 1,208.
+
+Together they took the cell area from 8,020 to 7,927 um² (48.6%) and the flow's setup slack from +6.7 to +20.2 ps,
+with the SLVT share at 12.9% (run record of the speed grade's area). ``make ghz-path_classes`` reports the worst
+slack of each class of path on a stage's database.

@@ -655,6 +655,38 @@ The testbench also runs in the four-state simulator named in ``tools/``, with th
 the twelve runs of the current testbench prints ``BENCH PASS``, and no control output is unknown once reset has
 acted.
 
+Speed grade of 1 GHz
+====================
+
+The speed grade has the ECO revision's RTL, testbench and reference model, and sign-off runs the twelve runs at a
+1.0 ns core clock with ``clk_mnt`` at 10 ns. Eleven pass. ``test=maint`` fails one check, which is a check of the
+test itself. Its stream of 512 loads that hit in every cycle, under six reads of ``LOADS``, is meant to keep the
+counter moving for the whole of every handshake. At 1.0 ns the stream lasts 512 ns, and the six reads on the
+maintenance clock, which take the same time at either core period, outlast it::
+
+   ERROR test: the stream of hits ended before the last read of LOADS
+
+Every value that the run reads is still checked and correct. The testbench is locked, so the run stays as it is,
+with its items in ``tb/pending``, and the mutant and coverage checks of the speed grade's own configuration cannot
+start, since they need every run to pass on the plain RTL.
+
+The stand-in (``ghz/maint_stream_bench.patch``) is a copy of the testbench, as module ``fantail_l1d_1ghz_tb``, with a
+stream of 1,024 hits and nothing else changed. At 1.0 ns:
+
+=======================================================  =========================================================
+check                                                    result
+=======================================================  =========================================================
+twelve runs in sign-off's bench check                    16 of 16 items pass (``ghz/standin.toml``)
+gate-level runs, synthesized and routed netlists         24 of 24 pass
+line and branch coverage                                 100% and 100%
+mutants, all and control                                 30 of 30, 20 of 20
+four-state simulator (``make ghz-standin``)              12 of 12 pass
+the testbench's own runs, four-state simulator           11 of 12 pass, ``test=maint`` fails as above
+=======================================================  =========================================================
+
+``make ghz-standin_signoff`` runs the sign-off checks of the stand-in. The RTL is that of the ECO revision, so no new
+logic needs tests of its own.
+
 Running
 =======
 

@@ -66,3 +66,11 @@ release_1_3 ECO revision,signoff,0.164,0.000,0.012,,0,7926,48.6,e763c15
 release_1_3 clean clone base,signoff,0.157,0.000,0.013,50,0,7645,46.8,e763c15
 release_1_3 clean clone final,signoff,0.164,0.000,0.013,72,0,7926,48.6,e763c15
 release_1_3 clean clone ECO revision,signoff,0.164,0.000,0.012,,0,7926,48.6,e763c15
+ghz_01_first_layout speed grade ideal clocks,3_place,0.055,0.000,,,,,,2f1ba5a
+ghz_01_first_layout speed grade,5_1_grt,-0.049,-0.963,0.015,57,,,,2f1ba5a
+ghz_01_first_layout speed grade,6_final,0.007,0.000,0.012,57,0,8020,49.1,2f1ba5a
+ghz_01_first_layout speed grade sign-off slack only,signoff,0.008,0.000,0.011,57,0,8020,49.1,2f1ba5a
+ghz_02_area branch floor 150 ps,6_final,0.014,0.000,0.009,,0,8011,49.1,uncommitted
+ghz_02_area slack for area,6_final,0.003,0.000,0.012,,0,7950,48.7,uncommitted
+ghz_02_area untimed tree,6_final,0.020,0.000,0.012,7,0,7927,48.6,e9927cb
+ghz_03_signoff speed grade,signoff,0.021,0.000,0.012,7,0,7927,48.6,e9927cb

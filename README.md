@@ -19,6 +19,8 @@ the same outline and pins (`make ghz-final`).
 
 ![Spare clusters of the routed final (red) between the SRAMs (blue)](doc/spares.png)
 
+![Routed speed grade at 1.0 ns, in the final's floorplan (make ghz-image_routed)](doc/layout_1ghz_routed.png)
+
 ## Targets and results
 
 Figures of both revisions come from the whole sign-off runs of the layouts with spare cells
