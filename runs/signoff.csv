@@ -31,6 +31,22 @@ fantail_l1d_final,setup_slack_ns,0.16381
 fantail_l1d_final,synth_cells,37016
 fantail_l1d_final,timed_endpoints,49478
 fantail_l1d_final,wire_length_um,779095
+fantail_l1d_final_1ghz,bench_access_rate_pct,99.91
+fantail_l1d_final_1ghz,bench_cycles,10109
+fantail_l1d_final_1ghz,bench_load_gbps,3.193
+fantail_l1d_final_1ghz,cell_area_um2,7926.93
+fantail_l1d_final_1ghz,core_area_um2,41685.3
+fantail_l1d_final_1ghz,die_area_um2,42828.3
+fantail_l1d_final_1ghz,excepted_endpoints,1284
+fantail_l1d_final_1ghz,exceptions,14
+fantail_l1d_final_1ghz,hold_slack_ns,0.011956
+fantail_l1d_final_1ghz,max_delays_ns,1
+fantail_l1d_final_1ghz,period_ns,1
+fantail_l1d_final_1ghz,power_mw,181.544
+fantail_l1d_final_1ghz,setup_slack_ns,0.021103
+fantail_l1d_final_1ghz,synth_cells,36837
+fantail_l1d_final_1ghz,timed_endpoints,49482
+fantail_l1d_final_1ghz,wire_length_um,774427
 fantail_l1d_final_eco1,bench_access_rate_pct,99.98
 fantail_l1d_final_eco1,bench_cycles,9743
 fantail_l1d_final_eco1,bench_load_gbps,3.199
