@@ -684,7 +684,9 @@ four-state simulator (``make ghz-standin``)              12 of 12 pass
 the testbench's own runs, four-state simulator           11 of 12 pass, ``test=maint`` fails as above
 =======================================================  =========================================================
 
-``make ghz-standin_signoff`` runs the sign-off checks of the stand-in. The RTL is that of the ECO revision, so no new
+``make ghz-standin_signoff`` runs the sign-off checks of the stand-in; ``make signoff`` runs all four after the
+layout, and CI runs bench, mutants and coverage (``GHZ_STANDIN_CHECKS``), since it lays out only through global
+placement and the gate-level runs need the routed netlist. The RTL is that of the ECO revision, so no new
 logic needs tests of its own.
 
 Running

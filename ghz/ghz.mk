@@ -58,14 +58,17 @@ ghz-clock_report: ghz_tree
 # LOADS twice as long (tb/pending says why the testbench's own test=maint stays open). ghz-standin runs them in the
 # four-state simulator, ghz-standin_signoff gives them to sign-off's bench, mutant, coverage and gate-level checks.
 # GHZ_STANDIN_DESIGN=ghz/design_1ghz.json runs the testbench's own runs in the simulator the same way.
+# GHZ_STANDIN_CHECKS names the sign-off checks: the gate-level runs need the synthesized and routed netlists, so
+# CI, which lays out only through global placement, leaves gatesim out.
 GHZ_STANDIN_DESIGN ?= ghz/design_standin.json
+GHZ_STANDIN_CHECKS ?= bench,mutants,coverage,gatesim
 
 .PHONY: ghz-standin ghz-standin_signoff
 ghz-standin: ghz_tree
 	bash tools/bench_sim.sh --design $(GHZ_STANDIN_DESIGN) --out $(GHZ_BUILD)/standin --extra +period_ns=1.0
 
 ghz-standin_signoff: ghz_tree
-	signoff run ghz/standin.toml --only bench,mutants,coverage,gatesim --out build/signoff/ghz_standin -j 8
+	signoff run ghz/standin.toml --only $(GHZ_STANDIN_CHECKS) --out build/signoff/ghz_standin -j 8
 
 # The released layouts, which the speed grade's files must leave alone: the base's and the final's routed DEF byte
 # for byte those of release 1.2, built from its commit in the tree of make eco1_start (the final is built there

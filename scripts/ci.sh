@@ -52,12 +52,13 @@ step eco1_function signoff run signoff/fantail_l1d_final_eco1.toml --only lock,d
   --out build/signoff/ci_eco1_function -j 8
 step eco1_four_state make eco1-fourstate
 
-# the speed grade at 1.0 ns: its configuration, the stand-in for test=maint, the flow through global placement, the equivalence of the placed
-# netlist with its RTL, and the early run of its constraints and taps
+# the speed grade at 1.0 ns: its configuration, the stand-in for test=maint (its bench, mutants and coverage; the
+# gate-level runs need the routed netlist, so make signoff runs them), the flow through global placement, the
+# equivalence of the placed netlist with its RTL, and the early run of its constraints and taps
 step ghz_tree make ghz_tree
 step ghz_design signoff run signoff/fantail_l1d_final_1ghz.toml --only lock,design --out build/signoff/ci_ghz_design -j 8
 step ghz_standin make ghz-standin
-step ghz_standin_signoff make ghz-standin_signoff
+step ghz_standin_signoff make ghz-standin_signoff GHZ_STANDIN_CHECKS=bench,mutants,coverage
 step ghz_placement make ghz-place_global
 step ghz_layout_check make ghz-layout_check
 step ghz_equivalence make ghz-equivalence
