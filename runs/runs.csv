@@ -74,3 +74,4 @@ ghz_02_area branch floor 150 ps,6_final,0.014,0.000,0.009,,0,8011,49.1,uncommitt
 ghz_02_area slack for area,6_final,0.003,0.000,0.012,,0,7950,48.7,uncommitted
 ghz_02_area untimed tree,6_final,0.020,0.000,0.012,7,0,7927,48.6,e9927cb
 ghz_03_signoff speed grade,signoff,0.021,0.000,0.012,7,0,7927,48.6,e9927cb
+ghz_04_release_attempt speed grade,signoff,0.021,0.000,0.012,7,0,7927,48.6,6328b3a

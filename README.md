@@ -120,7 +120,11 @@ OPEN**, not PASS, because the locked testbench's `test=maint` fails at 1.0 ns on
 cannot start. The five items stand in `tb/pending`. A stand-in, the testbench with 1,024 hits, passes all twelve
 runs at 1.0 ns and catches 30 of 30 and 20 of 20 mutants with 100% coverage (`make ghz-standin_signoff`). The own
 checks pass (layout check 17 of 17, clock report at 5% of the period, scan shift, four-state run, hand-off views).
-Release 1.4 is not made, since its bar is SIGNOFF PASS for the speed grade.
+`make signoff` on a clean clone of commit 6328b3a under the release bars (`runs/ghz_04_release_attempt.rst`, 125
+minutes) built all four configurations: SIGNOFF PASS for the base, the final and the ECO revision, the released
+layouts byte for byte those of release 1.2, the speed grade's record check 18 of 18 with every check of its layout
+passing, and SIGNOFF FAIL for the speed grade on `test=maint` alone, since the release bars allow nothing open.
+Release 1.4 is therefore not made and `v1.4` is not tagged, since its bar is SIGNOFF PASS for the speed grade.
 
 Closed: the specification, interface description and design review (R1 to R50, forwarding reviewed before its
 RTL, the outline of 359 rows reviewed with its first layout); Murphi models of the L2 link and the pipeline of both
@@ -154,7 +158,7 @@ Open:
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: what CI runs on every landing, for the base and then the final (sign-off's function checks with mutants and coverage, the four-state simulation, the flow through global placement, the layout check, the equivalence proof and the early sign-off), then the ECO revision (bench, mutants, coverage, the planted faults of its gate and the four-state simulation), then the speed grade (its configuration, the stand-in testbench, the flow through global placement at 1.0 ns, the layout check, the equivalence proof and the early sign-off); ends with `N passed, N failed` |
+| `make ci` | the test command: what CI runs on every landing, for the base and then the final (sign-off's function checks with mutants and coverage, the four-state simulation, the flow through global placement, the layout check, the equivalence proof and the early sign-off), then the ECO revision (bench, mutants, coverage, the planted faults of its gate and the four-state simulation), then the speed grade (its configuration, the stand-in testbench with its bench, mutants and coverage, the flow through global placement at 1.0 ns, the layout check, the equivalence proof and the early sign-off); ends with `N passed, N failed` |
 | `make synth` | synthesis into `build/synth/` |
 | `make place_global`, `make place` | the layout flow through global or detailed placement, into `build/flow/` |
 | `make layout_check` | the placed design held to the floorplan and scan targets |
