@@ -54,6 +54,7 @@ alone; its targets are those of 800 MHz but for the 1.0 ns period (the specifica
 | router violations, DRC, LVS | none | 0; 0 beyond stock; pass | 0; 0 beyond stock; pass | 0; 0 beyond stock; pass | 0; 0 beyond stock; pass |
 | global-route edges over the reserve | (flow) | 50, none short of tracks | 72, none short of tracks | 19 nets routed again, every other wire held | 7, none short of tracks |
 | mutants, coverage | (sign-off bars) | 30 of 30, 20 of 20; 100% | 30 of 30, 20 of 20; 100% | 30 of 30, 20 of 20; 100%; 3 planted faults caught | **cannot run** on the testbench (`test=maint`, pending); the stand-in: 30 of 30, 20 of 20; 100% |
+| power at TT over the workload | (no target; recorded) | 145.8 mW | 146.2 mW | 146.1 mW | 181.5 mW (SRAMs at 5 and 2.5 mW; cells 13.7 mW against the final's 11.3) |
 | cells, from synthesis | planned 35,573 base, about 38,500 final | 35,573 | 37,016 | 37,028 (patched RTL) | 36,837 |
 | spare cells | clusters reaching every logic cell within about 20 um, under 1% of cell area | 45 clusters, 630 cells, 75.6 um², farthest cell 21.0 um | 45 clusters, 630 cells, 75.5 um², farthest cell 21.2 um | 10 in use, 575 gates and flops free in 45 clusters | 45 clusters, 630 cells, 75.5 um², farthest cell 21.3 um |
 
@@ -125,6 +126,8 @@ minutes) built all four configurations: SIGNOFF PASS for the base, the final and
 layouts byte for byte those of release 1.2, the speed grade's record check 18 of 18 with every check of its layout
 passing, and SIGNOFF FAIL for the speed grade on `test=maint` alone, since the release bars allow nothing open.
 Release 1.4 is therefore not made and `v1.4` is not tagged, since its bar is SIGNOFF PASS for the speed grade.
+CI, with the speed grade's stand-in, its flow through global placement, equivalence proof and early run, passed
+on a clean clone of commit 9c997ab with an empty home (24 of 24 steps, 26 minutes on 8 threads).
 
 Closed: the specification, interface description and design review (R1 to R50, forwarding reviewed before its
 RTL, the outline of 359 rows reviewed with its first layout); Murphi models of the L2 link and the pipeline of both
