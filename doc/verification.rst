@@ -666,7 +666,9 @@ maintenance clock, which take the same time at either core period, outlast it::
 
    ERROR test: the stream of hits ended before the last read of LOADS
 
-Every value that the run reads is still checked and correct. The testbench is locked, so the run stays as it is,
+Each read takes ten cycles of the maintenance clock at either period, so the six end 600 ns after the stream
+starts, 88 ns after its last hit; a stream of at least 601 hits would pass (``make ghz-maint_read_times``, run
+record "Times of test=maint's six reads at 1.0 ns"). Every value that the run reads is still checked and correct. The testbench is locked, so the run stays as it is,
 with its items in ``tb/pending``, and the mutant and coverage checks of the speed grade's own configuration cannot
 start, since they need every run to pass on the plain RTL.
 

@@ -70,6 +70,12 @@ ghz-standin: ghz_tree
 ghz-standin_signoff: ghz_tree
 	signoff run ghz/standin.toml --only $(GHZ_STANDIN_CHECKS) --out build/signoff/ghz_standin -j 8
 
+# Times of the six reads of LOADS that the testbench's test=maint makes under its stream of 512 hits, at 1.0 and
+# 1.25 ns, from a copy of the testbench with a line printed after each read (tb/pending says why they matter)
+.PHONY: ghz-maint_read_times
+ghz-maint_read_times: ghz_tree
+	bash tools/maint_read_times.sh
+
 # The released layouts, which the speed grade's files must leave alone: the base's and the final's routed DEF byte
 # for byte those of release 1.2, built from its commit in the tree of make eco1_start (the final is built there
 # already, the base beside it).

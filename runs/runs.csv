@@ -75,3 +75,4 @@ ghz_02_area slack for area,6_final,0.003,0.000,0.012,,0,7950,48.7,uncommitted
 ghz_02_area untimed tree,6_final,0.020,0.000,0.012,7,0,7927,48.6,e9927cb
 ghz_03_signoff speed grade,signoff,0.021,0.000,0.012,7,0,7927,48.6,e9927cb
 ghz_04_release_attempt speed grade,signoff,0.021,0.000,0.012,7,0,7927,48.6,6328b3a
+ghz_06_signoff_again speed grade,signoff,0.021,0.000,0.012,7,0,7927,48.6,19ddc9e

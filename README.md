@@ -126,6 +126,8 @@ minutes) built all four configurations: SIGNOFF PASS for the base, the final and
 layouts byte for byte those of release 1.2, the speed grade's record check 18 of 18 with every check of its layout
 passing, and SIGNOFF FAIL for the speed grade on `test=maint` alone, since the release bars allow nothing open.
 Release 1.4 is therefore not made and `v1.4` is not tagged, since its bar is SIGNOFF PASS for the speed grade.
+The same whole run without the release bars, on a fresh build folder of another machine at commit 19ddc9e, gave
+the same verdicts and the speed grade's record check 18 of 18 (`runs/ghz_06_signoff_again.rst`, 110 minutes).
 CI, with the speed grade's stand-in, its flow through global placement, equivalence proof and early run, passed
 on a clean clone of commit 9c997ab with an empty home (24 of 24 steps, 26 minutes on 8 threads).
 
@@ -140,7 +142,10 @@ revision with `MODE` bit 2 and release 1.3 (`v1.3`).
 Open:
 - The speed grade is SIGNOFF OPEN: the locked testbench's `test=maint` needs a longer stream of hits at 1.0 ns, a
   change that only the testbench's owner can make, and until then bench, gatesim (two runs), coverage and mutants
-  stand in `tb/pending` with the stand-in's results beside them. Release 1.4 waits for it.
+  stand in `tb/pending` with the stand-in's results beside them. Each of its six reads of `LOADS` takes ten
+  maintenance cycles at either period, so the reads end 600 ns after the stream starts, and a stream of at least
+  601 hits would pass at 1.0 ns against the 512 it has (`make ghz-maint_read_times`,
+  `runs/ghz_05_maint_read_times.rst`). Release 1.4 waits for it.
 - The base fills 46.8% of the free core area against the requirements' "about 44%", so the base is signed off by
   the sign-off command but not against every target. No outline meets both utilization targets with the drop as
   built, since the final has only 1.016 times the base's cell area where 48% and 44% need 1.091. The outline is
@@ -186,6 +191,7 @@ Open:
 | `make final-layout_check`, `make final-final_check`, `make final-early` | the final's layout check (macros held to the base's places) and early sign-off |
 | `make ghz_tree`, `make ghz-TARGET` | the speed grade: the ECO revision's tree with the constraints of `ghz/constraints/` and the settings of `ghz/flow.patch`, in `build/ghz/tree/`, then any target above run on it into `build/ghz/` (for example `make ghz-final`, `make ghz-handoff`, `make ghz-path_classes`) |
 | `make ghz-early`, `make ghz-layout_check`, `make ghz-final_check`, `make ghz-clock_report` | the speed grade's early sign-off, layout checks against the final's targets and clock report at 5% of 1.0 ns |
+| `make ghz-maint_read_times` | the testbench's `test=maint` at 1.0 and 1.25 ns from a copy that prints the end of each of its six reads of `LOADS`: each read's length, the hits still queued, and the fewest hits whose stream would outlast the reads |
 | `make ghz-standin`, `make ghz-standin_signoff` | the stand-in testbench at 1.0 ns in the four-state simulator, and in sign-off's bench, mutant, coverage and gate-level checks |
 | `make path_classes` | worst setup slack of each path class on a stage's database (`PATH_CLASSES_STAGE`, `PATH_CLASSES_PARASITICS`) |
 | `make signoff` | both revisions from the sources to GDS, then the ECO revision on the final of release 1.2 rebuilt from its tag, then the speed grade, the whole sign-off run of each and their own checks (`SIGNOFF_RECORD=1` writes `runs/signoff.csv`, `SIGNOFF_RELEASE=1` applies the release bars); 80 minutes on 8 cores for all three on a clean clone of release 1.3 |
