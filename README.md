@@ -129,7 +129,7 @@ Release 1.4 is therefore not made and `v1.4` is not tagged, since its bar is SIG
 The same whole run without the release bars, on a fresh build folder of another machine at commit 19ddc9e, gave
 the same verdicts and the speed grade's record check 18 of 18 (`runs/ghz_06_signoff_again.rst`, 110 minutes).
 CI, with the speed grade's stand-in, its flow through global placement, equivalence proof and early run, passed
-on a clean clone of commit 9c997ab with an empty home (24 of 24 steps, 26 minutes on 8 threads).
+on a clean clone of commit 318efc5 with an empty home (24 of 24 steps, 23 minutes on 8 threads).
 
 Closed: the specification, interface description and design review (R1 to R50, forwarding reviewed before its
 RTL, the outline of 359 rows reviewed with its first layout); Murphi models of the L2 link and the pipeline of both
