@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
-# Times of the six reads of LOADS that the testbench's test=maint makes under its stream of 512 hits, in Poppy at
-# each core period given, from a copy of the testbench with one $display line after the stream is queued and one
+# Times of the six reads of LOADS that the testbench's test=maint makes under its stream of hits, in Poppy at each
+# core period given, from a copy of the testbench with one $display line after the stream is queued and one
 # after each read. The copy is made in the build folder; the testbench itself is not changed. For each period the
 # script prints the stream's start, each read's end and length (in ns and in cycles of the 100 MHz maintenance
 # clock), the hits still queued after each read, the run's result, and the fewest hits whose stream would still be
