@@ -1,6 +1,5 @@
 # Speed grade of 1 GHz: the ECO revision's RTL laid out again for a 1.0 ns core clock, from a copy of the ECO
 # revision's tree with the speed grade's constraints (and settings, where they differ) in place of the 800 MHz ones.
-# The tree also holds the stand-in bench: a copy of the testbench that maint_stream_bench.patch changes.
 
 GHZ_BUILD ?= $(BUILD)/ghz
 GHZ_TREE  := $(GHZ_BUILD)/tree
@@ -18,7 +17,6 @@ ghz_tree: eco1_tree
 	mkdir -p $(GHZ_STAGE) $(GHZ_TREE)
 	cd $(ECO1_TREE) && cp -r $(FINAL_COPY) $(GHZ_STAGE)/
 	cp ghz/constraints/*.sdc $(GHZ_STAGE)/constraints/
-	cp $(GHZ_STAGE)/tb/fantail_l1d_tb.sv $(GHZ_STAGE)/tb/fantail_l1d_1ghz_tb.sv
 	for file in $(GHZ_PATCHES); do \
 	  patch -d $(GHZ_STAGE) -p1 --forward --no-backup-if-mismatch < $$file || exit 1; done
 	rsync -rc --delete --exclude /build $(GHZ_STAGE)/ $(GHZ_TREE)/
@@ -54,24 +52,14 @@ ghz-final_check: ghz_tree
 ghz-clock_report: ghz_tree
 	CLOCK_REPORT_LIMIT_PS=50 $(GHZ_MAKE) clock_report
 
-# Stand-in for the testbench at 1.0 ns: its twelve runs with the stream of hits under test=maint's six reads of
-# LOADS twice as long (tb/pending says why the testbench's own test=maint stays open). ghz-standin runs them in the
-# four-state simulator, ghz-standin_signoff gives them to sign-off's bench, mutant, coverage and gate-level checks.
-# GHZ_STANDIN_DESIGN=ghz/design_1ghz.json runs the testbench's own runs in the simulator the same way.
-# GHZ_STANDIN_CHECKS names the sign-off checks: the gate-level runs need the synthesized and routed netlists, so
-# CI, which lays out only through global placement, leaves gatesim out.
-GHZ_STANDIN_DESIGN ?= ghz/design_standin.json
-GHZ_STANDIN_CHECKS ?= bench,mutants,coverage,gatesim
+# The testbench's twelve runs at the speed grade's 1.0 ns in the four-state simulator (sign-off's bench check runs
+# them in its own)
+.PHONY: ghz-bench_sim
+ghz-bench_sim: ghz_tree
+	bash tools/bench_sim.sh --design ghz/design_1ghz.json --out $(GHZ_BUILD)/bench_sim
 
-.PHONY: ghz-standin ghz-standin_signoff
-ghz-standin: ghz_tree
-	bash tools/bench_sim.sh --design $(GHZ_STANDIN_DESIGN) --out $(GHZ_BUILD)/standin --extra +period_ns=1.0
-
-ghz-standin_signoff: ghz_tree
-	signoff run ghz/standin.toml --only $(GHZ_STANDIN_CHECKS) --out build/signoff/ghz_standin -j 8
-
-# Times of the six reads of LOADS that the testbench's test=maint makes under its stream of 512 hits, at 1.0 and
-# 1.25 ns, from a copy of the testbench with a line printed after each read (tb/pending says why they matter)
+# Times of the six reads of LOADS that the testbench's test=maint makes under its stream of hits, at 1.0 and 1.25 ns,
+# from a copy of the testbench with a line printed after each read: the stream must outlast the six reads
 .PHONY: ghz-maint_read_times
 ghz-maint_read_times: ghz_tree
 	bash tools/maint_read_times.sh

@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # Checks of every landing for the base and the final revision (the bench and its mutants, then the flow through
-# global placement), for the ECO revision (the bench) and for the speed grade (the flow through global placement)
+# global placement), for the ECO revision (the bench) and for the speed grade (the bench, then the flow through global
+# placement)
 set -u
 cd "$(dirname "$0")/.."
 
@@ -52,13 +53,15 @@ step eco1_function signoff run signoff/fantail_l1d_final_eco1.toml --only lock,d
   --out build/signoff/ci_eco1_function -j 8
 step eco1_four_state make eco1-fourstate
 
-# the speed grade at 1.0 ns: its configuration, the stand-in for test=maint (its bench, mutants and coverage; the
-# gate-level runs need the routed netlist, so make signoff runs them), the flow through global placement, the
-# equivalence of the placed netlist with its RTL, and the early run of its constraints and taps
+# the speed grade at 1.0 ns: its bench, mutants and coverage at its own period (the gate-level runs need the routed
+# netlist, so make signoff runs them), the bench again in the four-state simulator, the four-state simulation, the
+# flow through global placement, the equivalence of the placed netlist with its RTL, and the early run of its
+# constraints and taps
 step ghz_tree make ghz_tree
-step ghz_design signoff run signoff/fantail_l1d_final_1ghz.toml --only lock,design --out build/signoff/ci_ghz_design -j 8
-step ghz_standin make ghz-standin
-step ghz_standin_signoff make ghz-standin_signoff GHZ_STANDIN_CHECKS=bench,mutants,coverage
+step ghz_function signoff run signoff/fantail_l1d_final_1ghz.toml --only lock,design,bench,mutants,coverage \
+  --out build/signoff/ci_ghz_function -j 8
+step ghz_bench_sim make ghz-bench_sim
+step ghz_four_state make ghz-fourstate
 step ghz_placement make ghz-place_global
 step ghz_layout_check make ghz-layout_check
 step ghz_equivalence make ghz-equivalence

@@ -81,8 +81,7 @@ if [ "$failed" -eq "$failed_before" ]; then
   step ghz_clock_report make ghz-clock_report
   step ghz_scan_shift make ghz-scan_shift
   step ghz_four_state make ghz-fourstate
-  step ghz_standin make ghz-standin
-  step ghz_standin_signoff make ghz-standin_signoff
+  step ghz_bench_sim make ghz-bench_sim
 fi
 
 if [ ${#failures[@]} -gt 0 ]; then

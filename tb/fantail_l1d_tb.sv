@@ -2463,7 +2463,8 @@ module fantail_l1d_tb;
     check_all_registers();
 
     // reads of LOADS while a load hits in every cycle, so that the counter moves during the whole handshake
-    for (int i = 0; i < 512; i++) load(make_ea(SEG_A, 100, 0, (i / 2) % 4, i % 2));
+    // At 1.0 ns six reads outlast 512 hits, so the stream is twice as long.
+    for (int i = 0; i < 1024; i++) load(make_ea(SEG_A, 100, 0, (i / 2) % 4, i % 2));
     cycles(8);
     for (int i = 0; i < 6; i++) mnt_read(REG_LOADS, value);
     if (command_queue.size() == 0) fail("test: the stream of hits ended before the last read of LOADS");
