@@ -19,7 +19,8 @@ cases and found R33 to R37. A second reviewer who had only the interface descrip
 change, as written after that review, worked six cases through them and found R38 to R50.
 The 1 GHz speed grade lays the shipping function out again as a new mask set, so its plan was reviewed the same
 way. One reviewer who had the requirements, the plan, the draft limits and the design as released at 800 MHz
-worked the budgets through it and found R51 to R55.
+worked the budgets through it and found R51 to R55. The speed grade's first sign-off run then found a case that this
+review had missed, entered as R56.
 Severity is high where a function or a target breaks, medium where a redesign or a missed closure is likely, and
 low where a rule of the PDK or the flow is broken without a functional effect.
 
@@ -494,6 +495,19 @@ low where a rule of the PDK or the flow is broken without a functional effect.
      - low
      - Tests of new logic go into files of the speed grade's own (an extra bench in its configuration), never into
        the locked files. CI proves the speed grade's placed netlist equal to its RTL.
-     - the speed grade needed no timing patch, so no new logic. Its mutants and coverage in sign-off cannot run
-       while the testbench's ``test=maint`` fails at 1.0 ns (pending), and run on the stand-in testbench instead
-       (30 of 30, 20 of 20, 100%). CI proves its placed netlist equal to its RTL.
+     - the speed grade needed no timing patch, so no new logic. Its mutants and coverage run in sign-off on the
+       testbench itself at 1.0 ns since its stream under ``test=maint`` was lengthened (R56); before that they ran
+       on a stand-in copy. CI runs them and proves its placed netlist equal to its RTL.
+   * - R56
+     - Speed grade, a test sized for 800 MHz. ``test=maint`` checks that its stream of 512 hits is still going when
+       the last of six reads of ``LOADS`` on the 100 MHz maintenance port ends, so that the counter moves during
+       every handshake. Each read takes ten maintenance cycles at either core period, so the six end 600 ns after
+       the stream starts (610 ns at 1.25 ns). The stream lasts 640 ns at 1.25 ns and 512 ns at 1.0 ns, where the
+       test failed its own check with every value read right.
+     - medium
+     - The stream in the testbench is 1,024 hits, which outlast the six reads at any core period above about
+       0.59 ns. No check and no other stimulus changes, and the final's and the ECO revision's patches apply to it
+       unchanged. The speed grade's stand-in copy of the testbench is retired.
+     - ``test=maint`` in the bench, gate-level, coverage and mutant checks of all four configurations (run record
+       "Release 1.4"); the six reads' times with the longer stream (``make ghz-maint_read_times``: 424 hits still
+       queued after the last read at 1.0 ns, 536 at 1.25 ns)

@@ -649,7 +649,9 @@ The figures above come from a sign-off run of the design, bench, coverage and mu
 testbench, in which the twelve runs took 5.2 s of RTL simulation. That run did not include the netlists. With the
 testbench as it stood before the checks for mutants 15 and 17 were added, all twelve runs also passed on the
 synthesized and on the final netlist, each from three random starts and from all ones (96 runs), in the third whole
-sign-off run. They have not been run on the netlists with the current testbench.
+sign-off run. With the current testbench (the stream of 1,024 hits under ``test=maint``), sign-off's gate-level
+check passed 24 of 24 items on the synthesized and routed netlists of each configuration (run record "Release
+1.4").
 
 The testbench also runs in the four-state simulator named in ``tools/``, with the same file list. There every one of
 the twelve runs of the current testbench prints ``BENCH PASS``, and no control output is unknown once reset has
@@ -659,37 +661,50 @@ Speed grade of 1 GHz
 ====================
 
 The speed grade has the ECO revision's RTL, testbench and reference model, and sign-off runs the twelve runs at a
-1.0 ns core clock with ``clk_mnt`` at 10 ns. Eleven pass. ``test=maint`` fails one check, which is a check of the
-test itself. Its stream of 512 loads that hit in every cycle, under six reads of ``LOADS``, is meant to keep the
-counter moving for the whole of every handshake. At 1.0 ns the stream lasts 512 ns, and the six reads on the
-maintenance clock, which take the same time at either core period, outlast it::
+1.0 ns core clock with ``clk_mnt`` at 10 ns.
+
+The stream of hits under ``test=maint``
+---------------------------------------
+
+``test=maint`` reads ``LOADS`` six times while the LSU offers a load that hits in every cycle, so that the counter
+moves during the whole of every four-phase handshake: the testbench's register view must then bound each value read
+by the counts at the access, which catches a read holding register loaded at the wrong time (mutant 17 above). The
+test fails its own check if the stream has ended before the last read does::
 
    ERROR test: the stream of hits ended before the last read of LOADS
 
-Each read takes ten cycles of the maintenance clock at either period, so the six end 600 ns after the stream
-starts, 88 ns after its last hit; a stream of at least 601 hits would pass (``make ghz-maint_read_times``, run
-record "Times of test=maint's six reads at 1.0 ns"). Every value that the run reads is still checked and correct. The testbench is locked, so the run stays as it is,
-with its items in ``tb/pending``, and the mutant and coverage checks of the speed grade's own configuration cannot
-start, since they need every run to pass on the plain RTL.
+Each read takes ten cycles of the 100 MHz maintenance clock at either core period, so the six end 600 ns after the
+stream starts at 1.0 ns and 610 ns at 1.25 ns. The stream was 512 hits, which last 640 ns at 1.25 ns but only
+512 ns at 1.0 ns, so the speed grade's first sign-off run failed this check with every value read right (run records
+"Sign-off of the speed grade" and "Times of test=maint's six reads at 1.0 ns"; design review R56). The stream is now
+1,024 hits, which outlast the six reads at any core period above about 0.59 ns. Nothing else in the run changed.
+``make ghz-maint_read_times`` times the reads on the current testbench: at 1.0 ns 424 hits are still queued when the
+last read ends, at 1.25 ns 536, and both runs pass. The longer stream adds 512 cycles to ``test=maint`` (87,431
+cycles on the base, 87,471 on the final, 100,256 on the ECO revision and 108,070 on the speed grade in sign-off's
+bench check); the cycle counts in the tables above are those of the stream of 512 hits. Releases 1.0 to 1.3 were
+signed off with the stream of 512 hits at their commits, where it passed at 1.25 ns.
 
-The stand-in (``ghz/maint_stream_bench.patch``) is a copy of the testbench, as module ``fantail_l1d_1ghz_tb``, with a
-stream of 1,024 hits and nothing else changed. At 1.0 ns:
+With the stream of 1,024 hits every configuration's sign-off passes its testbench checks (the run record
+"Release 1.4" gives the runs):
 
-=======================================================  =========================================================
-check                                                    result
-=======================================================  =========================================================
-twelve runs in sign-off's bench check                    16 of 16 items pass (``ghz/standin.toml``)
-gate-level runs, synthesized and routed netlists         24 of 24 pass
-line and branch coverage                                 100% and 100%
-mutants, all and control                                 30 of 30, 20 of 20
-four-state simulator (``make ghz-standin``)              12 of 12 pass
-the testbench's own runs, four-state simulator           11 of 12 pass, ``test=maint`` fails as above
-=======================================================  =========================================================
+==========================  ===========  ===========  =====================  ==================  ===============
+configuration               bench        gate level   lines, branches        mutants, all and    planted faults
+                                                                             control
+==========================  ===========  ===========  =====================  ==================  ===============
+base                        16 of 16     24 of 24     594 of 594, 219 of     30 of 30, 20 of 20  (none listed)
+                                                      219
+final                       16 of 16     24 of 24     619 of 619, 228 of     30 of 30, 20 of 20  (none listed)
+                                                      228
+ECO revision                16 of 16     24 of 24     621 of 621, 228 of     30 of 30, 20 of 20  3 of 3
+                                                      228
+speed grade, 1.0 ns         16 of 16     24 of 24     621 of 621, 228 of     30 of 30, 20 of 20  3 of 3
+                                                      228
+==========================  ===========  ===========  =====================  ==================  ===============
 
-``make ghz-standin_signoff`` runs the sign-off checks of the stand-in; ``make signoff`` runs all four after the
-layout, and CI runs bench, mutants and coverage (``GHZ_STANDIN_CHECKS``), since it lays out only through global
-placement and the gate-level runs need the routed netlist. The RTL is that of the ECO revision, so no new
-logic needs tests of its own.
+The twelve runs at 1.0 ns also pass in the four-state simulator (``make ghz-bench_sim``, 12 of 12). CI runs the speed
+grade's bench, mutants and coverage; the gate-level runs need the routed netlist, so ``make signoff`` runs them. The
+RTL is that of the ECO revision, so no new logic needs tests of its own. Until the stream was lengthened, a copy of
+the testbench with 1,024 hits stood in for these checks; it is retired.
 
 Running
 =======

@@ -31,8 +31,9 @@ ECO stage (`runs/eco1_01_forward_disable.rst`, layout of commit 28a8fe4, run on 
 **SIGNOFF PASS** with the frozen check of its base layers, ports, pins, pin order and outline against the final of
 release 1.2. Release 1.3 (commit e763c15, `runs/release_1_3.rst`) rebuilt all three on a clean clone and found every
 recorded figure again under the release bars. The speed grade's figures come from its whole sign-off run on the
-layout of commit e9927cb (`runs/ghz_03_signoff.rst`), which ended **SIGNOFF OPEN** on the testbench's `test=maint`
-alone; its targets are those of 800 MHz but for the 1.0 ns period (the specification, section Speed grade of 1 GHz).
+layout of commit e9927cb (`runs/ghz_03_signoff.rst`); with the testbench's longer stream under `test=maint` the same
+layout ended **SIGNOFF PASS** at commit e102ea8 with every recorded figure found again (`runs/tb_01_maint_stream.rst`).
+Its targets are those of 800 MHz but for the 1.0 ns period (the specification, section Speed grade of 1 GHz).
 
 | target | required | base | final | ECO revision (forward disable) | speed grade (1.0 ns) |
 |---|---|---|---|---|---|
@@ -53,7 +54,7 @@ alone; its targets are those of 800 MHz but for the 1.0 ns period (the specifica
 | modes, scan | func and shift, full scan, clock gating | 8 chains, 10,713 flops (90 spare) | 8 chains, 10,786 flops (90 spare) | 8 chains, 10,786 flops (89 spare, 1 in use) | 8 chains, 10,787 flops (90 spare) |
 | router violations, DRC, LVS | none | 0; 0 beyond stock; pass | 0; 0 beyond stock; pass | 0; 0 beyond stock; pass | 0; 0 beyond stock; pass |
 | global-route edges over the reserve | (flow) | 50, none short of tracks | 72, none short of tracks | 19 nets routed again, every other wire held | 7, none short of tracks |
-| mutants, coverage | (sign-off bars) | 30 of 30, 20 of 20; 100% | 30 of 30, 20 of 20; 100% | 30 of 30, 20 of 20; 100%; 3 planted faults caught | **cannot run** on the testbench (`test=maint`, pending); the stand-in: 30 of 30, 20 of 20; 100% |
+| mutants, coverage | (sign-off bars) | 30 of 30, 20 of 20; 100% | 30 of 30, 20 of 20; 100% | 30 of 30, 20 of 20; 100%; 3 planted faults caught | 30 of 30, 20 of 20; 100%; 3 planted faults caught |
 | power at TT over the workload | (no target; recorded) | 145.8 mW | 146.2 mW | 146.1 mW | 181.5 mW (SRAMs at 5 and 2.5 mW; cells 13.7 mW against the final's 11.3) |
 | cells, from synthesis | planned 35,573 base, about 38,500 final | 35,573 | 37,016 | 37,028 (patched RTL) | 36,837 |
 | spare cells | clusters reaching every logic cell within about 20 um, under 1% of cell area | 45 clusters, 630 cells, 75.6 um², farthest cell 21.0 um | 45 clusters, 630 cells, 75.5 um², farthest cell 21.2 um | 10 in use, 575 gates and flops free in 45 clusters | 45 clusters, 630 cells, 75.5 um², farthest cell 21.3 um |
@@ -109,27 +110,28 @@ eco1-handoff_check`. `make signoff` builds and signs off the ECO revision after 
 mutants, coverage and planted faults.
 
 The speed grade `fantail_l1d_final_1ghz` (the specification, section Speed grade of 1 GHz; design review R51 to
-R55) is the ECO revision's RTL synthesized as ordinary logic and laid out again for `clk` at 1.0 ns, with the port
+R56) is the ECO revision's RTL synthesized as ordinary logic and laid out again for `clk` at 1.0 ns, with the port
 times of 800 MHz, in the final's outline, pins and pin order. Its constraints, flow settings and own checks are its
 own (`ghz/`), so the released layouts come out as before. The first layout met timing but held 49.1% of the free
 core (`runs/ghz_01_first_layout.rst`); a branch floor of 150 ps for hold delay, slack given back to area and a
 clock tree built without timing took it to 48.6% (`runs/ghz_02_area.rst`, commit e9927cb). Its whole sign-off run
-(`runs/ghz_03_signoff.rst`) passes every check of the layout: setup +21.1 ps at SS, hold +12.0 ps at FF, the
-port paths, the frozen outline and pins, equivalence, LVS, DRC, IR drop and the planted faults. It ends **SIGNOFF
-OPEN**, not PASS, because the locked testbench's `test=maint` fails at 1.0 ns on its own check that its stream of
-512 hits outlasts six maintenance reads (512 ns against 640 ns at 800 MHz); the mutant and coverage checks then
-cannot start. The five items stand in `tb/pending`. A stand-in, the testbench with 1,024 hits, passes all twelve
-runs at 1.0 ns and catches 30 of 30 and 20 of 20 mutants with 100% coverage (`make ghz-standin_signoff`). The own
-checks pass (layout check 17 of 17, clock report at 5% of the period, scan shift, four-state run, hand-off views).
-`make signoff` on a clean clone of commit 6328b3a under the release bars (`runs/ghz_04_release_attempt.rst`, 125
-minutes) built all four configurations: SIGNOFF PASS for the base, the final and the ECO revision, the released
-layouts byte for byte those of release 1.2, the speed grade's record check 18 of 18 with every check of its layout
-passing, and SIGNOFF FAIL for the speed grade on `test=maint` alone, since the release bars allow nothing open.
-Release 1.4 is therefore not made and `v1.4` is not tagged, since its bar is SIGNOFF PASS for the speed grade.
-The same whole run without the release bars, on a fresh build folder of another machine at commit 19ddc9e, gave
-the same verdicts and the speed grade's record check 18 of 18 (`runs/ghz_06_signoff_again.rst`, 110 minutes).
-CI, with the speed grade's stand-in, its flow through global placement, equivalence proof and early run, passed
-on a clean clone of commit 318efc5 with an empty home (24 of 24 steps, 23 minutes on 8 threads).
+(`runs/ghz_03_signoff.rst`) passed every check of the layout: setup +21.1 ps at SS, hold +12.0 ps at FF, the
+port paths, the frozen outline and pins, equivalence, LVS, DRC, IR drop and the planted faults. It ended SIGNOFF
+OPEN then, because the testbench's `test=maint` failed at 1.0 ns on its own check that its stream of 512 hits
+outlasts six maintenance reads: each read takes ten maintenance cycles at either period, so the six end 600 ns after
+the stream starts, while 512 hits last 512 ns at 1.0 ns and 640 ns at 800 MHz (`runs/ghz_05_maint_read_times.rst`;
+design review R56). `make signoff` under the release bars then gave SIGNOFF FAIL for the speed grade on that check
+alone (`runs/ghz_04_release_attempt.rst`, commit 6328b3a), and the same run without the bars on a fresh build folder
+the same verdicts (`runs/ghz_06_signoff_again.rst`, commit 19ddc9e).
+
+The testbench now holds a stream of 1,024 hits under `test=maint`, which outlasts the six reads at any core period
+above about 0.59 ns; nothing else in it changed. The speed grade's five pending rows are gone and its stand-in copy
+of the testbench is retired. At commit e102ea8 all four configurations were signed off again on their unchanged
+layouts (`runs/tb_01_maint_stream.rst`): SIGNOFF PASS for the base (29 checks), the final (30), the ECO revision (31)
+and the speed grade (31), each record check 18 of 18 with every figure as recorded, bench 16 of 16, gate level 24
+of 24, 100% of lines and branches and 30 of 30 and 20 of 20 mutants on each, and the released layouts byte for byte
+those of release 1.2. Releases 1.0 to 1.3 were signed off with the stream of 512 hits at their commits, where it
+passed at 1.25 ns, and their records stand.
 
 Closed: the specification, interface description and design review (R1 to R50, forwarding reviewed before its
 RTL, the outline of 359 rows reviewed with its first layout); Murphi models of the L2 link and the pipeline of both
@@ -137,15 +139,10 @@ revisions (`make model`); the base RTL (frozen as of commit 8f37af4) and the fin
 runs for each revision, with every mutant caught; constraints by mode; the flow to GDS for both revisions in one
 floorplan; the hand-off views with a stand-alone SDC of each mode (`make handoff`, `make final-handoff`, `make
 handoff_check`, passing on both); the integration notes; CI for both revisions; release 1.2 (`v1.2`); the ECO
-revision with `MODE` bit 2 and release 1.3 (`v1.3`).
+revision with `MODE` bit 2 and release 1.3 (`v1.3`); the speed grade at 1.0 ns signed off with the testbench's
+longer stream under `test=maint` (design review R56).
 
 Open:
-- The speed grade is SIGNOFF OPEN: the locked testbench's `test=maint` needs a longer stream of hits at 1.0 ns, a
-  change that only the testbench's owner can make, and until then bench, gatesim (two runs), coverage and mutants
-  stand in `tb/pending` with the stand-in's results beside them. Each of its six reads of `LOADS` takes ten
-  maintenance cycles at either period, so the reads end 600 ns after the stream starts, and a stream of at least
-  601 hits would pass at 1.0 ns against the 512 it has (`make ghz-maint_read_times`,
-  `runs/ghz_05_maint_read_times.rst`). Release 1.4 waits for it.
 - The base fills 46.8% of the free core area against the requirements' "about 44%", so the base is signed off by
   the sign-off command but not against every target. No outline meets both utilization targets with the drop as
   built, since the final has only 1.016 times the base's cell area where 48% and 44% need 1.091. The outline is
@@ -166,7 +163,7 @@ Open:
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: what CI runs on every landing, for the base and then the final (sign-off's function checks with mutants and coverage, the four-state simulation, the flow through global placement, the layout check, the equivalence proof and the early sign-off), then the ECO revision (bench, mutants, coverage, the planted faults of its gate and the four-state simulation), then the speed grade (its configuration, the stand-in testbench with its bench, mutants and coverage, the flow through global placement at 1.0 ns, the layout check, the equivalence proof and the early sign-off); ends with `N passed, N failed` |
+| `make ci` | the test command: what CI runs on every landing, for the base and then the final (sign-off's function checks with mutants and coverage, the four-state simulation, the flow through global placement, the layout check, the equivalence proof and the early sign-off), then the ECO revision (bench, mutants, coverage, the planted faults of its gate and the four-state simulation), then the speed grade (its bench, mutants and coverage at 1.0 ns, the bench in the four-state simulator, the four-state simulation, the flow through global placement at 1.0 ns, the layout check, the equivalence proof and the early sign-off); ends with `N passed, N failed` |
 | `make synth` | synthesis into `build/synth/` |
 | `make place_global`, `make place` | the layout flow through global or detailed placement, into `build/flow/` |
 | `make layout_check` | the placed design held to the floorplan and scan targets |
@@ -192,9 +189,9 @@ Open:
 | `make ghz_tree`, `make ghz-TARGET` | the speed grade: the ECO revision's tree with the constraints of `ghz/constraints/` and the settings of `ghz/flow.patch`, in `build/ghz/tree/`, then any target above run on it into `build/ghz/` (for example `make ghz-final`, `make ghz-handoff`, `make ghz-path_classes`) |
 | `make ghz-early`, `make ghz-layout_check`, `make ghz-final_check`, `make ghz-clock_report` | the speed grade's early sign-off, layout checks against the final's targets and clock report at 5% of 1.0 ns |
 | `make ghz-maint_read_times` | the testbench's `test=maint` at 1.0 and 1.25 ns from a copy that prints the end of each of its six reads of `LOADS`: each read's length, the hits still queued, and the fewest hits whose stream would outlast the reads |
-| `make ghz-standin`, `make ghz-standin_signoff` | the stand-in testbench at 1.0 ns in the four-state simulator, and in sign-off's bench, mutant, coverage and gate-level checks |
+| `make ghz-bench_sim` | the testbench's twelve runs at 1.0 ns in the four-state simulator |
 | `make path_classes` | worst setup slack of each path class on a stage's database (`PATH_CLASSES_STAGE`, `PATH_CLASSES_PARASITICS`) |
-| `make signoff` | both revisions from the sources to GDS, then the ECO revision on the final of release 1.2 rebuilt from its tag, then the speed grade, the whole sign-off run of each and their own checks (`SIGNOFF_RECORD=1` writes `runs/signoff.csv`, `SIGNOFF_RELEASE=1` applies the release bars); 80 minutes on 8 cores for all three on a clean clone of release 1.3 |
+| `make signoff` | both revisions from the sources to GDS, then the ECO revision on the final of release 1.2 rebuilt from its tag, then the speed grade, the whole sign-off run of each and their own checks (`SIGNOFF_RECORD=1` writes `runs/signoff.csv`, `SIGNOFF_RELEASE=1` applies the release bars); 110 to 125 minutes on 8 cores for all four (`runs/ghz_06_signoff_again.rst`, `runs/ghz_04_release_attempt.rst`) |
 
 `build/` is where every result goes. It may be a link to a folder elsewhere, and nothing in it is committed.
 
@@ -209,7 +206,7 @@ equivalence checker that the flow uses, with their versions and the step each on
 |---|---|
 | `rtl/` | the base RTL, one module per file (frozen) |
 | `eco/` | the final revision: its patch of the RTL, testbench and reference model, its make include and design description |
-| `ghz/` | the speed grade: its make include, constraints at 1.0 ns, flow settings patch, design descriptions, and the stand-in testbench's patch and configuration |
+| `ghz/` | the speed grade: its make include, constraints at 1.0 ns, flow settings patch and design description |
 | `tb/`, `model/` | the self-checking testbench, the SRAM and clock-gate models, and the reference model |
 | `murphi/` | protocol models of the L2 link and of the pipeline |
 | `constraints/` | SDC for the `func` and `shift` modes |
