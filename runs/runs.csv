@@ -77,3 +77,4 @@ ghz_03_signoff speed grade,signoff,0.021,0.000,0.012,7,0,7927,48.6,e9927cb
 ghz_04_release_attempt speed grade,signoff,0.021,0.000,0.012,7,0,7927,48.6,6328b3a
 ghz_06_signoff_again speed grade,signoff,0.021,0.000,0.012,7,0,7927,48.6,19ddc9e
 tb_01_maint_stream speed grade with 1024 hits,signoff,0.021,0.000,0.012,7,0,7927,48.6,e102ea8
+release_1_4 speed grade clean clone,signoff,0.021,0.000,0.012,7,0,7927,48.6,ee719c8

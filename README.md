@@ -33,7 +33,9 @@ release 1.2. Release 1.3 (commit e763c15, `runs/release_1_3.rst`) rebuilt all th
 recorded figure again under the release bars. The speed grade's figures come from its whole sign-off run on the
 layout of commit e9927cb (`runs/ghz_03_signoff.rst`); with the testbench's longer stream under `test=maint` the same
 layout ended **SIGNOFF PASS** at commit e102ea8 with every recorded figure found again (`runs/tb_01_maint_stream.rst`).
-Its targets are those of 800 MHz but for the 1.0 ns period (the specification, section Speed grade of 1 GHz).
+Release 1.4 (commit ee719c8, `runs/release_1_4.rst`) rebuilt all four on a clean clone and found every recorded
+figure again under the release bars. Its targets are those of 800 MHz but for the 1.0 ns period (the
+specification, section Speed grade of 1 GHz).
 
 | target | required | base | final | ECO revision (forward disable) | speed grade (1.0 ns) |
 |---|---|---|---|---|---|
@@ -66,6 +68,17 @@ Timing on SRAM paths rests on typical-only SRAM views and the IR drop on a feed 
 estimates.
 
 ## Status
+
+Release 1.4 is commit ee719c8, tagged `v1.4` (`runs/release_1_4.rst`). It adds the speed grade
+`fantail_l1d_final_1ghz` at 1.0 ns. `make signoff` on a clean clone of it, with an empty build folder, home and
+environment and 8 threads, took 90 minutes and gave SIGNOFF PASS under the release bars for the base, the final,
+the ECO revision and the speed grade (29, 30, 31 and 31 checks, every record check 18 of 18), the released layouts
+byte for byte those of release 1.2, and every own check passing but the base's utilization target (25 passed,
+1 failed). `signoff run --release` on the four configurations in the working tree of that commit also gave SIGNOFF
+PASS for each. Every routed DEF came out byte for byte that of the build behind `runs/tb_01_maint_stream.rst`. The
+speed grade's figures in the table come from the layout of e9927cb, found again unchanged at ee719c8. CI passed on
+a clean clone of e102ea8 with an empty home (24 of 24 steps in 22 minutes on 8 threads), the speed grade's own
+bench, mutants and coverage included.
 
 Release 1.2 puts spare cells into both revisions, so that a fix after the masks are cut can be made in metal alone:
 45 clusters of two scan flops and twelve gates each, 630 cells and 75.5 um² in all, placed by query and stitched into
@@ -140,7 +153,7 @@ runs for each revision, with every mutant caught; constraints by mode; the flow 
 floorplan; the hand-off views with a stand-alone SDC of each mode (`make handoff`, `make final-handoff`, `make
 handoff_check`, passing on both); the integration notes; CI for both revisions; release 1.2 (`v1.2`); the ECO
 revision with `MODE` bit 2 and release 1.3 (`v1.3`); the speed grade at 1.0 ns signed off with the testbench's
-longer stream under `test=maint` (design review R56).
+longer stream under `test=maint` (design review R56) and release 1.4 (`v1.4`).
 
 Open:
 - The base fills 46.8% of the free core area against the requirements' "about 44%", so the base is signed off by
