@@ -77,8 +77,8 @@ byte for byte those of release 1.2, and every own check passing but the base's u
 1 failed). `signoff run --release` on the four configurations in the working tree of that commit also gave SIGNOFF
 PASS for each. Every routed DEF came out byte for byte that of the build behind `runs/tb_01_maint_stream.rst`. The
 speed grade's figures in the table come from the layout of e9927cb, found again unchanged at ee719c8. CI passed on
-a clean clone of e102ea8 with an empty home (24 of 24 steps in 22 minutes on 8 threads), the speed grade's own
-bench, mutants and coverage included.
+clean clones of e102ea8 and of 0cc0c95 with an empty home (24 of 24 steps in 22 minutes on 8 threads each time),
+the speed grade's own bench, mutants and coverage included.
 
 Release 1.2 puts spare cells into both revisions, so that a fix after the masks are cut can be made in metal alone:
 45 clusters of two scan flops and twelve gates each, 630 cells and 75.5 um² in all, placed by query and stitched into
