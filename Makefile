@@ -9,7 +9,7 @@ all: place
 
 HANDOFF_DIR ?= $(BUILD)/handoff
 
-include $(wildcard tools/*.mk murphi/*.mk eco/*.mk ghz/*.mk)
+include $(wildcard tools/*.mk murphi/*.mk eco/*.mk ghz/*.mk w256/*.mk)
 
 # The checks of every landing (.ci/run calls this)
 .PHONY: ci

@@ -1,0 +1,35 @@
+# Derivative with 256-bit data SRAMs: the ECO revision's tree with the derivative's own patches on top, in
+# build/w256/tree. The RTL patch changes only the data ways and the array's write path, the bench patch only
+# adds, and the flow patch holds the derivative's outline, floorplan, grid and checks.
+
+W256_BUILD ?= $(BUILD)/w256
+W256_TREE  := $(W256_BUILD)/tree
+W256_STAGE := $(W256_BUILD)/stage
+W256_PATCHES ?= $(wildcard w256/rtl.patch w256/bench.patch w256/flow.patch tools/w256.patch)
+
+# Staged and synced by content as for the other revisions, so unchanged files keep their dates. W256_NO_BASE=1
+# takes the ECO revision's tree as it stands, for builds side by side. The tree's build/
+# points back at build/w256, so every make target of the base runs unchanged inside it.
+.PHONY: w256_tree
+w256_tree: $(if $(W256_NO_BASE),,eco1_tree)
+	rm -rf $(W256_STAGE)
+	mkdir -p $(W256_STAGE) $(W256_TREE)
+	cd $(ECO1_TREE) && cp -r $(FINAL_COPY) $(W256_STAGE)/
+	cp w256/constraints/*.sdc $(W256_STAGE)/constraints/
+	for file in $(W256_PATCHES); do \
+	  patch -d $(W256_STAGE) -p1 --forward --no-backup-if-mismatch < $$file || exit 1; done
+	rsync -rc --delete --exclude /build $(W256_STAGE)/ $(W256_TREE)/
+	ln -sfn .. $(W256_TREE)/build
+	rm -rf $(W256_STAGE)
+
+# Any target of the base for the derivative, for example make w256-synth or make w256-place_global
+w256-%: w256_tree
+	$(MAKE) --no-print-directory -C $(W256_TREE) $*
+
+# Sign-off runs from the project's root with the derivative's own configuration.
+.PHONY: w256-early
+w256-early: w256_tree
+	$(MAKE) --no-print-directory -C $(W256_TREE) place_global
+	mkdir -p $(W256_BUILD)/early
+	signoff run signoff/$(TOP)_final_w256.toml --early $(W256_BUILD)/flow/place_global/$(TOP).def \
+	  > $(W256_BUILD)/early/early.log 2>&1; status=$$?; cat $(W256_BUILD)/early/early.log; exit $$status
