@@ -762,3 +762,28 @@ The arrays perform one operation per cycle. A higher-priority operation (see the
 arbitration) delays the request that wanted that cycle but drops nothing. An invalidation waits behind refill beats
 and merge writes and goes ahead of new LSU requests. Every refill beat takes an array cycle, installed or not, so
 the answer of the waiting load and a hit never meet in the response register.
+
+Derivative with 256-bit data SRAMs
+----------------------------------
+
+The derivative ``fantail_l1d_final_w256`` has the ports, pin sides, pin order and protocols of the ECO revision.
+Nothing changes on a hit: a load or store that hits is answered exactly as above, and ``lsu_req_ready`` and the
+store credits keep their timing. What changes is when a missed load is answered, because the derivative writes a
+refill as two words, beats 0 and 1 once beat 1 has arrived and beats 2 and 3 once beat 3 has.
+
+=====================================  ===================================  ===================================
+event                                  ECO revision                         derivative
+=====================================  ===================================  ===================================
+answer of a load that waits for        some cycles after the beat that      some cycles after the odd beat of
+a miss                                 carries its chunk                    its word (beat 1 for chunks 0 and
+                                                                            1, beat 3 for chunks 2 and 3)
+array cycles of one refill             4, one a beat, installed or not      2, one a pair, installed or not
+end of the wait on an open miss        the last refill beat                 the last refill beat (unchanged)
+=====================================  ===================================  ===================================
+
+With the beats back to back, a load that waits for chunk 1 or 3 is therefore answered in the same cycle as in the
+ECO revision, and one that waits for chunk 0 or 2 a cycle later. A gap before the odd beat delays the answer by that
+gap. The rule that a request whose wait ends in cycle *c* is answered in cycle *c* + 5 holds as stated, with a word
+write of another refill in place of a beat among the operations that must not take the arrays in cycles *c* + 1 to
+*c* + 4. Between the two word writes the arrays are free for requests, so a hit in that time is answered in 4
+cycles where the ECO revision would have delayed it behind a beat.

@@ -1088,6 +1088,174 @@ as access_rate_pct / 100 x 8 bytes x 1 GHz. New logic that the testbench leaves 
 bench of the speed grade's own, and the testbench itself is not edited. Equivalence holds the routed netlist to the
 speed grade's RTL, and CI proves its placed netlist equal to that RTL too.
 
+Derivative with 256-bit data SRAMs
+==================================
+
+The derivative ``fantail_l1d_final_w256`` builds the shipping function with the kit's ``fakeram7_256x256``, a macro
+of 256 words by 256 bits that holds a whole data way, so the data array is eight macros instead of sixteen. Its RTL
+is that of the ECO revision (the final with forward disable, ``SEG_ENTRIES`` at 40) with one further patch that
+changes only the data ways and the array's write path. The clocks, the modes, the ports and their prefixes, the tag
+SRAMs and the pipeline are those of the ECO revision, and a load hit still takes 4 cycles pin to pin. It runs at
+800 MHz in a strip of the final's width between the same neighbours. The released configurations keep building as
+released.
+
+Word layout
+-----------
+
+Way *N* is one macro. Its row holds one word of two chunks of one line, so the chunk's bit 1 joins the set in the
+row address:
+
+==============  ==================================================
+item            value
+==============  ==================================================
+row address     {EA[12:6], EA[5]}, 256 rows
+bits 127:0      chunk 0 or 2 of the line (EA[4] = 0)
+bits 255:128    chunk 1 or 3 of the line (EA[4] = 1)
+write           always the whole word, since the macro has no mask
+==============  ==================================================
+
+A lookup reads one word in every way, as it reads the eight tags, and each way selects its chunk by EA[4] ahead
+of the merge and the capture, where the final selects between its even and its odd SRAM. Every access therefore
+reads 256 bits a way, and every write of the array is a whole word: a refill writes a pair of beats, and a store hit
+writes its merged chunk together with the other chunk of its word.
+
+Store hits and the merge word
+-----------------------------
+
+A store's merge write needs the other chunk of its word, and the hit is known only at the end of S2. Each way
+therefore captures the other chunk in S2 beside the merged one, in 128 flops of its own whose clock gate opens for a
+store in S2. Both capture registers hold a request's data only in its S3 cycle and load again for the next access,
+while the merge write comes a cycle later. At the end of S3 the hit way's whole word goes into the merge register,
+with its set, its row and its way, so the way-select OR chain and the merge register are 256 bits wide. The chain
+carries the captured chunk in its lower half and the other chunk in its upper half, and the store's EA[4] puts the
+two into word order on the way into the merge register. The merge write in the next array cycle writes that
+register, and the merge-write bypass reads it.
+
+Taking the word from the capture registers at write time instead would lose data. For example, store A is accepted
+in cycle 10 to set 9 chunk 0 and hits way 3, and store B is accepted in cycle 11 to set 5 chunk 2. At the end of
+cycle 13, A's S3 cycle, every way's other-chunk register loads B's other chunk (set 5 chunk 3), so a write in cycle
+14 taken from way 3's registers would put set 5's data into bits 255:128 of set 9's row.
+
+S2 takes the newest copy of each half of its word. In each way, in this order:
+
+1. the store in S3 that hit this way, when it writes the same row (same set and EA[5]). The chunk that S2 reads
+   takes S3's merged chunk when their EA[4] match and S3's other chunk when they differ, and the other half takes the
+   complement.
+2. the merge being written to this way and row. The halves of the merge register, by EA[4].
+3. the word read from the SRAM.
+
+Stores to both chunks of one word in consecutive cycles, and back-to-back store hits to one way, therefore both end
+with the newest data in both halves. The load rule stays as in the final: a load that overlaps the store in S3 or a
+merge in flight (same chunk GVA and a byte of its doubleword) is replayed. A load of the other chunk of a word
+being merged reads the SRAM, whose copy the merge write leaves unchanged.
+
+Refill
+------
+
+The four beats of a refill arrive in chunk order into the refill buffer. Beats 0 and 1 are written as one word once
+beat 1 is in the buffer, and beats 2 and 3 once beat 3 is, so a refill takes two array cycles instead of four. A word
+write takes the place of a beat in the array arbitration, after the merge write of a store hit and ahead of an
+invalidation's tag write. Only a complete pair holds the arrays, so reads go on while an even beat waits alone. The
+first word write clears the victim's tag, and the second writes the new tag, touches the pseudo-LRU and closes the
+miss entry. A no-install refill writes nothing, but each of its pairs still takes its array cycle, as each beat of
+the final does. The install decision is taken again at each word.
+
+The first write of a refill now comes a cycle later than the final's first beat, so the buffer must hold one more
+beat than the final's. A ready pair waits behind at most three merge writes, which come from requests that were
+already in S1 to S3 when the pair became ready, since no request is dispatched while a pair waits. Meanwhile the L2
+can deliver three more beats, the rest of the refill and the first beat of the next one. For example, with merges
+in cycles 22 to 24, refill A's beats arriving in cycles 20 to 23 and refill B's beat 0 in cycle 24, A's first pair,
+ready in cycle 22, is written in cycle 25, and in cycle 24 the buffer takes its fifth beat. The buffer therefore
+holds five beats. Its assertion checks that a beat is never accepted while five beats wait and none leaves.
+
+A load that waits for a miss is answered from the word write that carries its chunk, in that write's array cycle
+and down S2 and S3 as the final's fill answer, so the answer again never meets a hit in the response register. A
+load that waits for chunk 1 or 3 is answered as in the final. One that waits for chunk 0 or 2 is answered a cycle
+later when the beats come back to back, and later still when the L2 leaves a gap before the odd beat. The interface
+description gives the changes at the ports.
+
+Throughput
+----------
+
+A merge write still takes one array cycle, and a refill now takes two. The testbench's access_rate_pct counts four
+array cycles for each refill, so on the derivative it could exceed 100 and could not show a lost cycle. In the
+final's workload window (6,000 cycles, 4,363 accepted, 272 beats, 1,364 store hits), a derivative that used every
+free cycle would print up to 103.1, and one that lost up to 157 cycles would still print 99.5 or more. The
+derivative's workload therefore also prints word_access_rate_pct, with the refill counted as the word writes that it
+takes,
+
+   word_access_rate_pct = 100 x *A* / (*N* - *R* / 2 - *M*),
+
+over the same window, and both figures must be at least 99.5. A design that blocked reads while a lone even beat
+waits would give back about two cycles per refill and fall to about 97.
+
+Area and outline
+----------------
+
+The derivative adds about 1,024 capture flops with their clock gates, 128 more bits of merge register and way-select
+chain, a 256-bit write select in each way and the larger refill buffer. The plan puts that at 750 to 1,100 um² of
+cells on the final's 7,926 um², while the data macros take 22,344 um² instead of 22,472. The tile fixes the block's
+width and not its height, so the derivative keeps the die's width (432.216 um), the pin sides, the pin order and the
+x positions of the north and south pins, and its height comes from its own routed cell area at 48% of the free core
+area. The first estimate is 103 to 104.5 um of die height (about 44,500 to 45,200 um² of die). The outline is computed
+from the first routed derivative and frozen with its RTL, and then joins its limits as a goal on the die area.
+
+Floorplan
+---------
+
+The macro row keeps its order: ways 0 to 3 west of the tag spine and ways 4 to 7 east of it, ways 0 and 7
+outermost. The spine keeps its width and contents. Each data macro brings 523 signal pins on one 84 um edge,
+against 267 on a 256x128, so pin access rather than cell area sizes the way channels. Ways face each other in pairs
+(way 0 mirrored with way 1, way 2 with way 3, and so on), each pair across one channel that holds both ways' chunk
+select, merge, capture registers and write select and takes about 1,050 M4 pin wires. Eight macros of 33.25 um in
+the 316 um that the ways take in the final leave about 50 um for the four channels and the gaps. The refill and
+merge write data and the way-select chain run along the strip as 256 bits, where the final runs 128.
+
+Power
+-----
+
+The IR analysis takes each ``fakeram7_256x256`` at 8 mW and each ``fakeram7_128x64`` at 2 mW. That is the
+requirements' 4 mW per 256x128 at the same power per bit, so the data array's total is unchanged while each macro's
+share doubles. Static IR drop stays within 3% per rail, the block's share 2%, with M5 straps over each macro picking
+up its M4 supplies.
+
+Targets of the derivative
+-------------------------
+
+=========================  ======================================================  ================================
+target                     value                                                   checked by
+=========================  ======================================================  ================================
+core clock                 1.25 ns at SS (0.63 V, 100 C), hold at SS and FF        sign-off ``slack``
+uncertainty, variation     as the final's                                          sign-off ``sdc``
+port delays                LSU 500 ps, L2 625 ps, maintenance 4.5 ns               sign-off ``sdc``, ``slack``
+load hit                   4 cycles pin to pin without contention                  ``test=basic``
+throughput                 access_rate_pct and word_access_rate_pct at least       ``test=workload``, sign-off goals
+                           99.5
+SLVT share                 at most 35% of cells                                    layout check
+utilization                48% within a point                                      layout check
+die width                  432.216 um, the final's                                 layout check
+pins                       the final's sides and order, the final's x on the       sign-off ``frozen``, layout check
+                           north and south edges
+static IR drop             3% per rail (2% for the block), 8 mW per data SRAM      sign-off ``ir`` and its goal
+                           and 2 mW per tag SRAM
+signal layers              M1 to M7                                                sign-off ``routing``
+spare cells                45 clusters within about 20 um of every logic cell      layout check
+cells                      at most 77,000                                          sign-off ``size``
+=========================  ======================================================  ================================
+
+Verification
+------------
+
+The locked testbench, with the final's and the ECO revision's bench patches, runs on the derivative unchanged with
+the released reference model. The derivative's own bench patch only adds to it, within the same twelve runs. It adds
+back-to-back store hits to different sets of one way followed by stores to both chunks of one word, with every chunk
+loaded and checked, three merges ahead of a ready pair with the next refill's beats back to back and the buffer's
+assertion on, and the word figure in the workload. A fault planted in the derivative's configuration blocks reads
+while a lone beat waits and must fail the word figure's goal. The pipeline model of the protocol models description
+adds the word write, capture registers that load on every access, stores to both chunks of one word in consecutive
+cycles, back-to-back store hits to one way, a beat pair and a merge to one set, and the buffer's depth as a
+parameter.
+
 Targets
 =======
 
@@ -1117,3 +1285,5 @@ The measured figures, with the run that gave each, are kept in the README and in
 Every target holds for both revisions, and none is relaxed for either.
 
 The 1 GHz speed grade has targets of its own, given in section Speed grade of 1 GHz.
+
+The derivative with 256-bit data SRAMs has targets of its own, given in section Derivative with 256-bit data SRAMs.
