@@ -1147,7 +1147,8 @@ S2 takes the newest copy of each half of its word. In each way, in this order:
 Stores to both chunks of one word in consecutive cycles, and back-to-back store hits to one way, therefore both end
 with the newest data in both halves. The load rule stays as in the final: a load that overlaps the store in S3 or a
 merge in flight (same chunk GVA and a byte of its doubleword) is replayed. A load of the other chunk of a word
-being merged reads the SRAM, whose copy the merge write leaves unchanged.
+being merged takes that chunk through the same selects as a store, and gets the value that the SRAM holds, since a
+merge leaves the other chunk of its word unchanged.
 
 Refill
 ------
