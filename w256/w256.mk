@@ -33,3 +33,26 @@ w256-early: w256_tree
 	mkdir -p $(W256_BUILD)/early
 	signoff run signoff/$(TOP)_final_w256.toml --early $(W256_BUILD)/flow/place_global/$(TOP).def \
 	  > $(W256_BUILD)/early/early.log 2>&1; status=$$?; cat $(W256_BUILD)/early/early.log; exit $$status
+
+# Layout check of the routed derivative against its own targets: utilization 48% within a point, and the spare
+# clusters' reach
+.PHONY: w256-final_check
+w256-final_check: w256_tree
+	python3 $(W256_TREE)/scripts/check_layout.py --def $(W256_BUILD)/flow/final/$(TOP).def \
+	  --config $(W256_TREE)/flow/config.mk --utilization-target 48 --spare-reach
+
+# The testbench's twelve runs with the derivative's bench patch in the four-state simulator (sign-off's bench
+# check runs them in its own)
+.PHONY: w256-bench_sim
+w256-bench_sim: w256_tree
+	bash tools/bench_sim.sh --design w256/design_w256.json --out $(W256_BUILD)/bench_sim
+
+# Pictures of the placed and the routed derivative
+.PHONY: w256-image w256-image_routed
+w256-image:
+	LAYOUT_DEF=$(W256_BUILD)/flow/place/$(TOP).def LAYOUT_IMAGE=$(ROOT)/doc/layout_w256.png \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -no_init $(W256_TREE)/scripts/layout_image.tcl
+
+w256-image_routed:
+	LAYOUT_DEF=$(W256_BUILD)/flow/final/$(TOP).def LAYOUT_VIEW=routing LAYOUT_IMAGE=$(ROOT)/doc/layout_w256_routed.png \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -no_init $(W256_TREE)/scripts/layout_image.tcl
