@@ -296,3 +296,129 @@ own S2 or S3 cycle", while section Forwarding rules lets a partly covered load c
 left by its S3 cycle. The model follows the section (an entry credited in the S3 cycle still replays the load, as in
 the base RTL). The earliest cycle in which a queued store may be written to the L2 is not stated, and decision 1
 above depends on it.
+
+Pipeline model of the derivative with 256-bit data SRAMs
+--------------------------------------------------------
+
+``murphi/pipeline_w256.m`` is the final's model, with forwarding and forward disable as they are, plus the data way
+of the derivative. Each way holds one line as two words of two chunks: word 0 is chunks 0 and 1, word 1 is
+chunks 2 and 3, the same as the row {set, chunk bit 1} of one macro. Every write to the data is a whole word. The
+array arbitration is the merge write, then a complete beat pair, then an invalidation's tag write, then S1.
+
+A lookup reads the word of its chunk in every way. In S2 each way takes the newest copy of that word, first from
+the store hit in S3 to the same way and word, then from the merge being written to it, else from the array. It then
+selects the chunk by chunk bit 0, merges a store's bytes into it and captures it. Each way has two capture
+registers. The chunk register loads on every access and the other-chunk register on every store, squashed or not,
+and neither keeps its data past the next access. The RTL holds the two as the halves of one register in word order, the half of the
+chunk loading on every access and the other half on a store, which the model's two registers stand for. S3 reads the hit way's registers, and at the end of S3 a store
+hit loads the merge register with the whole word (the merged chunk and the other chunk, put back in word order),
+its way and its chunk. The merge write in the next array cycle writes that word.
+
+Refill beats enter a buffer of ``FILL_DEPTH`` beats in chunk order. A pair is written once its odd beat is in the
+buffer, so reads go on while an even beat waits alone. The first word clears the victim's tag and the second
+writes the new tag and closes the miss, and a no-install pair writes nothing but still takes its array cycle. The
+waiting load is answered from the word write that carries its chunk, down S2 and S3 as in the base. The L2 may
+start the next refill as soon as it has sent the last beat of the previous one, so the beats of two refills can
+share the buffer.
+
+Every chunk of every line starts with a value of its own, so that a half written into the wrong word or line
+shows. The model checks the following on top of what the final's model checks.
+
+* Data: every merge write leaves in its word exactly what the L2 and the queued stores hold for it (or, until the
+  acknowledge of an invalidation, the bytes that the other core's write replaced). A valid way must hold all four
+  chunks of its line, and loads and refill answers are checked byte by byte as before.
+* Refill buffer: a beat is never taken with ``FILL_DEPTH`` beats waiting and no pair leaving, and the buffer never
+  holds beats of three refills.
+
+The model runs in three sizes, which ``murphi/model.mk`` makes from the one file by ``sed``. The main run has one
+byte per chunk and no invalidation. With one invalidation it had explored 6 million states at five minutes
+without finishing, and with two bytes it did not finish in five minutes on two threads. The invalidation run with
+two bytes did not finish in five minutes on three threads either (2.9 million states). The invalidation run adds the other core's write with one load, so the forwarding
+marks and the no-install cases meet the word writes. The refill buffer run has three stores and three lines,
+which is the smallest model in which two refills run back to back behind three merge writes.
+
+=================================  ========  ============  ===========
+parameter                          main      invalidation  refill
+                                                           buffer
+=================================  ========  ============  ===========
+sets, ways, words per way          1, 2, 2   1, 2, 2       1, 2, 2
+lines used by loads                2         2             3
+lines used by stores               1         1             1
+chunks of stores                   0 to 3    0 to 2        0
+chunks of loads                    0 to 3    0, 2          0, 2
+bytes per chunk                    1         1             1
+miss entries                       2         2             2
+store-queue entries, credits       2, 1      2, 1          3, 1
+stores, loads, invalidations       2, 2, 0   2, 1, 1       3, 2, 0
+refill buffer depth                5         5             5
+=================================  ========  ============  ===========
+
+Four decisions were needed to write the model:
+
+1. The capture registers load for an access in S2 whether or not it is squashed, since their clock gates are
+   enabled from S2 before the replay decision. The model drops the registers of the ways that missed, which S3
+   never reads, but keeps the other-chunk registers while a merge write is pending.
+2. A beat may be taken into the buffer in the cycle in which a pair leaves it, also with ``FILL_DEPTH`` beats
+   waiting. The worst case of five beats is reached only in that way: the first pair of refill A is complete in
+   cycle *t*, three merge writes take cycles *t* to *t* + 2, and beat 0 of refill B arrives in cycle *t* + 2.
+3. Since the refill buffer holds five beats, the beats of refill A are all written before refill B's last beat
+   comes in, so the buffer never holds three refills. The model keeps this as an assertion rather than a limit on
+   the L2.
+4. S2 takes the word as the arrays held it at the start of its cycle, which is what S1 read, because that read
+   took the array cycle.
+
+The model leaves out what the final's model leaves out, and also more than one set (the second word of a way
+stands for another row of the macro, which the bypass compares by set and word together), the bytes of a chunk in
+the main and refill buffer runs, more than one load in the invalidation run, stores to chunk 3 in the invalidation
+run and to chunks other than 0 in the refill buffer run, and the throughput figures. With one byte per chunk a
+store overwrites its whole chunk, so a merge onto a stale copy of the same chunk cannot show. That bypass is the
+base's rule R1, which the base model checks with two bytes. The same-chunk half of the new bypass is therefore
+checked only for its other chunk.
+
+Results of the derivative's model
+---------------------------------
+
+These figures are from ``make model-pipeline_w256``, ``make model-pipeline_w256_invalidate`` and
+``make model-pipeline_w256_fill`` on 4 threads. The times leave out the compile, about 10 s each.
+
+============================  =========  ===========  ========  ======
+run                           states     rules fired  time (s)  result
+============================  =========  ===========  ========  ======
+``pipeline_w256``             1,338,728  13,603,656   81        passed
+``pipeline_w256_invalidate``  580,705    3,535,345    25        passed
+``pipeline_w256_fill``        360,258    3,381,586    26        passed
+============================  =========  ===========  ========  ======
+
+``make model-broken`` also builds three broken copies, and each must fail with its error. The counts are those of
+the 4-thread runs of ``make model-broken-NAME``, up to the error, and vary from run to run (an earlier run of the
+last copy stopped after 2,821 states with 10 steps). The steps are the clock cycles and L2 steps of
+the trace.
+
+=====================================  ============================================  ========  =====  =====================================
+broken copy                            checker report                                states    steps  case and run
+=====================================  ============================================  ========  =====  =====================================
+``pipeline_w256_fill_depth4``, refill  refill beat arrived at a full refill buffer   129,184   13     ``murphi_w256_refill_depth``,
+buffer of four beats (R58)                                                                            ``test=refill_race``
+``pipeline_w256_merge_other``, merge   merge write left a wrong value in its word    1,978     7      ``murphi_w256_merge_other_chunk``,
+register without the other chunk (R57)                                                                ``test=store_chunk``
+``pipeline_w256_same_chunk``, bypass   merge write left a wrong value in its word    1,206     8      ``murphi_w256_word_halves``,
+from S3 for the same chunk only                                                                       ``test=store_chunk``
+=====================================  ============================================  ========  =====  =====================================
+
+The shortest traces come from the same copies built on one thread. The refill buffer of four beats fails in nine
+cycles. Loads of lines N1 and N2 miss in cycles 3 and 4, stores to chunk 0 of line 0 are accepted in cycles 2, 3
+and 4 and hit, and the L2 sends refill N1's beats in cycles 4 to 7 and N2's beat 0 in cycle 8. N1's first pair is
+complete in cycle 6, but the three merge writes take cycles 6, 7 and 8, so in cycle 8 four beats wait, none leaves
+and a fifth comes in. With five beats the pair is written in cycle 9 and the second in cycle 10.
+
+The copy without the other chunk in the merge register writes, at the merge write, the other half from the way's
+other-chunk register, which the next store has loaded by then. Its shortest trace is store A to chunk 0 and store
+B to chunk 1 of the same word on consecutive cycles. A's merge write in cycle 4 puts chunk 0's new data into
+chunk 1. B's merge write in cycle 5 puts chunk 1 right again, so that trace cannot be seen at the pins. The same
+copy with stores limited to chunks 0 and 2 fails in the same cycle (9,578 states on one thread). There B writes
+chunk 2, and A's merge write leaves chunk 3's data in chunk 1 for good, which is the case of the design review
+entry R57 and the form of the directed case.
+
+The copy that bypasses the store in S3 only to a store of the same chunk fails in six cycles. Store A writes chunk
+0 and store B chunk 1 of the same word on the next cycle. In B's S2 cycle A is in S3, so B's other chunk comes
+from the array without A's bytes, and B's merge write in cycle 5 takes A's bytes out of chunk 0 again.
