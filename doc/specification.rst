@@ -1123,32 +1123,35 @@ Store hits and the merge word
 -----------------------------
 
 A store's merge write needs the other chunk of its word, and the hit is known only at the end of S2. Each way
-therefore captures the other chunk in S2 beside the merged one, in 128 flops of its own whose clock gate opens for a
-store in S2. Both capture registers hold a request's data only in its S3 cycle and load again for the next access,
-while the merge write comes a cycle later. At the end of S3 the hit way's whole word goes into the merge register,
-with its set, its row and its way, so the way-select OR chain and the merge register are 256 bits wide. The chain
-carries the captured chunk in its lower half and the other chunk in its upper half, and the store's EA[4] puts the
-two into word order on the way into the merge register. The merge write in the next array cycle writes that
-register, and the merge-write bypass reads it.
+therefore captures its whole word in S2, in word order, with the store's bytes merged into the half that EA[4]
+names. The captured word is 256 flops in two clock-gated halves: the half that holds the request's chunk loads on
+every access, and the other half only for a store. For a load the other half keeps stale data, which nothing reads.
+The captured word holds a request's data only in its S3 cycle and loads again for the next access, while the merge
+write comes a cycle later. At the end of S3 the hit way's whole word therefore goes into the merge register, with
+its set, its row and its way, so the way-select OR chain and the merge register are 256 bits wide. In S3 the
+load's chunk is taken from the chain by EA[4] ahead of the doubleword select. The merge write in the next array
+cycle writes the merge register, and the merge-write bypass reads it.
 
 Taking the word from the capture registers at write time instead would lose data. For example, store A is accepted
 in cycle 10 to set 9 chunk 0 and hits way 3, and store B is accepted in cycle 11 to set 5 chunk 2. At the end of
-cycle 13, A's S3 cycle, every way's other-chunk register loads B's other chunk (set 5 chunk 3), so a write in cycle
-14 taken from way 3's registers would put set 5's data into bits 255:128 of set 9's row.
+cycle 13, A's S3 cycle, every way's capture register loads its part of set 5's word for B, so a write in cycle 14
+taken from way 3's registers would put set 5's chunk 3 into bits 255:128 of set 9's row.
 
-S2 takes the newest copy of each half of its word. In each way, in this order:
+S2 takes the newest copy of its whole word. In each way, in this order:
 
-1. the store in S3 that hit this way, when it writes the same row (same set and EA[5]). The chunk that S2 reads
-   takes S3's merged chunk when their EA[4] match and S3's other chunk when they differ, and the other half takes the
-   complement.
-2. the merge being written to this way and row. The halves of the merge register, by EA[4].
-3. the word read from the SRAM.
+1. the word captured for the store in S3 that hit this way, when it writes the same row (same set and EA[5])
+2. the merge word being written to this way and row
+3. the word read from the SRAM
 
-Stores to both chunks of one word in consecutive cycles, and back-to-back store hits to one way, therefore both end
-with the newest data in both halves. The load rule stays as in the final: a load that overlaps the store in S3 or a
-merge in flight (same chunk GVA and a byte of its doubleword) is replayed. A load of the other chunk of a word
-being merged takes that chunk through the same selects as a store, and gets the value that the SRAM holds, since a
-merge leaves the other chunk of its word unchanged.
+The store's bytes then go into the chunk's half. Stores to both chunks of one word in consecutive cycles, and
+back-to-back store hits to one way, therefore both end with the newest data in both halves. The load rule stays as
+in the final: a load that overlaps the store in S3 or a merge in flight (same chunk GVA and a byte of its
+doubleword) is replayed. A load of the other chunk of a word being merged takes its word through the same select
+as a store, and gets the value that the SRAM holds, since a merge leaves the other chunk of its word unchanged.
+
+Word-order capture keeps each way's logic to one 256-bit select, the byte merge and the chain. The first layout of
+the derivative captured a chunk and the other chunk in separate registers, with chunk selects on the SRAM word, the
+merge word and the S3 store's registers, and a pair of ways then did not fit its channel.
 
 Refill
 ------
@@ -1194,7 +1197,7 @@ Area and outline
 ----------------
 
 The derivative adds about 1,024 capture flops with their clock gates, 128 more bits of merge register and way-select
-chain, a 256-bit write select in each way and the larger refill buffer. The plan puts that at 750 to 1,100 um² of
+chain, the 256-bit newest-copy select in each way and the larger refill buffer. The plan puts that at 750 to 1,100 um² of
 cells on the final's 7,926 um², while the data macros take 22,344 um² instead of 22,472. The tile fixes the block's
 width and not its height, so the derivative keeps the die's width (432.216 um), the pin sides, the pin order and the
 x positions of the north and south pins, and its height comes from its own routed cell area at 48% of the free core
@@ -1207,8 +1210,8 @@ Floorplan
 The macro row keeps its order: ways 0 to 3 west of the tag spine and ways 4 to 7 east of it, ways 0 and 7
 outermost. The spine keeps its width and contents. Each data macro brings 523 signal pins on one 84 um edge,
 against 267 on a 256x128, so pin access rather than cell area sizes the way channels. Ways face each other in pairs
-(way 0 mirrored with way 1, way 2 with way 3, and so on), each pair across one channel that holds both ways' chunk
-select, merge, capture registers and write select and takes about 1,050 M4 pin wires. Eight macros of 33.25 um in
+(way 0 mirrored with way 1, way 2 with way 3, and so on), each pair across one channel that holds both ways' newest-copy
+select, merge and capture registers and takes about 1,050 M4 pin wires. Eight macros of 33.25 um in
 the 316 um that the ways take in the final leave about 50 um for the four channels and the gaps. The refill and
 merge write data and the way-select chain run along the strip as 256 bits, where the final runs 128.
 
@@ -1251,8 +1254,9 @@ The locked testbench, with the final's and the ECO revision's bench patches, run
 the released reference model. The derivative's own bench patch only adds to it, within the same twelve runs. It adds
 back-to-back store hits to different sets of one way followed by stores to both chunks of one word, with every chunk
 loaded and checked, three merges ahead of a ready pair with the next refill's beats back to back and the buffer's
-assertion on, and the word figure in the workload. A fault planted in the derivative's configuration blocks reads
-while a lone beat waits and must fail the word figure's goal. The pipeline model of the protocol models description
+assertion on, and the word figure in the workload, whose run fails when the figure is under 99.5. A fault planted
+in the derivative's configuration stops reads when an odd beat arrives while its even beat waits alone, and must
+fail that run and the word figure's goal, while access_rate_pct still passes. The pipeline model of the protocol models description
 adds the word write, capture registers that load on every access, stores to both chunks of one word in consecutive
 cycles, back-to-back store hits to one way, a beat pair and a merge to one set, and the buffer's depth as a
 parameter.
