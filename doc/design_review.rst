@@ -21,6 +21,10 @@ The 1 GHz speed grade lays the shipping function out again as a new mask set, so
 way. One reviewer who had the requirements, the plan, the draft limits and the design as released at 800 MHz
 worked the budgets through it and found R51 to R55. The speed grade's first sign-off run then found a case that this
 review had missed, entered as R56.
+The derivative with 256-bit data SRAMs changes the data ways and the array's write path. One reviewer who had the
+requirements, the plan with its section on the derivative, the design as released, the kit's views of the three
+SRAMs and the testbench worked ordinary traffic, limits and budgets through it and found R57 to R59. The macro
+figures, the room left for four way channels, the S2 read path and the IR drop per M5 strap were found sound.
 Severity is high where a function or a target breaks, medium where a redesign or a missed closure is likely, and
 low where a rule of the PDK or the flow is broken without a functional effect.
 
@@ -511,3 +515,40 @@ low where a rule of the PDK or the flow is broken without a functional effect.
      - ``test=maint`` in the bench, gate-level, coverage and mutant checks of all four configurations (run record
        "Release 1.4"); the six reads' times with the longer stream (``make ghz-maint_read_times``: 424 hits still
        queued after the last read at 1.0 ns, 536 at 1.25 ns)
+   * - R57
+     - Derivative, merge write. The capture registers hold a request's data only in its S3 cycle, while the merge
+       write comes a cycle later. Store A to set 9 chunk 0 hits way 3 with its S3 in cycle 13, and store B, one
+       cycle behind, goes to set 5 chunk 2. At the end of cycle 13 every way's other-chunk register loads B's other
+       chunk, so a merge word taken from way 3's registers in cycle 14 puts set 5's data into set 9's row.
+     - high
+     - At the end of S3 the hit way's whole word goes into the merge register over a way-select chain 256 bits wide,
+       and the merge-write bypass reads that register. S2 takes both halves of its word from the newest copy in
+       flight.
+     - ``test=store_chunk`` with the derivative's bench patch: 120 pairs of store hits in every way (both chunks
+       of one word in both orders, one and two cycles apart, different sets of one way, the other word of the
+       line), each followed by loads of every chunk involved; the derivative's pipeline model and its broken copy
+       without the other chunk in the merge register (``make model-broken-pipeline_w256_merge_other``)
+   * - R58
+     - Derivative, refill buffer. For a refill to take two array cycles, reads must go on while an even beat waits
+       alone. With merges in cycles 22 to 24, refill A's beats in cycles 20 to 23 and refill B's beat 0 in cycle 24,
+       A's first pair waits from cycle 22 to 25, so a four-beat buffer must take a fifth beat in cycle 24 and B's
+       beat 0 overwrites A's chunk 0. Blocking reads while a lone beat waits avoids it but gives back two cycles a
+       refill.
+     - high
+     - The buffer holds five beats, the worst case with word writes, and its bound is restated in the
+       specification and in its assertion.
+     - ``test=refill_race`` with the derivative's bench patch: two refills back to back behind three store hits
+       placed around the first beat, five beats waiting, with the buffer's assertion on; the derivative's pipeline
+       model with a buffer of five beats and its broken copy of four (``make
+       model-broken-pipeline_w256_fill_depth4``)
+   * - R59
+     - Derivative, throughput figure. The testbench's ``access_rate_pct`` counts four array cycles a refill. In the
+       final's window (6,000 cycles, 4,363 accepted, 272 beats, 1,364 store hits) a derivative that used every free
+       cycle would print up to 103.1, and one that lost up to 157 cycles would still print 99.5 or more.
+     - medium
+     - The derivative's own bench patch prints ``word_access_rate_pct``, with the refill counted as the word writes
+       that it takes, and the derivative's limits hold it to at least 99.5 beside the testbench's figure.
+     - ``test=workload`` with the derivative's bench patch (``word_access_rate_pct`` 99.98, ``access_rate_pct``
+       103.17); the planted fault ``lone_beat_blocks`` of the derivative's configuration, which stops reads while
+       an odd beat arrives to a lone even one and gives 97.8 against the goal, while ``access_rate_pct`` still
+       passes at 100.9

@@ -104,3 +104,13 @@ name = "allocate_ungated"
 patch = "tests/cases/eco1_allocate_ungated.patch"
 build = "make w256_tree"
 fails = "bench"
+
+# Word writes of refills
+# Reads must go on while an even beat waits alone, or a refill takes four array cycles again. The testbench's
+# access_rate_pct counts four cycles a refill and can't see it. The derivative's bench patch fails the workload run
+# when its word figure falls under 99.5, as the goal on that figure does.
+[[fault]]
+name = "lone_beat_blocks"
+patch = "tests/cases/w256_lone_beat_blocks.patch"
+build = "make w256_tree"
+fails = "bench"
