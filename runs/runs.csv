@@ -78,3 +78,22 @@ ghz_04_release_attempt speed grade,signoff,0.021,0.000,0.012,7,0,7927,48.6,6328b
 ghz_06_signoff_again speed grade,signoff,0.021,0.000,0.012,7,0,7927,48.6,19ddc9e
 tb_01_maint_stream speed grade with 1024 hits,signoff,0.021,0.000,0.012,7,0,7927,48.6,e102ea8
 release_1_4 speed grade clean clone,signoff,0.021,0.000,0.012,7,0,7927,48.6,ee719c8
+w256_01_first_placement timing-driven,3_place,0.079,,-0.006,,,8444,45.5,uncommitted
+w256_01_first_placement timing-driven,5_1_grt,,,,16337,,,,uncommitted
+w256_01_first_placement timing mode off,3_place,0.096,,-0.005,,,,,uncommitted
+w256_01_first_placement timing mode off,5_1_grt,,,,8528,,,,uncommitted
+w256_02_capture_registers held,3_place,0.095,,,,,8672,46.8,uncommitted
+w256_02_capture_registers held,5_1_grt,,,,18658,,,,uncommitted
+w256_02_capture_registers 18 um channels trial,3_place,0.095,,,,,8708,47.0,uncommitted
+w256_02_capture_registers 18 um channels trial,5_1_grt,,,,15262,,,,uncommitted
+w256_03_vertical_reserve M5 and M7 at 5%,5_1_grt,,,,12256,,,,uncommitted
+w256_04_outline 381 rows,3_place,0.116,,,,,8615,45.3,uncommitted
+w256_04_outline 381 rows,5_1_grt,,,,9928,,,,uncommitted
+w256_04_outline 389 rows trial,3_place,0.143,,,,,,,uncommitted
+w256_04_outline 389 rows trial,5_1_grt,,,,9048,,,,uncommitted
+w256_05_way_select one way-select tree,3_place,0.102,0.000,-0.008,,,8382,44.1,uncommitted
+w256_05_way_select one way-select tree,4_cts,0.051,0.000,0.015,,,8831,46.5,uncommitted
+w256_05_way_select one way-select tree,5_1_grt,,,,24293,,,,uncommitted
+w256_05_way_select halves kept trial,3_place,0.133,0.000,-0.004,,,8169,43.0,uncommitted
+w256_05_way_select halves kept trial,4_cts,0.080,0.000,0.015,,,8505,44.7,uncommitted
+w256_05_way_select halves kept trial,5_1_grt,0.093,0.000,0.015,129,,8692,45.7,uncommitted
