@@ -399,3 +399,49 @@ core:
 Together they took the cell area from 8,020 to 7,927 um² (48.6%) and the flow's setup slack from +6.7 to +20.2 ps,
 with the SLVT share at 12.9% (run record of the speed grade's area). ``make ghz-path_classes`` reports the worst
 slack of each class of path on a stage's database.
+
+Derivative with 256-bit data SRAMs
+----------------------------------
+
+The derivative is built by ``make w256-TARGET`` in a copy of the ECO revision's tree (``build/w256/tree/``) with the
+derivative's RTL, bench, flow and tool patches (``w256/rtl.patch``, ``w256/bench.patch``, ``w256/flow.patch``,
+``tools/w256.patch``) and the constraints of ``w256/constraints/``, whose only change is the SRAM derate on
+``fakeram7_256x256``. The released layouts and their scripts stay as they are.
+
+The eight data SRAMs stand in four facing pairs, way 0 mirrored against way 1 and so on, each pair across a
+channel of 12.542 um. Neighbouring pairs stand back to back 0.122 um apart, and the spine and the tag block are
+those of the final (x = 159.408 to 272.916 um). Each pair's logic is about 400 um², which the channel takes only if
+the logic stays there. The capture register of each way, 256 flops, is therefore held in the way's channel through
+global placement, each bit in the row of its own read pin, and released for repair and legalization
+(``flow/tapcell.tcl``, ``flow/repair.tcl``). The two halves of the way select (ways 0 to 3 and ways 4 to 7) are
+kept as nets in the RTL, because synthesis otherwise mixed terms of both sides in one tree and every bit crossed the
+ends of the spine several times. The global router keeps only 5% of M5 and M7 in reserve, since those layers carry
+no cell pins (run records of the derivative, w256_01 to w256_05).
+
+Outline of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The width is the final's, and the height comes from the derivative's own cells at 48% of the free core area. The
+first routed derivative (374 rows) had 8,646 um² of cells, and its macros take 8 x 33.25 x 84 + 8 x 16.72 x 21.6 =
+25,233 um², so
+
+   H = (25,233 + 8,646 / 0.48) / 430.056 = 100.56 um,
+
+which rounds up to 373 rows. The outline is frozen with the RTL:
+
+=========================  =============================================================================
+item                       value
+=========================  =============================================================================
+core                       430.056 x 100.71 um, 7,964 sites by 373 rows, 1.08 um inside the die
+die                        432.216 x 102.87 um, 44,462 um², 4.2 to 1
+free core area             18,078 um²
+data row                   y = 10.80 um, south band 9.72 um, north band 6.99 um
+north pins (M5)            287, x = 101.964 to 330.252 um, the final's x positions, y = 102.828 um
+south pins (M5)            490, x = 101.820 to 330.396 um, the final's x positions
+east pins (M6)             96, y = 1.616 to 101.264 um, ``clk`` at 20.496 um, in the final's order
+=========================  =============================================================================
+
+In this outline the routed derivative fills 48.0% of the free area (8,685 um² of cells, run record of the
+derivative's RTL freeze). The die is 1,634 um² larger than the final's 42,828 um², just under the plan's estimate of
+44,500 to 45,200 um² of die and its height of 103 to 104.5 um, since synthesis put the derivative's added cells at
+708 um², under the plan's 750 to 1,100 um².

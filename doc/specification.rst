@@ -1198,11 +1198,14 @@ Area and outline
 
 The derivative adds about 1,024 capture flops with their clock gates, 128 more bits of merge register and way-select
 chain, the 256-bit newest-copy select in each way and the larger refill buffer. The plan puts that at 750 to 1,100 um² of
-cells on the final's 7,926 um², while the data macros take 22,344 um² instead of 22,472. The tile fixes the block's
+cells on the final's 7,926 um², while the data macros take 22,344 um² instead of 22,472. Synthesis of the frozen
+RTL gives 41,181 cells and 6,724 um² of standard cells, 708 um² more than the ECO revision's. The tile fixes the block's
 width and not its height, so the derivative keeps the die's width (432.216 um), the pin sides, the pin order and the
 x positions of the north and south pins, and its height comes from its own routed cell area at 48% of the free core
 area. The first estimate is 103 to 104.5 um of die height (about 44,500 to 45,200 um² of die). The outline is computed
 from the first routed derivative and frozen with its RTL, and then joins its limits as a goal on the die area.
+Frozen, it is 373 rows: core 430.056 x 100.71 um, die 432.216 x 102.87 um (44,462 um²), which the flow description
+derives in its section Outline of the derivative.
 
 Floorplan
 ---------

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # Checks of every landing for the base and the final revision (the bench and its mutants, then the flow through
-# global placement), for the ECO revision (the bench) and for the speed grade (the bench, then the flow through global
-# placement)
+# global placement), for the ECO revision (the bench), for the speed grade and for the derivative with 256-bit data
+# SRAMs (the bench, then the flow through global placement). The derivative's checks run beside the others.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -23,6 +23,29 @@ step() {
     echo "== $name FAILED in $((SECONDS - start)) s"
   fi
 }
+
+# The derivative's checks, in the background with a log of their own. Its tree is built first from the ECO
+# revision's, which the other steps only sync again without a change, so W256_NO_BASE=1 keeps the derivative's
+# steps from building the shared trees at the same time.
+derivative() {
+  passed=0
+  failed=0
+  failures=()
+  step w256_function signoff run signoff/fantail_l1d_final_w256.toml --only lock,design,bench,mutants,coverage,faults \
+    --out build/signoff/ci_w256_function -j 4
+  step w256_four_state make w256-fourstate W256_NO_BASE=1
+  step w256_placement make w256-place_global W256_NO_BASE=1
+  step w256_layout_check make w256-layout_check W256_NO_BASE=1
+  step w256_equivalence make w256-equivalence W256_NO_BASE=1
+  step w256_early make w256-early W256_NO_BASE=1
+  echo "$passed $failed ${failures[*]}" > build/ci_w256.result
+}
+
+step w256_tree make w256_tree
+mkdir -p build
+rm -f build/ci_w256.result
+derivative > build/ci_w256.log 2>&1 &
+derivative_job=$!
 
 # function: design rules, the bench on the RTL, mutants and coverage
 step function signoff run signoff/fantail_l1d.toml --only lock,design,bench,mutants,coverage \
@@ -66,6 +89,19 @@ step ghz_placement make ghz-place_global
 step ghz_layout_check make ghz-layout_check
 step ghz_equivalence make ghz-equivalence
 step ghz_early make ghz-early
+
+wait "$derivative_job"
+echo "== derivative with 256-bit data SRAMs (run beside the steps above)"
+cat build/ci_w256.log
+if [ -f build/ci_w256.result ]; then
+  read -r w256_passed w256_failed w256_failures < build/ci_w256.result
+  passed=$((passed + w256_passed))
+  failed=$((failed + w256_failed))
+  failures+=(${w256_failures:-})
+else
+  failed=$((failed + 1))
+  failures+=(w256_result)
+fi
 
 if [ ${#failures[@]} -gt 0 ]; then
   echo "failed: ${failures[*]}"

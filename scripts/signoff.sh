@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
-# Both revisions, the ECO revision and the 1 GHz speed grade built to GDS, each with the whole sign-off run and the
-# own checks of its routed design
+# Both revisions, the ECO revision, the 1 GHz speed grade and the derivative with 256-bit data SRAMs built to GDS,
+# each with the whole sign-off run and the own checks of its routed design
 set -u
 cd "$(dirname "$0")/.."
 
@@ -82,6 +82,19 @@ if [ "$failed" -eq "$failed_before" ]; then
   step ghz_scan_shift make ghz-scan_shift
   step ghz_four_state make ghz-fourstate
   step ghz_bench_sim make ghz-bench_sim
+fi
+
+# Derivative with 256-bit data SRAMs, in an outline of its own with the final's width, ports and pin order, which
+# its frozen check takes from the final of release 1.2
+failed_before=$failed
+step w256_layout make eco1_start w256_frozen_start w256-final
+if [ "$failed" -eq "$failed_before" ]; then
+  step w256_signoff signoff run signoff/fantail_l1d_final_w256.toml -j "${SIGNOFF_THREADS:-8}" "${record[@]}"
+  step w256_layout_targets make w256-final_check
+  step w256_clock_report make w256-clock_report
+  step w256_scan_shift make w256-scan_shift
+  step w256_four_state make w256-fourstate
+  step w256_bench_sim make w256-bench_sim
 fi
 
 if [ ${#failures[@]} -gt 0 ]; then

@@ -10,9 +10,10 @@ figure = "ir_drop_pct"
 max = 2
 
 # A new mask set with a height of its own between the same neighbours: the ports and the pin order are those of the
-# routed final of release 1.2, rebuilt from its tag in a tree of its own.
+# routed final of release 1.2, rebuilt from its tag in a tree of its own. The start holds only that DEF's die area
+# and pins (make w256_frozen_start), because its cells name the 256x128 SRAM, which the derivative does not use.
 [frozen]
-start = "build/eco1/start/fantail_l1d.def"
+start = "build/w256/frozen_start/fantail_l1d.def"
 keep = ["ports", "pin_order"]
 reason = "the derivative keeps the final's ports and pin order in a strip of the same width, with its own height and base layers"
 
