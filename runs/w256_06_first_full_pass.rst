@@ -20,8 +20,10 @@ violations. The whole ``signoff run`` on 8 threads took 23 minutes:
 
 Both failures are of the configuration, not of the layout. The frozen check read the routed final of release 1.2 as
 its start, whose cells name ``fakeram_256x128``, which the derivative's views don't hold. The check keeps only the
-ports and the pin order, so its start is now a copy of that DEF with only its header, die area and pins (``make
-w256_frozen_start``, ``scripts/pins_def.py``, which stops on a DEF without a complete pin section). The record check
+ports and the pin order, so its start is now a copy of that DEF without its nets and its 16 SRAMs of 256x128
+(``make w256_frozen_start``, ``scripts/frozen_start.py``, which stops on a DEF without complete cell and pin
+sections or without a cell of the master it drops). A first copy with the pins alone was refused by the check,
+which wants cells in its start. The record check
 has no row until a run with ``--record``, which the run of the RTL freeze makes.
 
 Results

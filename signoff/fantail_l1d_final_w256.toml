@@ -10,8 +10,8 @@ figure = "ir_drop_pct"
 max = 2
 
 # A new mask set with a height of its own between the same neighbours: the ports and the pin order are those of the
-# routed final of release 1.2, rebuilt from its tag in a tree of its own. The start holds only that DEF's die area
-# and pins (make w256_frozen_start), because its cells name the 256x128 SRAM, which the derivative does not use.
+# routed final of release 1.2, rebuilt from its tag in a tree of its own. The start is that DEF without its nets and
+# its 256x128 SRAMs (make w256_frozen_start), which the derivative's views don't hold.
 [frozen]
 start = "build/w256/frozen_start/fantail_l1d.def"
 keep = ["ports", "pin_order"]

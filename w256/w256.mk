@@ -58,9 +58,8 @@ w256-image_routed:
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -no_init $(W256_TREE)/scripts/layout_image.tcl
 
 # Start of the frozen check: the ports and pins of the final of release 1.2, which make eco1_start builds from its
-# tag. Only the header, die area and pins are copied, since the final's cells name the 256x128 SRAM, which the
-# derivative's views don't hold.
+# tag. The copy leaves out the nets and the 256x128 SRAMs, which the derivative's views don't hold.
 .PHONY: w256_frozen_start
 w256_frozen_start: eco1_start
 	mkdir -p $(W256_BUILD)/frozen_start
-	python3 scripts/pins_def.py $(ECO1_START)/$(TOP).def $(W256_BUILD)/frozen_start/$(TOP).def
+	python3 scripts/frozen_start.py $(ECO1_START)/$(TOP).def $(W256_BUILD)/frozen_start/$(TOP).def fakeram_256x128
