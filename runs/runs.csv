@@ -97,3 +97,5 @@ w256_05_way_select one way-select tree,5_1_grt,,,,24293,,,,uncommitted
 w256_05_way_select halves kept trial,3_place,0.133,0.000,-0.004,,,8169,43.0,uncommitted
 w256_05_way_select halves kept trial,4_cts,0.080,0.000,0.015,,,8505,44.7,uncommitted
 w256_05_way_select halves kept trial,5_1_grt,0.093,0.000,0.015,129,,8692,45.7,uncommitted
+w256_06_first_full_pass 374 rows,signoff,0.147,0.000,0.009,210,0,8646,47.5,981577b
+w256_07_rtl_freeze 373 rows,signoff,0.156,0.000,0.007,183,0,8685,48.0,e6af26f

@@ -63,3 +63,20 @@ fantail_l1d_final_eco1,setup_slack_ns,0.163714
 fantail_l1d_final_eco1,synth_cells,37028
 fantail_l1d_final_eco1,timed_endpoints,49480
 fantail_l1d_final_eco1,wire_length_um,779547
+fantail_l1d_final_w256,bench_access_rate_pct,103.17
+fantail_l1d_final_w256,bench_cycles,9535
+fantail_l1d_final_w256,bench_load_gbps,3.345
+fantail_l1d_final_w256,bench_word_access_rate_pct,99.98
+fantail_l1d_final_w256,cell_area_um2,8684.88
+fantail_l1d_final_w256,core_area_um2,43310.9
+fantail_l1d_final_w256,die_area_um2,44462.1
+fantail_l1d_final_w256,excepted_endpoints,1284
+fantail_l1d_final_w256,exceptions,14
+fantail_l1d_final_w256,hold_slack_ns,0.007478
+fantail_l1d_final_w256,max_delays_ns,1.25
+fantail_l1d_final_w256,period_ns,1.25
+fantail_l1d_final_w256,power_mw,128.668
+fantail_l1d_final_w256,setup_slack_ns,0.156455
+fantail_l1d_final_w256,synth_cells,41181
+fantail_l1d_final_w256,timed_endpoints,54464
+fantail_l1d_final_w256,wire_length_um,882990

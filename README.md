@@ -13,13 +13,18 @@ is covered by older queued stores takes each byte from the youngest of them and 
 is the base's frozen RTL with the patch `eco/final.patch`, built in the base's floorplan. The ECO revision (release
 1.3) adds `MODE` bit 2, forward disable, to the routed final in metal alone. The speed grade
 `fantail_l1d_final_1ghz` is the ECO revision's function laid out again as a new mask set for a 1.0 ns core clock in
-the same outline and pins (`make ghz-final`).
+the same outline and pins (`make ghz-final`). The derivative `fantail_l1d_final_w256` builds the ECO revision's
+function with one `fakeram7_256x256` for each data way, so the data array is eight macros instead of sixteen, at
+800 MHz in a strip of the final's width and a height of its own (`make w256-final`). Its RTL is frozen, and it is
+not yet released.
 
 ![Routed base: four data ways on each side of the spine, which holds the tag SRAMs](doc/layout_routed.png)
 
 ![Spare clusters of the routed final (red) between the SRAMs (blue)](doc/spares.png)
 
 ![Routed speed grade at 1.0 ns, in the final's floorplan (make ghz-image_routed)](doc/layout_1ghz_routed.png)
+
+![Routed derivative with 256-bit data SRAMs: four facing pairs of ways around the final's spine (make w256-image_routed)](doc/layout_w256_routed.png)
 
 ## Targets and results
 
@@ -36,30 +41,34 @@ layout ended **SIGNOFF PASS** at commit e102ea8 with every recorded figure found
 Release 1.4 (commit ee719c8, `runs/release_1_4.rst`) rebuilt all four on a clean clone and found every recorded
 figure again under the release bars. Its targets are those of 800 MHz but for the 1.0 ns period (the
 specification, section Speed grade of 1 GHz).
+The derivative's figures come from its whole sign-off run on the layout of the RTL freeze (commit e6af26f, 373
+rows, `runs/w256_07_rtl_freeze.rst`), and its targets are those of the final at 800 MHz in its own outline (the
+specification, section Derivative with 256-bit data SRAMs). Its port paths by interface other than sign-off's worst
+were read with OpenSTA on the routed layout.
 
-| target | required | base | final | ECO revision (forward disable) | speed grade (1.0 ns) |
-|---|---|---|---|---|---|
-| core clock, setup at SS | 800 MHz, 0.63 V, 100 C | +157.0 ps, TNS 0 | +163.8 ps, TNS 0 | +163.7 ps, TNS 0 | +21.1 ps at 1.0 ns, TNS 0 |
-| setup at TT and FF (func) | met | +288.7, +350.7 ps | +284.5, +340.5 ps | +284.7, +339.8 ps | +112.4, +159.5 ps |
-| hold at SS, TT and FF (func and shift) | met | +30.0, +19.8, +13.3 ps | +32.2, +18.7, +12.5 ps | +32.5, +19.0, +12.0 ps | +31.3, +19.3, +12.0 ps |
-| scan shift, both clocks | 100 MHz | setup +362.5 ps at SS | setup +491.8 ps at SS | setup +491.7 ps at SS | setup +314.5 ps at SS |
-| maintenance clock | 100 MHz, asynchronous | timed, crossings pass | timed, crossings pass | timed, crossings pass | timed, crossings pass |
-| uncertainty, OCV, port delays | 40/8 ps; 5%, 10% on SRAMs; LSU 500, L2 625, mnt 4,500 ps | sdc check passes, port skew 15.1 ps | sdc check passes, port skew 18.9 ps | sdc check passes, port skew 18.9 ps | sdc check passes, port skew 12.9 ps; LSU in +23.2 ps, L2 in +21.1 ps, L2 out +62.3 ps |
-| load hit, forwarded load | at most 4 cycles pin to pin | 4 cycles on every uncontended hit | 4 cycles, forwarded loads included | 4 cycles with `MODE` bit 2 clear; with it set, after the covering store's credit | as the ECO revision (the same RTL) |
-| throughput | access_rate_pct at least 99.5 | 99.98 (load_gbps 3.2) | 99.98 (load_gbps 3.2) | 99.98 (load_gbps 3.2) | 99.91; 3.99 GB/s in the workload, 7.99 GB/s for a stream of loads (derived from the 1.0 ns period) |
-| SLVT share | at most 35% of cells | 2.1% | 1.4% | 1.4% (cells of the final) | 12.9% |
-| utilization | about 44% base, 48% final | **46.8%, missed** (pending) | 48.6% | 48.6% (cells of the final) | 48.6% (against 48% within a point) |
-| outline | strip of about 4:1, die at most 42,829 um² | die 432.216 x 99.09 um (4.4:1), 42,828 um², goal met | the same, frozen check passes | the same, frozen check against release 1.2 passes with base layers kept | the same, frozen check against release 1.2 passes |
-| pin sides | LSU north, L2 south, rest east | 287 north, 490 south, 96 east | the same, pin order unchanged | the same, pin order unchanged | the same, pin order unchanged |
-| signal layers | M1 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 |
-| static IR drop | 3% per rail, 2% for the block | 0.58% VDD, 0.74% VSS (estimate) | 0.58%, 0.74% (estimate) | 0.58%, 0.74% (estimate) | 0.92% (estimate, SRAMs at 5 and 2.5 mW) |
-| modes, scan | func and shift, full scan, clock gating | 8 chains, 10,713 flops (90 spare) | 8 chains, 10,786 flops (90 spare) | 8 chains, 10,786 flops (89 spare, 1 in use) | 8 chains, 10,787 flops (90 spare) |
-| router violations, DRC, LVS | none | 0; 0 beyond stock; pass | 0; 0 beyond stock; pass | 0; 0 beyond stock; pass | 0; 0 beyond stock; pass |
-| global-route edges over the reserve | (flow) | 50, none short of tracks | 72, none short of tracks | 19 nets routed again, every other wire held | 7, none short of tracks |
-| mutants, coverage | (sign-off bars) | 30 of 30, 20 of 20; 100% | 30 of 30, 20 of 20; 100% | 30 of 30, 20 of 20; 100%; 3 planted faults caught | 30 of 30, 20 of 20; 100%; 3 planted faults caught |
-| power at TT over the workload | (no target; recorded) | 145.8 mW | 146.2 mW | 146.1 mW | 181.5 mW (SRAMs at 5 and 2.5 mW; cells 13.7 mW against the final's 11.3) |
-| cells, from synthesis | planned 35,573 base, about 38,500 final | 35,573 | 37,016 | 37,028 (patched RTL) | 36,837 |
-| spare cells | clusters reaching every logic cell within about 20 um, under 1% of cell area | 45 clusters, 630 cells, 75.6 um², farthest cell 21.0 um | 45 clusters, 630 cells, 75.5 um², farthest cell 21.2 um | 10 in use, 575 gates and flops free in 45 clusters | 45 clusters, 630 cells, 75.5 um², farthest cell 21.3 um |
+| target | required | base | final | ECO revision (forward disable) | speed grade (1.0 ns) | derivative, 256-bit data SRAMs (first pass) |
+|---|---|---|---|---|---|---|
+| core clock, setup at SS | 800 MHz, 0.63 V, 100 C | +157.0 ps, TNS 0 | +163.8 ps, TNS 0 | +163.7 ps, TNS 0 | +21.1 ps at 1.0 ns, TNS 0 | +156.5 ps, TNS 0 |
+| setup at TT and FF (func) | met | +288.7, +350.7 ps | +284.5, +340.5 ps | +284.7, +339.8 ps | +112.4, +159.5 ps | +272.4, +331.0 ps |
+| hold at SS, TT and FF (func and shift) | met | +30.0, +19.8, +13.3 ps | +32.2, +18.7, +12.5 ps | +32.5, +19.0, +12.0 ps | +31.3, +19.3, +12.0 ps | +15.6, +15.0, +7.5 ps |
+| scan shift, both clocks | 100 MHz | setup +362.5 ps at SS | setup +491.8 ps at SS | setup +491.7 ps at SS | setup +314.5 ps at SS | setup +458.7 ps at SS |
+| maintenance clock | 100 MHz, asynchronous | timed, crossings pass | timed, crossings pass | timed, crossings pass | timed, crossings pass | timed, crossings pass |
+| uncertainty, OCV, port delays | 40/8 ps; 5%, 10% on SRAMs; LSU 500, L2 625, mnt 4,500 ps | sdc check passes, port skew 15.1 ps | sdc check passes, port skew 18.9 ps | sdc check passes, port skew 18.9 ps | sdc check passes, port skew 12.9 ps; LSU in +23.2 ps, L2 in +21.1 ps, L2 out +62.3 ps | sdc check passes, port skew 13.5 ps; L2 in +156.5 ps, L2 out +216.1 ps (sign-off's worst); LSU in +173 ps, out +399 ps (OpenSTA on the routed layout) |
+| load hit, forwarded load | at most 4 cycles pin to pin | 4 cycles on every uncontended hit | 4 cycles, forwarded loads included | 4 cycles with `MODE` bit 2 clear; with it set, after the covering store's credit | as the ECO revision (the same RTL) | 4 cycles, as the ECO revision; a load waiting for chunk 0 or 2 is answered a cycle later |
+| throughput | access_rate_pct at least 99.5 | 99.98 (load_gbps 3.2) | 99.98 (load_gbps 3.2) | 99.98 (load_gbps 3.2) | 99.91; 3.99 GB/s in the workload, 7.99 GB/s for a stream of loads (derived from the 1.0 ns period) | access_rate_pct 103.17, word_access_rate_pct 99.98 (both at least 99.5) |
+| SLVT share | at most 35% of cells | 2.1% | 1.4% | 1.4% (cells of the final) | 12.9% | 2.6% |
+| utilization | about 44% base, 48% final | **46.8%, missed** (pending) | 48.6% | 48.6% (cells of the final) | 48.6% (against 48% within a point) | 48.0% (against 48% within a point) |
+| outline | strip of about 4:1, die at most 42,829 um² | die 432.216 x 99.09 um (4.4:1), 42,828 um², goal met | the same, frozen check passes | the same, frozen check against release 1.2 passes with base layers kept | the same, frozen check against release 1.2 passes | die 432.216 x 102.87 um (4.2:1), 44,462 um², frozen with the RTL |
+| pin sides | LSU north, L2 south, rest east | 287 north, 490 south, 96 east | the same, pin order unchanged | the same, pin order unchanged | the same, pin order unchanged | the same, pin order and north and south x positions unchanged |
+| signal layers | M1 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 |
+| static IR drop | 3% per rail, 2% for the block | 0.58% VDD, 0.74% VSS (estimate) | 0.58%, 0.74% (estimate) | 0.58%, 0.74% (estimate) | 0.92% (estimate, SRAMs at 5 and 2.5 mW) | 0.57% VDD, 0.73% VSS (estimate, SRAMs at 8 and 2 mW) |
+| modes, scan | func and shift, full scan, clock gating | 8 chains, 10,713 flops (90 spare) | 8 chains, 10,786 flops (90 spare) | 8 chains, 10,786 flops (89 spare, 1 in use) | 8 chains, 10,787 flops (90 spare) | 8 chains, 12,066 flops (90 spare) |
+| router violations, DRC, LVS | none | 0; 0 beyond stock; pass | 0; 0 beyond stock; pass | 0; 0 beyond stock; pass | 0; 0 beyond stock; pass | 0; 0 beyond stock; pass |
+| global-route edges over the reserve | (flow) | 50, none short of tracks | 72, none short of tracks | 19 nets routed again, every other wire held | 7, none short of tracks | 183, none short of tracks |
+| mutants, coverage | (sign-off bars) | 30 of 30, 20 of 20; 100% | 30 of 30, 20 of 20; 100% | 30 of 30, 20 of 20; 100%; 3 planted faults caught | 30 of 30, 20 of 20; 100%; 3 planted faults caught | 30 of 30, 20 of 20; 100%; 4 planted faults caught |
+| power at TT over the workload | (no target; recorded) | 145.8 mW | 146.2 mW | 146.1 mW | 181.5 mW (SRAMs at 5 and 2.5 mW; cells 13.7 mW against the final's 11.3) | 128.7 mW (SRAMs at 8 and 2 mW) |
+| cells, from synthesis | planned 35,573 base, about 38,500 final | 35,573 | 37,016 | 37,028 (patched RTL) | 36,837 | 41,181 (+708 um² of cells on the ECO revision) |
+| spare cells | clusters reaching every logic cell within about 20 um, under 1% of cell area | 45 clusters, 630 cells, 75.6 um², farthest cell 21.0 um | 45 clusters, 630 cells, 75.5 um², farthest cell 21.2 um | 10 in use, 575 gates and flops free in 45 clusters | 45 clusters, 630 cells, 75.5 um², farthest cell 21.3 um | 45 clusters, 630 cells, 75.6 um², farthest cell 21.1 um |
 
 Cells after layout (taps, clock tree, hold and port buffers and spares added) are 48,359 for the base and 50,772 for the final;
 they are not compared with the plan. The requirements' first estimate of about 47,000 cells was not reached with the
@@ -68,6 +77,33 @@ Timing on SRAM paths rests on typical-only SRAM views and the IR drop on a feed 
 estimates.
 
 ## Status
+
+The derivative with 256-bit data SRAMs, `fantail_l1d_final_w256` (the specification, section Derivative with
+256-bit data SRAMs; design review R57 to R59), has had its first full pass and its RTL freeze; its closure and
+release 1.5 follow. Its RTL is a patch of the ECO revision's (`w256/rtl.patch`): each way's word is captured in
+word order, the way select and merge register are 256 bits wide with bypasses across both halves of a word, and a
+refill is written as two words from a buffer of five beats. The locked testbench with the final's and the ECO
+revision's bench patches passes unchanged, and the derivative's own bench patch (`w256/bench.patch`, adding only)
+covers R57 to R59 and prints `word_access_rate_pct` (99.98). Its Murphi model passes, and its three broken copies
+fail (`make model`, `make model-broken`). Synthesis gives 41,181 cells, 708 um² of cells over the ECO revision
+against the plan's 750 to 1,100. The first layouts did not route until each way's logic shrank to fit its channel
+and the two halves of the way select were kept apart (`runs/w256_01` to `w256_05`). The first full pass in 374 rows
+passed 29 sign-off checks and failed the frozen and record checks, both of the configuration
+(`runs/w256_06_first_full_pass.rst`). The RTL froze at commit e6af26f with the outline computed from that routed
+layout at 48%: 373 rows, die 432.216 x 102.87 um, 44,462 um² (the flow description, section Outline of the
+derivative). On that outline the whole sign-off run gave SIGNOFF PASS with 31 checks, the frozen check of ports and pin order against the final of release 1.2 and the record check included (`runs/w256_07_rtl_freeze.rst`). The released
+layouts are unchanged (`make released_layouts` passes; the ECO revision's and the speed grade's DEFs are those of
+release 1.4). CI runs the derivative's function checks with its planted faults, four-state run, placement, layout
+check and early run beside the other steps.
+
+Open for the derivative:
+- Its own equivalence proof of the placed netlist against the RTL (`make w256-equivalence`) ends undecided
+  (eqcheck INCONCLUSIVE, no relation found between the registers, also in its reset mode), so it is not in CI.
+  Sign-off's equivalence of the routed netlist with the synthesized one passes, 12,032 registers and 2,728 macro
+  inputs.
+- The die area joins the derivative's limits as a goal only when the block owner locks it.
+- Closure and release: the hold margin at FF is +7.5 ps, the IR drop is an estimate, and the derivative has no
+  hand-off views yet.
 
 Release 1.4 is commit ee719c8, tagged `v1.4` (`runs/release_1_4.rst`). It adds the speed grade
 `fantail_l1d_final_1ghz` at 1.0 ns. `make signoff` on a clean clone of it, with an empty build folder, home and
@@ -176,7 +212,7 @@ Open:
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: what CI runs on every landing, for the base and then the final (sign-off's function checks with mutants and coverage, the four-state simulation, the flow through global placement, the layout check, the equivalence proof and the early sign-off), then the ECO revision (bench, mutants, coverage, the planted faults of its gate and the four-state simulation), then the speed grade (its bench, mutants and coverage at 1.0 ns, the bench in the four-state simulator, the four-state simulation, the flow through global placement at 1.0 ns, the layout check, the equivalence proof and the early sign-off); ends with `N passed, N failed` |
+| `make ci` | the test command: what CI runs on every landing, for the base and then the final (sign-off's function checks with mutants and coverage, the four-state simulation, the flow through global placement, the layout check, the equivalence proof and the early sign-off), then the ECO revision (bench, mutants, coverage, the planted faults of its gate and the four-state simulation), then the speed grade (its bench, mutants and coverage at 1.0 ns, the bench in the four-state simulator, the four-state simulation, the flow through global placement at 1.0 ns, the layout check, the equivalence proof and the early sign-off), and beside these the derivative with 256-bit data SRAMs (its bench, mutants, coverage and planted faults, the four-state simulation, the flow through global placement, the layout check and the early sign-off); ends with `N passed, N failed` |
 | `make synth` | synthesis into `build/synth/` |
 | `make place_global`, `make place` | the layout flow through global or detailed placement, into `build/flow/` |
 | `make layout_check` | the placed design held to the floorplan and scan targets |
@@ -203,8 +239,10 @@ Open:
 | `make ghz-early`, `make ghz-layout_check`, `make ghz-final_check`, `make ghz-clock_report` | the speed grade's early sign-off, layout checks against the final's targets and clock report at 5% of 1.0 ns |
 | `make ghz-maint_read_times` | the testbench's `test=maint` at 1.0 and 1.25 ns from a copy that prints the end of each of its six reads of `LOADS`: each read's length, the hits still queued, and the fewest hits whose stream would outlast the reads |
 | `make ghz-bench_sim` | the testbench's twelve runs at 1.0 ns in the four-state simulator |
+| `make w256_tree`, `make w256-TARGET` | the derivative with 256-bit data SRAMs: the ECO revision's tree with `w256/rtl.patch`, `w256/bench.patch`, `w256/flow.patch`, `tools/w256.patch` and the constraints of `w256/constraints/`, in `build/w256/tree/`, then any target above run on it into `build/w256/` (for example `make w256-final`) |
+| `make w256-early`, `make w256-final_check`, `make w256-bench_sim`, `make w256-image_routed`, `make w256_frozen_start` | the derivative's early sign-off, layout check at 48%, bench runs in the four-state simulator, routed picture, and the start of its frozen check |
 | `make path_classes` | worst setup slack of each path class on a stage's database (`PATH_CLASSES_STAGE`, `PATH_CLASSES_PARASITICS`) |
-| `make signoff` | both revisions from the sources to GDS, then the ECO revision on the final of release 1.2 rebuilt from its tag, then the speed grade, the whole sign-off run of each and their own checks (`SIGNOFF_RECORD=1` writes `runs/signoff.csv`, `SIGNOFF_RELEASE=1` applies the release bars); 110 to 125 minutes on 8 cores for all four (`runs/ghz_06_signoff_again.rst`, `runs/ghz_04_release_attempt.rst`) |
+| `make signoff` | both revisions from the sources to GDS, then the ECO revision on the final of release 1.2 rebuilt from its tag, then the speed grade, then the derivative with 256-bit data SRAMs, the whole sign-off run of each and their own checks (`SIGNOFF_RECORD=1` writes `runs/signoff.csv`, `SIGNOFF_RELEASE=1` applies the release bars); 110 to 125 minutes on 8 cores for all four (`runs/ghz_06_signoff_again.rst`, `runs/ghz_04_release_attempt.rst`) |
 
 `build/` is where every result goes. It may be a link to a folder elsewhere, and nothing in it is committed.
 
@@ -220,6 +258,7 @@ equivalence checker that the flow uses, with their versions and the step each on
 | `rtl/` | the base RTL, one module per file (frozen) |
 | `eco/` | the final revision: its patch of the RTL, testbench and reference model, its make include and design description |
 | `ghz/` | the speed grade: its make include, constraints at 1.0 ns, flow settings patch and design description |
+| `w256/` | the derivative with 256-bit data SRAMs: its make include, RTL, bench and flow patches, constraints and design description |
 | `tb/`, `model/` | the self-checking testbench, the SRAM and clock-gate models, and the reference model |
 | `murphi/` | protocol models of the L2 link and of the pipeline |
 | `constraints/` | SDC for the `func` and `shift` modes |
