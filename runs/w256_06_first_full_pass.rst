@@ -6,7 +6,7 @@ The first full pass of ``fantail_l1d_final_w256`` ran on the word-order RTL with
 981577b). ``make -C build/w256/tree final`` took synthesis, the floorplan, scan with 8 chains, placement, the clock
 tree, global and detailed routing, fill and the GDS merge in 2 minutes 15 seconds on 8 threads. Global routing
 finished with 210 edges over the reserve and none over the real capacity, and the detailed router ended with 0
-violations. The whole ``signoff run`` on 8 threads took 23 minutes:
+violations. The whole ``signoff run`` on 8 threads took 28 minutes:
 
 ::
 

@@ -11,7 +11,7 @@ none short of tracks, and the detailed router ended with 0 violations.
 Sign-off
 --------
 
-The first whole run on this layout, with ``--record`` (8 threads, 26 minutes), passed 29 checks and failed only
+The first whole run on this layout, with ``--record`` (8 threads, 29 minutes), passed 29 checks and failed only
 the frozen check, whose start of pins alone was refused (``start.v holds no cell``). It wrote the derivative's rows
 of ``runs/signoff.csv``. The start was then made from the final of release 1.2 without its nets and 256x128 SRAMs,
 ``--only frozen`` passed 2 of 2, and the whole run was made again without ``--record``:

@@ -94,7 +94,9 @@ layout at 48%: 373 rows, die 432.216 x 102.87 um, 44,462 um² (the flow descript
 derivative). On that outline the whole sign-off run gave SIGNOFF PASS with 31 checks, the frozen check of ports and pin order against the final of release 1.2 and the record check included (`runs/w256_07_rtl_freeze.rst`). The released
 layouts are unchanged (`make released_layouts` passes; the ECO revision's and the speed grade's DEFs are those of
 release 1.4). CI runs the derivative's function checks with its planted faults, four-state run, placement, layout
-check and early run beside the other steps.
+check and early run beside the other steps: on a clean clone of 1f91b9f with an empty home, 30 of 30 steps in 30
+minutes on 15 cores, beside a whole sign-off run of the derivative. `make model` passes its eight runs and `make
+model-broken` fails each of its seven copies with its error.
 
 Open for the derivative:
 - Its own equivalence proof of the placed netlist against the RTL (`make w256-equivalence`) ends undecided
