@@ -58,7 +58,7 @@ run, and ``make released_layouts`` (the base and the final byte for byte as in r
 the speed grade's DEFs unchanged, md5 9f585ada and bc0fc755).
 
 The derivative's own equivalence proof of the placed netlist against the RTL (``make w256-equivalence``) ends
-undecided: eqcheck reports INCONCLUSIVE with no relation found between the registers, in the job's replace mode
+undecided: the equivalence checker reports INCONCLUSIVE with no relation found between the registers, in the job's replace mode
 (2 minutes) and in its reset mode with both resets held for four cycles (15 minutes, its search budget used up).
 The same proof of the synthesized netlist ends the same way. Sign-off's equivalence of the routed netlist with the
 synthesized one passes. The cause was not found; CI leaves the step out and the README lists it as open.

@@ -100,7 +100,7 @@ model-broken` fails each of its seven copies with its error.
 
 Open for the derivative:
 - Its own equivalence proof of the placed netlist against the RTL (`make w256-equivalence`) ends undecided
-  (eqcheck INCONCLUSIVE, no relation found between the registers, also in its reset mode), so it is not in CI.
+  (the equivalence checker reports INCONCLUSIVE, no relation found between the registers, also in its reset mode), so it is not in CI.
   Sign-off's equivalence of the routed netlist with the synthesized one passes, 12,032 registers and 2,728 macro
   inputs.
 - The die area joins the derivative's limits as a goal only when the block owner locks it.
