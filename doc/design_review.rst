@@ -433,17 +433,22 @@ low where a rule of the PDK or the flow is broken without a functional effect.
        *d* + 3 or later overlaps, and is answered in *d* + 5 otherwise. Two examples are worked.
      - ECO bench ``test=forward_disable`` (two and three covering stores, credits 1 to 4 cycles apart)
    * - R49
-     - Maintenance reset. The row for ``rst_mnt_n`` alone said it has no effect on ``MODE`` bit 2, while the
-       interface lets an abandoned write take effect, and neither text said that the reset clears the held fields.
-       With a core reset under way the write waits, and the fields could be cleared before it is performed.
-     - low
-     - The interface description says what the held fields do in each case. With the core running, an abandoned
-       write is performed with the master's data or not at all. With a core reset it becomes a read of ``CONFIG``
-       or nothing, and only when the clear meets the end of the sweep within one ``clk`` cycle can it be performed
-       with part of its fields cleared. The master reads back and writes again. Not adopted: keeping the held
-       fields through ``rst_mnt_n``, a change to the frozen maintenance unit that the read-back makes unneeded.
-     - ``test=reset_mnt`` (``rst_mnt_n`` alone at each phase of a ``MODE`` write, then a read back), and
-       ``rst_mnt_n`` overlapping ``rst_n`` in the same run
+     - Maintenance reset. A write waits for the end of a core reset's tag sweep, and ``rst_mnt_n`` clears the
+       launch register, and with it the held fields, within one ``clk`` period before the sweep ends. The
+       synchronized request is still high for two or three ``clk`` edges, so the write is performed with fields
+       that clear bit by bit. A partly cleared address writes another register, which a read-back of the intended
+       one does not show. A write of ``STORES`` (0x0A) with data bit 0 set can become one of ``FAULT_STATUS``
+       (0x02) and clear the fault log.
+     - high
+     - The held write enable, address and data have no reset and load only at a ``clk_mnt`` edge at which the
+       ``mnt_req`` pin register and the launch register were both low. They keep the master's values from the
+       edge that samples ``mnt_req`` high until the request has fallen, so an abandoned request is performed with
+       those values or not at all.
+     - ``test=reset_mnt`` of the repair revisions (``rst_mnt_n`` asserted in the ``clk_mnt`` cycle in which
+       ``mnt_req`` rises, for a read and a write and behind the previous handshake, every RW register read back,
+       and a write held back by the sweep cut off at each ``clk`` cycle of its end), and the assertion
+       ``a_held_steady`` of the maintenance unit, checked in every run, that the held fields do not change while
+       the synchronized request is high
    * - R50
      - Wording. "The bit changes only when a load is answered" read as if the bit changed value. "A reset of
        ``clk_mnt`` alone" named a clock. It was unclear whether ``mnt_rdata`` carries the value at the access or

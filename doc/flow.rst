@@ -445,3 +445,34 @@ In this outline the routed derivative fills 48.0% of the free area (8,685 um² o
 derivative's RTL freeze). The die is 1,634 um² larger than the final's 42,828 um², just under the plan's estimate of
 44,500 to 45,200 um² of die and its height of 103 to 104.5 um, since synthesis put the derivative's added cells at
 708 um², under the plan's 750 to 1,100 um².
+
+Repair revisions
+----------------
+
+The held maintenance fields and the store queue's invalidation mark are mended in every configuration that is
+delivered, and each repair is laid out again in the floorplan of the configuration it mends. The frozen
+configurations keep their RTL, scripts and layouts. ``make base_eco1-TARGET``, ``eco2-TARGET``, ``ghz_eco1-TARGET``
+and ``w256_eco1-TARGET`` build a copy of the frozen tree with the repair's patches on top:
+
+==================  ==============================  ===============================================================
+target prefix       copy of                         patches
+==================  ==============================  ===============================================================
+``base_eco1-``      the base                        ``eco/maint_fields.patch`` and its bench patch
+``eco2-``           the ECO revision of the final   the same, and ``eco/forward_mark.patch`` with its bench patch
+``ghz_eco1-``       the speed grade at 1.0 ns       the same as ``eco2-``
+``w256_eco1-``      the derivative                  the same as ``eco2-``, and ``eco/w256_eco1_flow.patch``
+==================  ==============================  ===============================================================
+
+The flow, constraints and outline are those of the frozen configuration. A new layout was chosen over a fix in
+metal from the spares, because the repair removes the reset of 41 flops and changes their load enable, and
+changes the mark term of all eight store-queue entries. The frozen check of each repair holds its ports, pins,
+pin order and outline to the layout it replaces: the routed base, the final of release 1.2 (for the final and
+the speed grade, whose pins are the final's) and the routed derivative at its RTL freeze.
+
+In the derivative's repair, setup repair before legalization took out the input buffer of ``l2_miss_ready``, and
+sign-off failed the port without a buffer. ``eco/w256_eco1_flow.patch`` therefore marks the buffers of the LSU, L2
+and maintenance ports as not to be touched before that repair.
+
+The scripts of the ECO revision's metal-only stage (``make eco1_layout``, ``eco/eco1_layout.tcl``,
+``eco/eco_route.tcl``, ``eco/eco_import.tcl``, ``eco/hold_wires.py``) are no longer needed by a delivered
+configuration. They stay in the tree outside ``make signoff`` and CI.

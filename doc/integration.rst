@@ -95,9 +95,28 @@ the sign-off's mean arrival (405.4 ps at SS on the base) to the tenth of a picos
 Port budgets
 ============
 
-Every input goes straight into a register and every output comes straight from one. The budget is the time that
-the outside takes, counted from the mean clock arrival, and the block keeps the rest of the period less the setup
-uncertainty.
+Every output comes straight from a register, and most inputs go straight into one. The budget is the time that the
+outside takes, counted from the mean clock arrival, and the block keeps the rest of the period less the setup
+uncertainty. These inputs pass through logic or into a clock-gate enable before their first register, and the
+block's share of their budget holds that logic:
+
+* ``lsu_req_valid``, ANDed with the ready register, into the clock-gate enables of the request buffer entries, the
+  buffer's pointers and count and the next ``lsu_req_ready``
+* ``lsu_req_op`` bit 1, through the flag of a waiting segment operation into the next ``lsu_req_ready``
+* the segment number and array index bits of ``lsu_req_addr`` and bits 46:0 of ``lsu_req_wdata``, through the
+  select in front of the S1 register
+* ``l2_miss_ready``, through the offer logic into ``l2_miss_valid``, the miss entries and the enable of the offer
+  clock gate
+* ``l2_fill_valid``, ANDed with the accept term into the clock-gate enables and pointers of the refill buffer, and
+  ``l2_fill_id``, through the select of the head beat's miss entry
+* ``l2_st_credit``, ANDed with the accept term
+* ``l2_inv_valid``, with its ready register into the invalidation state and the enable of the clock gate of
+  ``l2_inv_addr``, and in the final and its later revisions into the marks of the store queue
+* ``mnt_we``, ``mnt_addr`` and ``mnt_wdata``, through the hold select of their registers
+* ``scan_en``, through its buffer tree into the scan select of every flop, the test enable of every clock gate and
+  the SRAM chip enables
+
+Sign-off times these paths against the port delays, and the slack in the table includes them.
 
 ================  =================  ===========  ============  ===============  ======================
 interface         ports              clock        input and     left inside the  worst setup slack at
@@ -146,21 +165,22 @@ edge   event
 1      the synchronizer output falls
 2      the core logic leaves reset and the tag sweep starts
 3-130  sets 0 to 127 are written, one per edge
-131    ``lsu_req_ready`` and ``l2_inv_ready`` rise
+131    ``lsu_req_ready`` and ``l2_inv_ready`` rise, and a refill beat or store credit sampled here is taken
 132    first edge at which a request or an invalidation can be transferred
 =====  ==================================================================================================
 
 We read these edges from the RTL and checked them in a short simulation of the RTL, in which ``lsu_req_ready`` and
 ``l2_inv_ready`` were first sampled high at edge 132. The interface promises ready within 140 cycles, and the
-testbench holds the block to that bound. Nothing is sent on the L2 port and no beat, credit or invalidation is taken
-until then. The L2 slice must reset its side of the link with the same ``rst_n``.
+testbench holds the block to that bound. Nothing is sent on the L2 port before edge 132. The L2 slice must reset its
+side of the link with the same ``rst_n``.
 
-``rst_mnt_n`` resets only the maintenance pin registers and the handshake. ``mnt_ack`` is low from the third
-``clk_mnt`` edge after the assertion, and the register file and all core traffic go on. A request in flight is
-abandoned, performed at most once and never acknowledged. After the release the block takes a request only once it
-has sampled ``mnt_req`` low, so a master that lowered it during the reset can start a new access in the first
-``clk_mnt`` cycle after the release. A core reset leaves the maintenance domain running. A request not yet performed
-then waits for the end of the tag sweep.
+``rst_mnt_n`` resets only the maintenance handshake, ``mnt_ack`` and ``mnt_rdata``. ``mnt_ack`` is low from the
+third ``clk_mnt`` edge after the assertion, and the register file and all core traffic go on. A request in flight is
+abandoned and never acknowledged. It is performed at most once, with the master's fields or not at all, because the
+held fields have no reset. After the release the block takes a request only once it has sampled ``mnt_req`` low, so
+a master that lowered it during the reset can start a new access in the first ``clk_mnt`` cycle after the release. A
+core reset leaves the maintenance domain running. A request not yet performed then waits for the end of the tag
+sweep.
 
 Rules for the neighbours
 ========================

@@ -10,7 +10,7 @@ asynchronous to ``clk``).
 
 Every input is sampled on the rising edge of its clock, and every output is driven straight from a register, so
 there is no combinational path from an input pin to an output pin. The pin timing budgets are given in the
-specification, section Clocks. The module is ``fantail_l1d`` with one parameter, ``SEG_ENTRIES`` (32).
+specification, section Clocks. The module is ``fantail_l1d`` with one parameter, ``SEG_ENTRIES`` (40).
 
 Ports
 =====
@@ -172,9 +172,10 @@ of load hits, one per cycle, with no stores, refills or invalidations in flight,
 cycles after its acceptance. Stores, and loads or stores that fault, are answered under the same conditions with the
 same latency. A store is answered when it enters the store queue, before the L2 has performed it.
 
-A load that misses is answered some cycles after the refill beat that carries its chunk. A segment operation is
-answered once it has written its entry (or found its fault), after every older request has passed the pipeline.
-Neither latency is fixed.
+A load that misses is answered 4 cycles after the refill beat that carries its chunk (beat in cycle *b*,
+``lsu_rsp_valid`` high in cycle *b* + 4) when no operation of higher priority takes the arrays, and later otherwise.
+A segment operation is answered once it has written its entry (or found its fault), after every older request has
+passed the pipeline, so its latency is not fixed.
 
 A load or store that is replayed for a queued store, a full store queue or an open miss on its line waits until
 that cause has gone and is then dispatched again (see the specification, section Replay). The cause ends in the
@@ -302,11 +303,12 @@ An invalidation is transferred in a cycle in which ``l2_inv_valid`` and ``l2_inv
 looks the line up. If it is present, the block clears its tag. If it matches an open miss, the block marks that miss
 so that its refill is not installed. Then the block pulses ``l2_inv_ack`` for one cycle. The acknowledges come in
 the order in which the invalidations were accepted, one for each, whether the line was present or not. The block
-takes one invalidation at a time, so ``l2_inv_ready`` stays low from an acceptance until its acknowledge. It
-acknowledges every invalidation without waiting for a refill beat or a credit, so the L2 may hold a refill or a
-credit back until an invalidation it has sent is acknowledged. Once an acknowledge has been sent, no load accepted
-in a later cycle returns data from before the write that caused the invalidation (see Collisions for the case of an
-open miss). A load accepted in the cycle of the acknowledge counts as accepted before it.
+takes one invalidation at a time, so ``l2_inv_ready`` stays low from an acceptance until its acknowledge, and may be
+high again in the cycle of the acknowledge. It acknowledges every invalidation without waiting for a refill beat or
+a credit, so the L2 may hold a refill or a credit back until an invalidation it has sent is acknowledged. Once an
+acknowledge has been sent, no load accepted in a later cycle returns data from before the write that caused the
+invalidation (see Collisions for the case of an open miss). A load accepted in the cycle of the acknowledge counts
+as accepted before it.
 
 What the L2 must do
 -------------------
@@ -356,13 +358,18 @@ The request takes this path through the block:
 ====  ===========  ============================================================================================
 step  clock        action
 ====  ===========  ============================================================================================
-1     ``clk_mnt``  the pin registers capture ``mnt_req``, and ``mnt_we``, ``mnt_addr`` and ``mnt_wdata`` with it
-2     ``clk_mnt``  one cycle later the launch register rises, and the held fields stop following the pins
+1     ``clk_mnt``  the pin register captures ``mnt_req``, and the held fields take ``mnt_we``, ``mnt_addr`` and
+                   ``mnt_wdata`` at the same edge and stop following the pins
+2     ``clk_mnt``  one cycle later the launch register rises
 3     ``clk``      a two-flop synchronizer takes the launched request into the core domain
 4     ``clk``      the access, in the cycle after the synchronizer's second flop rises, once the core domain is
                    out of reset. A written register holds its new value from the end of this cycle
 5     ``clk_mnt``  the acknowledge returns through a two-flop synchronizer and raises the ``mnt_ack`` register
 ====  ===========  ============================================================================================
+
+The held fields load from the pins only at a ``clk_mnt`` edge at which the ``mnt_req`` pin register and the launch
+register were both low. They therefore keep the master's values from the edge that first captures ``mnt_req`` high
+until the master has lowered ``mnt_req`` and the launch register has fallen.
 
 Counting from the ``clk_mnt`` edge that first captures ``mnt_req`` high, the launch register rises 10 ns later. The
 synchronizer's first flop takes it at a later ``clk`` edge and its second flop one ``clk`` period after that, so the
@@ -433,11 +440,11 @@ bits   name        meaning
 =====  ==========  ======================================================================
 
 Every LSU response with a fault code of 1 to 3 is a fault, inserts and removes included. The first fault after a
-clear sets valid, fills the code, store and ID fields from that request and loads its EA into the ``FAULT_ADDR``
-registers. Later faults only raise the count. The fault log works whatever the value of ``MODE`` bit 0. A write to
-``FAULT_STATUS`` with bit 0 set clears valid and the count, and any other write changes nothing. After a clear, the
-code, store and ID fields and both ``FAULT_ADDR`` registers keep the values of the previous first fault until the
-next fault is logged.
+clear sets valid, fills the code, store and ID fields from that request and loads its EA (``lsu_req_addr`` as
+driven, the ignored low bits included) into the ``FAULT_ADDR`` registers. Later faults only raise the count. The
+fault log works whatever the value of ``MODE`` bit 0. A write to ``FAULT_STATUS`` with bit 0 set clears valid and
+the count, and any other write changes nothing. After a clear, the code, store and ID fields and both ``FAULT_ADDR``
+registers keep the values of the previous first fault until the next fault is logged.
 
 The seven counters are 32 bits wide and wrap. They count only while ``MODE`` bit 0 is set, and a write sets the
 value. A replayed request is counted once, by what it finally does. ``REPLAYS`` counts replays of loads and stores,
@@ -458,22 +465,24 @@ Reset
 
 The two domains reset independently. Each reset pin is synchronized in its own domain, so it acts on the second
 rising edge of its clock after the pin changes. A reset pulse must last at least 4 cycles of its own clock. No port
-accepts a transfer while the logic behind it is in reset.
+accepts a transfer while the logic behind it is in reset. ``clk_mnt`` must run while ``rst_mnt_n`` is asserted, at
+power-up too. At other times it may stop while no request is in flight, and the core domain does not need it.
 
 Core domain
 -----------
 
 While the core domain is in reset, the control outputs are low: ``lsu_req_ready``, ``lsu_rsp_valid``,
 ``l2_miss_valid``, ``l2_st_valid``, ``l2_inv_ready`` and ``l2_inv_ack``. They are low no later than the third rising
-edge of ``clk`` after ``rst_n`` is asserted. The block ignores ``lsu_req_valid``, ``l2_fill_valid``,
-``l2_st_credit`` and ``l2_inv_valid`` in this time.
+edge of ``clk`` after ``rst_n`` is asserted, and from that edge on the block ignores ``lsu_req_valid``,
+``l2_fill_valid``, ``l2_st_credit`` and ``l2_inv_valid``.
 
 A core reset empties the segment buffer, the store queue and the miss entries, sets the credits back to 4 and the
 replacement pointer to 0, and returns every maintenance register to its reset value. After ``rst_n`` is released,
 the block writes an invalid tag into every set of every way, one set per cycle, and the core domain counts as in
 reset until that sweep has ended. ``lsu_req_ready`` and ``l2_inv_ready`` rise no later than 140 ``clk`` cycles after
-the first edge that samples ``rst_n`` high. The cache is then empty, and a request accepted in the first cycle of
-ready is handled like any other.
+the first edge that samples ``rst_n`` high. Requests and invalidations are ignored until their ready output is high.
+Refill beats and credits are taken one edge earlier, from the rising edge at which the two ready outputs rise. The
+cache is then empty, and a request accepted in the first cycle of ready is handled like any other.
 
 Requests outstanding when the reset begins get no response, stores still queued are lost, and invalidations not yet
 acknowledged get no acknowledge. The L2 slice resets its side with the same ``rst_n``: it drops its open refills and
@@ -492,24 +501,21 @@ The handshake itself is unaffected, so every request still gets exactly one ackn
 Maintenance domain
 ------------------
 
-A reset of ``rst_mnt_n`` alone resets the maintenance pin registers and the handshake, except the ``mnt_req`` pin
-register and its low-sample flag (below). ``mnt_ack`` is low no later than the third rising edge of ``clk_mnt`` after
-``rst_mnt_n`` is asserted, and ``mnt_rdata`` has no defined value until the next read is acknowledged. The register
-file and all core-domain traffic are unaffected.
+A reset of ``rst_mnt_n`` alone resets the launch register (see Handshake) and ``mnt_ack``. The ``mnt_req`` pin
+register, its low-sample flag and the held fields have no reset (below). ``mnt_ack`` is low no later than the third
+rising edge of ``clk_mnt`` after ``rst_mnt_n`` is asserted, and ``mnt_rdata`` has no defined value until the next
+read is acknowledged. The register file and all core-domain traffic are unaffected.
 
 A request in flight when the reset begins is abandoned. It is performed at most once (it may already have been
 performed) and is never acknowledged. The master must lower ``mnt_req`` while ``rst_mnt_n`` is asserted and treat
 the request as lost.
 
-The reset clears the held write enable, address and data together with the launch register (see Handshake). With
-the core domain out of reset, a launched access is performed at most 5 ns after the launch, before the reset can
-clear anything at a later ``clk_mnt`` edge, so an abandoned write was either performed with the master's data or not
-at all. When the core domain is in reset at the same time, the access waits for the end of the tag sweep. If the
-sweep ends first, the write is performed with the master's data. If the reset clears the held fields first, the
-access turns into a read of ``CONFIG`` whose data are never returned, or into nothing. Only when the two fall within
-one ``clk`` cycle of each other can a write be performed with some of its fields already cleared, for example
-``MODE`` written with bit 2 as 0. After an abandoned write the master therefore reads the register back and writes
-it again if it differs.
+The reset leaves the held write enable, address and data as the master drove them (see Handshake), so an abandoned
+request is either performed with the master's fields or not performed at all. With the core domain out of reset, a
+request that was launched before the reset cleared the launch register is performed. When the core domain is in
+reset at the same time, the request waits for the end of the tag sweep and is performed only if the sweep ends
+before the cleared launch register has passed the synchronizer. After an abandoned write the master reads the
+register back and writes it again if it differs.
 
 After the reset the block takes a new request only once it has sampled ``mnt_req`` low at a rising edge of
 ``clk_mnt``. The ``mnt_req`` pin register and the flag that records the low sample have no reset and keep sampling
@@ -668,12 +674,12 @@ replays every overlapping load as described above.
 A load is compared with every older store not yet credited: the stores still in the pipeline ahead of it, those
 whose merge write is in flight, those waiting to be sent and those sent but not credited. A store matches a byte of
 the load when their chunk addresses (the GVA down to bit 4) are equal and the store enables that byte. The load is
-covered when all eight of its bytes are matched and no matching store had been written to the L2 before an
-invalidation was accepted (such a store may already be overwritten in the L2 by the write that caused the
-invalidation). A covered load returns, for each byte, the value of the youngest
-matching store, and different bytes may come from different stores. For example, with store A enabling bytes 0 to
-7 of the chunk and a younger store B enabling bytes 4 to 11, a load of doubleword 0 returns bytes 0 to 3 from A and
-4 to 7 from B. A load of doubleword 1 matches only bytes 8 to 11 and is partly covered.
+covered when all eight of its bytes are matched and no matching store had been written to the L2 in or before the
+cycle in which an invalidation was accepted (such a store may already be overwritten in the L2 by the write that
+caused the invalidation). A covered load returns, for each byte, the value of the youngest matching store, and
+different bytes may come from different stores. For example, with store A enabling bytes 0 to 7 of the chunk and a
+younger store B enabling bytes 4 to 11, a load of doubleword 0 returns bytes 0 to 3 from A and 4 to 7 from B. A load
+of doubleword 1 matches only bytes 8 to 11 and is partly covered.
 
 ================================================  ==================================================================
 case                                              outcome
@@ -688,8 +694,8 @@ partly covered                                    replayed until one of the matc
 covered, tag write on its set while in the        replayed, and compared again
 pipeline
 covered, covering store credited meanwhile        answered from the stores
-matches a store written to the L2 before an       handled as partly covered
-invalidation was accepted
+matches a store written to the L2 in or before    handled as partly covered
+the cycle in which an invalidation was accepted
 fill answer of a load that missed                 never forwarded, returns the refill's bytes
 ================================================  ==================================================================
 
@@ -774,7 +780,7 @@ refill as two words, beats 0 and 1 once beat 1 has arrived and beats 2 and 3 onc
 =====================================  ===================================  ===================================
 event                                  ECO revision                         derivative
 =====================================  ===================================  ===================================
-answer of a load that waits for        some cycles after the beat that      some cycles after the odd beat of
+answer of a load that waits for        4 cycles after the beat that         4 cycles after the odd beat of
 a miss                                 carries its chunk                    its word (beat 1 for chunks 0 and
                                                                             1, beat 3 for chunks 2 and 3)
 array cycles of one refill             4, one a beat, installed or not      2, one a pair, installed or not

@@ -124,8 +124,10 @@ Crossings
      - ``clk_mnt``
      - held data, loaded into ``mnt_rdata`` only when the synchronized ``ack`` rises
 
-The held address, write enable and data stop changing no later than the ``clk_mnt`` edge at which
-``request`` rises and stay until ``request`` falls. The first ``clk`` edge that can use them ends the access
+The held address, write enable and data load only at a ``clk_mnt`` edge at which both the ``mnt_req``
+pin register and ``request`` were low. They take the master's fields at the edge that samples ``mnt_req``
+high, one edge before ``request`` rises, and stay until the master has lowered ``mnt_req`` and ``request``
+has fallen. The first ``clk`` edge that can use them ends the access
 cycle, at least two ``clk`` periods after that edge. The holding register is loaded in the cycle that raises
 ``ack`` and is read at least two ``clk_mnt`` periods later. Both groups of held-data paths are bounded to
 1.25 ns, one ``clk`` period, without clock latency, from the held registers as start points to every
@@ -141,8 +143,9 @@ An acknowledge already raised therefore completes with the data read before the 
 yet performed waits for ``core_ready`` and is then performed once. An access performed just before the
 reset is not repeated, so a write there is overwritten by the reset values.
 
-A reset of the maintenance domain alone (``rst_mnt``) clears ``request``, ``mnt_ack``, ``mnt_rdata`` and
-the held access registers. An access in flight is abandoned. It is performed at most once, depending on
+A reset of the maintenance domain alone (``rst_mnt``) clears ``request``, ``mnt_ack`` and ``mnt_rdata``.
+The held access registers have no reset, so they stay steady while the synchronized request falls. An
+access in flight is abandoned. It is performed at most once, with the master's fields, depending on
 whether the synchronized request had already reached the core domain. The ``mnt_req`` register and the
 armed flag have no reset and keep sampling during the reset. A master that holds ``mnt_req`` high through
 the reset is not served until it lowers it. A master that lowers ``mnt_req`` during the reset, as it must,

@@ -354,13 +354,14 @@ until then. The data SRAMs are not cleared, since no line is valid. The maintena
 reset. An acknowledge already raised completes with the data read before the reset, because the holding register has
 no reset, and a request not yet performed waits for the end of the sweep and is then performed once.
 
-A maintenance reset alone resets the pin registers, the held access fields and the handshake. A request in flight
-is abandoned, performed at most once. The block then waits to see ``mnt_req`` low before it takes a new request, so a
-request that the master still holds is not performed a second time. The ``mnt_req`` pin register and the flag that
-records the low sample have no reset and keep sampling through the reset, so a master that lowered ``mnt_req``
-during the reset can raise it again in the first cycle after the release and is served. The port-visible behaviour
-of both resets, and what becomes of a write that a maintenance reset abandons, is in the interface description,
-section Reset.
+A maintenance reset alone resets the launch register, ``mnt_ack`` and ``mnt_rdata``. The held access fields have no
+reset and load only at a ``clk_mnt`` edge at which the ``mnt_req`` pin register and the launch register were both
+low, so a request in flight is abandoned and performed at most once, with the master's fields or not at all. The
+block then waits to see ``mnt_req`` low before it takes a new request, so a request that the master still holds is
+not performed a second time. The ``mnt_req`` pin register and the flag that records the low sample have no reset and
+keep sampling through the reset, so a master that lowered ``mnt_req`` during the reset can raise it again in the
+first cycle after the release and is served. The port-visible behaviour of both resets, and what becomes of a write
+that a maintenance reset abandons, is in the interface description, section Reset.
 
 Modes and scan
 --------------
@@ -640,9 +641,13 @@ interface         clock        input/output  left inside the block
 ================  ===========  ============  =================================
 
 The delays count from the mean clock arrival at the block's registers, so the insertion delay of our tree does not
-eat the budget, only its skew at the port registers does. Every input goes straight into a register and every output
-comes straight from one, so the budget on the right holds only wire, buffers and the register's own setup or
-clock-to-output time. The scan ports take 500 ps in both modes, on ``clk`` for chains 0 to 6 and on ``clk_mnt`` for
+eat the budget, only its skew at the port registers does. Every output comes straight from a register, and most
+inputs go straight into one, so the budget on the right holds only wire, buffers and the register's own setup or
+clock-to-output time. The valid, ready and credit inputs (``lsu_req_valid``, ``l2_miss_ready``, ``l2_fill_valid``,
+``l2_st_credit``, ``l2_inv_valid``), ``lsu_req_op``, the bits of ``lsu_req_addr`` and ``lsu_req_wdata`` that the S1
+register takes, ``l2_fill_id``, ``mnt_we``, ``mnt_addr``, ``mnt_wdata`` and ``scan_en`` first pass through logic or
+into a clock-gate enable, and for them the block's share of the budget holds that logic too (integration notes,
+section Port budgets). The scan ports take 500 ps in both modes, on ``clk`` for chains 0 to 6 and on ``clk_mnt`` for
 chain 7. No driver or load is given for the neighbours, so every input, the clocks included, is taken as driven by a
 ``BUFx2_ASAP7_75t_L``, and every output drives 4 fF (about one buffer input and 15 um of wire).
 
@@ -722,13 +727,14 @@ Only a load's own lookup is compared. A fill answer (the beat that answers a wai
 lookup are never covered, so a load that missed always returns the refill's bytes, even when a younger store to the
 same chunk has entered the queue during the refill.
 
-Each queue entry has a mark that is set, when an invalidation is accepted, in every valid entry that has already
-been written to the L2 or is being written in that cycle. The L2 may perform such a write long before it returns its
-credit, and a write of another agent can follow it in the L2 and cause the invalidation. A load accepted after the
-acknowledge must observe that later write, so the marked entry must not supply bytes. Entries not yet written, and
-the store in S3, reach the L2 after the invalidation was sent and stay forwardable. The mark is set for every written
-entry whatever the invalidation's line, because a compare of 68 bits in each entry would cost more than the few
-forwards it keeps. A new store entering the slot clears it.
+Each queue entry has a mark that is set, when an invalidation is accepted, in every valid entry that has been on
+``l2_st_valid`` in that cycle or before. The L2 may perform such a write long before it returns its credit, and a
+write of another agent can follow it in the L2 and cause the invalidation. A load accepted after the acknowledge
+must observe that later write, so the marked entry must not supply bytes. Entries not yet written, and the store in
+S3, reach the L2 after the invalidation was sent and stay forwardable. This includes the entry whose write is
+decided in the cycle of the acceptance, since it is on ``l2_st_valid`` only in the next cycle. The mark is set for
+every written entry whatever the invalidation's line, because a compare of 68 bits in each entry would cost more
+than the few forwards it keeps. A new store entering the slot clears it.
 
 A covered load is answered from the stores whatever its tag lookup finds:
 

@@ -95,6 +95,10 @@ reset, core domain                      control outputs low from the third edge 
                                         within 140 edges of the release, no output unknown once reset has acted
 reset, maintenance domain               ``mnt_ack`` low from the third ``clk_mnt`` edge of ``rst_mnt_n``, never
                                         raised for an abandoned request
+held maintenance fields                 the held write enable, address and data do not change while the
+                                        synchronized request is high (``a_held_steady``, an assertion of the
+                                        repair revisions' RTL, since the testbench does not look inside the
+                                        block)
 maintenance handshake                   ``mnt_ack`` rises only for a raised request, within 10 ``clk_mnt`` cycles
                                         (or 10 after the end of a core reset), falls within 10 after the request
                                         falls, and ``mnt_rdata`` stays steady while it is high
@@ -175,6 +179,13 @@ run                                     cycles  what it covers
                                                 a request held through it, a write held back by a core reset and
                                                 abandoned at 37 moments of the sweep with other payload on the
                                                 pins
+``test=reset_mnt``, repair revisions    39,600  the above, then ``rst_mnt_n`` asserted in the ``clk_mnt``
+                                                cycle in which ``mnt_req`` rises, for a read and two writes,
+                                                with other values on the fields once ``mnt_req`` is low, fresh
+                                                and in the first cycle after the previous ``mnt_ack`` fell,
+                                                every RW register read back after each, and a write of
+                                                ``STORES`` held back by the sweep and cut off by ``rst_mnt_n``
+                                                at each ``clk`` cycle of the sweep's end
 ``test=random +seed=1``                 21,200  random loads, stores, faults and segment operations over three
                                                 sets of ten lines and four GSIDs, random L2 timing, other
                                                 agents' writes, maintenance reads, credits held at times
@@ -182,7 +193,8 @@ run                                     cycles  what it covers
 ``test=workload``                        9,600  sustained workload (see Throughput)
 ======================================  ======  ===============================================================
 
-All twelve take about 5 seconds of simulation in Verilator on the RTL.
+All twelve take about 5 seconds of simulation in Verilator on the RTL. The cases of the repair revisions come with
+their bench patches, ``eco/maint_fields_bench.patch`` and, for the final and later, ``eco/forward_mark_bench.patch``.
 
 Throughput
 ==========
@@ -350,6 +362,11 @@ run                                      forwarding cases added
                                          and 12 partly covered loads and 6 covered loads whose store was
                                          marked by an invalidation of another line are timed from their
                                          credit, which is let go 0 to 11 cycles after the load is taken
+``test=invalidate``, repair revisions    then an invalidation of another line taken in each cycle from *c*
+                                         to *c* + 4, where a credit in cycle *c* puts a covering store on
+                                         the L2 port in *c* + 3: the covered load is answered exactly 4
+                                         cycles after it is taken for *c* to *c* + 2, and waits for the
+                                         store's credit for *c* + 3 and *c* + 4
 =======================================  =====================================================================
 
 ``test=basic``, ``test=maint`` and ``test=workload`` are those of the base. With forwarding on, the store ahead of
