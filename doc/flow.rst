@@ -469,9 +469,10 @@ changes the mark term of all eight store-queue entries. The frozen check of each
 pin order and outline to the layout it replaces: the routed base, the final of release 1.2 (for the final and
 the speed grade, whose pins are the final's) and the routed derivative at its RTL freeze.
 
-In the derivative's repair, setup repair before legalization took out the input buffer of ``l2_miss_ready``, and
-sign-off failed the port without a buffer. ``eco/w256_eco1_flow.patch`` therefore marks the buffers of the LSU, L2
-and maintenance ports as not to be touched before that repair.
+In the derivative's repair, timing-driven global placement took out the input buffer of ``l2_miss_ready``, and
+sign-off failed the port without a buffer. ``eco/w256_eco1_flow.patch`` therefore puts a buffer back at the pin of
+any LSU, L2 or maintenance input left without one, before setup repair, and the repairs that follow keep it. Keeping
+every port buffer as placed instead left three output buffers too small for their slew limit.
 
 The scripts of the ECO revision's metal-only stage (``make eco1_layout``, ``eco/eco1_layout.tcl``,
 ``eco/eco_route.tcl``, ``eco/eco_import.tcl``, ``eco/hold_wires.py``) are no longer needed by a delivered
