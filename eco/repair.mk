@@ -30,7 +30,7 @@ $(1)-%: $(1)_tree
 	$(MAKE) --no-print-directory -C $(BUILD)/$(1)/tree $(5) $$*
 endef
 
-$(eval $(call repair_revision,base_eco1,,$(ROOT),$(REPAIR_FIELDS),))
+$(eval $(call repair_revision,base_eco1,,$(ROOT),$(REPAIR_FIELDS) eco/base_eco1_flow.patch,))
 $(eval $(call repair_revision,eco2,eco1_tree,$(BUILD)/eco1/tree,$(REPAIR_FIELDS) $(REPAIR_MARK),))
 $(eval $(call repair_revision,ghz_eco1,ghz_tree,$(BUILD)/ghz/tree,$(REPAIR_FIELDS) $(REPAIR_MARK),FLOW_CTS_UNTIMED=1))
 $(eval $(call repair_revision,w256_eco1,w256_tree,$(BUILD)/w256/tree,$(REPAIR_FIELDS) $(REPAIR_MARK) eco/w256_eco1_flow.patch,))
