@@ -457,18 +457,22 @@ and ``w256_eco1-TARGET`` build a copy of the frozen tree with the repair's patch
 ==================  ==============================  ===============================================================
 target prefix       copy of                         patches
 ==================  ==============================  ===============================================================
-``base_eco1-``      the base                        ``eco/maint_fields.patch`` and its bench patch
+``base_eco1-``      the base                        ``eco/maint_fields.patch`` and its bench patch, and
+                                                    ``eco/base_eco1_flow.patch``
 ``eco2-``           the ECO revision of the final   the same, and ``eco/forward_mark.patch`` with its bench patch
 ``ghz_eco1-``       the speed grade at 1.0 ns       the same as ``eco2-``
 ``w256_eco1-``      the derivative                  the same as ``eco2-``, and ``eco/w256_eco1_flow.patch``
 ==================  ==============================  ===============================================================
 
-The flow, constraints and outline are those of the frozen configuration. A new layout was chosen over a fix in
+The constraints and outline are those of the frozen configuration, and so is the flow but for the two flow patches
+below. A new layout was chosen over a fix in
 metal from the spares, because the repair removes the reset of 41 flops and changes their load enable, and
 changes the mark term of all eight store-queue entries. The frozen check of each repair holds its ports, pins,
 pin order and outline to the layout it replaces: the routed base, the final of release 1.2 (for the final and
 the speed grade, whose pins are the final's) and the routed derivative at its RTL freeze.
 
+In the base's repair, legalization in the crowded north band stretched the maintenance spare cluster to 6.3 um,
+over the layout check's 6 um, so ``eco/base_eco1_flow.patch`` lays that cluster out in rows of 2 um instead of 3.
 In the derivative's repair, timing-driven global placement took out the input buffer of ``l2_miss_ready``, and
 sign-off failed the port without a buffer. ``eco/w256_eco1_flow.patch`` therefore puts a buffer back at the pin of
 any LSU, L2 or maintenance input left without one, before setup repair, and the repairs that follow keep it. Keeping
