@@ -90,19 +90,19 @@ reason = "the layout flow swaps every flop for a scan flop and stitches eight ch
 [[fault]]
 name = "gate_inverted"
 patch = "tests/cases/eco1_gate_inverted.patch"
-build = "make ghz_tree"
+build = "make ghz_eco1_tree"
 fails = "bench"
 
 [[fault]]
 name = "gate_dropped"
 patch = "tests/cases/eco1_gate_dropped.patch"
-build = "make ghz_tree"
+build = "make ghz_eco1_tree"
 fails = "bench"
 
 [[fault]]
 name = "allocate_ungated"
 patch = "tests/cases/eco1_allocate_ungated.patch"
-build = "make ghz_tree"
+build = "make ghz_eco1_tree"
 fails = "bench"
 
 # Repair of the maintenance unit's held fields. Each fault puts back one half of the fault that the repair mends, so
