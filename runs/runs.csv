@@ -99,3 +99,8 @@ w256_05_way_select halves kept trial,4_cts,0.080,0.000,0.015,,,8505,44.7,uncommi
 w256_05_way_select halves kept trial,5_1_grt,0.093,0.000,0.015,129,,8692,45.7,uncommitted
 w256_06_first_full_pass 374 rows,signoff,0.147,0.000,0.009,210,0,8646,47.5,981577b
 w256_07_rtl_freeze 373 rows,signoff,0.156,0.000,0.007,183,0,8685,48.0,e6af26f
+repair_01_base maintenance spare cluster 6.3 um,signoff,0.127,0.000,0.012,17,0,7719,47.3,6c2d4f0
+repair_01_base repaired,signoff,0.170,0.000,0.012,17,0,7708,47.2,992206d
+repair_01_final repaired,signoff,0.116,0.000,0.012,18,0,7970,48.8,6c2d4f0
+repair_01_speed grade repaired,signoff,0.001,0.000,0.009,101,0,7911,48.5,6c2d4f0
+repair_01_derivative repaired,signoff,0.081,0.000,0.010,332,0,8709,48.2,2ad2939

@@ -16,7 +16,10 @@ is the base's frozen RTL with the patch `eco/final.patch`, built in the base's f
 the same outline and pins (`make ghz-final`). The derivative `fantail_l1d_final_w256` builds the ECO revision's
 function with one `fakeram7_256x256` for each data way, so the data array is eight macros instead of sixteen, at
 800 MHz in a strip of the final's width and a height of its own (`make w256-final`). Its RTL is frozen, and it is
-not yet released.
+not yet released. Each of the four is delivered as a repair revision, in which the maintenance unit's held fields
+and, from the final on, the store queue's invalidation mark are mended, laid out again in its own floorplan:
+`fantail_l1d_eco1` (base), `fantail_l1d_final_eco2` (final, on the ECO revision), `fantail_l1d_final_1ghz_eco1`
+(speed grade) and `fantail_l1d_final_w256_eco1` (derivative).
 
 ![Routed base: four data ways on each side of the spine, which holds the tag SRAMs](doc/layout_routed.png)
 
@@ -28,55 +31,73 @@ not yet released.
 
 ## Targets and results
 
-Figures of both revisions come from the whole sign-off runs of the layouts with spare cells
-(`runs/spares_01_release_1_2.rst`, layouts of commit e7f3815). Both runs ended **SIGNOFF PASS**, the final's with
-the frozen check of its ports, pins, pin order and outline against the base. `runs/signoff.csv` holds the recorded
-figures of both. The ECO revision's figures come from its whole sign-off run with `--record` on the layout of the
-ECO stage (`runs/eco1_01_forward_disable.rst`, layout of commit 28a8fe4, run on commit 6c3a2ff), which ended
-**SIGNOFF PASS** with the frozen check of its base layers, ports, pins, pin order and outline against the final of
-release 1.2. Release 1.3 (commit e763c15, `runs/release_1_3.rst`) rebuilt all three on a clean clone and found every
-recorded figure again under the release bars. The speed grade's figures come from its whole sign-off run on the
-layout of commit e9927cb (`runs/ghz_03_signoff.rst`); with the testbench's longer stream under `test=maint` the same
-layout ended **SIGNOFF PASS** at commit e102ea8 with every recorded figure found again (`runs/tb_01_maint_stream.rst`).
-Release 1.4 (commit ee719c8, `runs/release_1_4.rst`) rebuilt all four on a clean clone and found every recorded
-figure again under the release bars. Its targets are those of 800 MHz but for the 1.0 ns period (the
-specification, section Speed grade of 1 GHz).
-The derivative's figures come from its whole sign-off run on the layout of the RTL freeze (commit e6af26f, 373
-rows, `runs/w256_07_rtl_freeze.rst`), and its targets are those of the final at 800 MHz in its own outline (the
-specification, section Derivative with 256-bit data SRAMs). Its port paths by interface other than sign-off's worst
-were read with OpenSTA on the routed layout.
+The figures come from the whole sign-off runs of the four repair revisions with `--record`, on the layouts and at
+the commits named in `runs/repair_01_held_fields_mark.rst` (layouts of commits 992206d, 6c2d4f0 and 2ad2939, and
+nothing that builds them has changed since). Each run ended **SIGNOFF PASS**, with the frozen check of ports, pins, pin order
+and outline against the layout that the repair replaces and the planted faults of the repair caught, and
+`runs/signoff.csv` holds the recorded figures. The speed grade's targets are those of 800 MHz but for the 1.0 ns
+period (the specification, section Speed grade of 1 GHz), and the derivative's those of the final in its own
+outline (the specification, section Derivative with 256-bit data SRAMs). The frozen configurations that the repairs
+replace keep the figures of their records: release 1.4 (`runs/release_1_4.rst`) for the base, the final, the ECO
+revision and the speed grade, and the RTL freeze of the derivative (`runs/w256_07_rtl_freeze.rst`).
 
-| target | required | base | final | ECO revision (forward disable) | speed grade (1.0 ns) | derivative, 256-bit data SRAMs (first pass) |
-|---|---|---|---|---|---|---|
-| core clock, setup at SS | 800 MHz, 0.63 V, 100 C | +157.0 ps, TNS 0 | +163.8 ps, TNS 0 | +163.7 ps, TNS 0 | +21.1 ps at 1.0 ns, TNS 0 | +156.5 ps, TNS 0 |
-| setup at TT and FF (func) | met | +288.7, +350.7 ps | +284.5, +340.5 ps | +284.7, +339.8 ps | +112.4, +159.5 ps | +272.4, +331.0 ps |
-| hold at SS, TT and FF (func and shift) | met | +30.0, +19.8, +13.3 ps | +32.2, +18.7, +12.5 ps | +32.5, +19.0, +12.0 ps | +31.3, +19.3, +12.0 ps | +15.6, +15.0, +7.5 ps |
-| scan shift, both clocks | 100 MHz | setup +362.5 ps at SS | setup +491.8 ps at SS | setup +491.7 ps at SS | setup +314.5 ps at SS | setup +458.7 ps at SS |
-| maintenance clock | 100 MHz, asynchronous | timed, crossings pass | timed, crossings pass | timed, crossings pass | timed, crossings pass | timed, crossings pass |
-| uncertainty, OCV, port delays | 40/8 ps; 5%, 10% on SRAMs; LSU 500, L2 625, mnt 4,500 ps | sdc check passes, port skew 15.1 ps | sdc check passes, port skew 18.9 ps | sdc check passes, port skew 18.9 ps | sdc check passes, port skew 12.9 ps; LSU in +23.2 ps, L2 in +21.1 ps, L2 out +62.3 ps | sdc check passes, port skew 13.5 ps; L2 in +156.5 ps, L2 out +216.1 ps (sign-off's worst); LSU in +173 ps, out +399 ps (OpenSTA on the routed layout) |
-| load hit, forwarded load | at most 4 cycles pin to pin | 4 cycles on every uncontended hit | 4 cycles, forwarded loads included | 4 cycles with `MODE` bit 2 clear; with it set, after the covering store's credit | as the ECO revision (the same RTL) | 4 cycles, as the ECO revision; a load waiting for chunk 0 or 2 is answered a cycle later |
-| throughput | access_rate_pct at least 99.5 | 99.98 (load_gbps 3.2) | 99.98 (load_gbps 3.2) | 99.98 (load_gbps 3.2) | 99.91; 3.99 GB/s in the workload, 7.99 GB/s for a stream of loads (derived from the 1.0 ns period) | access_rate_pct 103.17, word_access_rate_pct 99.98 (both at least 99.5) |
-| SLVT share | at most 35% of cells | 2.1% | 1.4% | 1.4% (cells of the final) | 12.9% | 2.6% |
-| utilization | about 44% base, 48% final | **46.8%, missed** (pending) | 48.6% | 48.6% (cells of the final) | 48.6% (against 48% within a point) | 48.0% (against 48% within a point) |
-| outline | strip of about 4:1, die at most 42,829 um² | die 432.216 x 99.09 um (4.4:1), 42,828 um², goal met | the same, frozen check passes | the same, frozen check against release 1.2 passes with base layers kept | the same, frozen check against release 1.2 passes | die 432.216 x 102.87 um (4.2:1), 44,462 um², frozen with the RTL |
-| pin sides | LSU north, L2 south, rest east | 287 north, 490 south, 96 east | the same, pin order unchanged | the same, pin order unchanged | the same, pin order unchanged | the same, pin order and north and south x positions unchanged |
-| signal layers | M1 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 |
-| static IR drop | 3% per rail, 2% for the block | 0.58% VDD, 0.74% VSS (estimate) | 0.58%, 0.74% (estimate) | 0.58%, 0.74% (estimate) | 0.92% (estimate, SRAMs at 5 and 2.5 mW) | 0.57% VDD, 0.73% VSS (estimate, SRAMs at 8 and 2 mW) |
-| modes, scan | func and shift, full scan, clock gating | 8 chains, 10,713 flops (90 spare) | 8 chains, 10,786 flops (90 spare) | 8 chains, 10,786 flops (89 spare, 1 in use) | 8 chains, 10,787 flops (90 spare) | 8 chains, 12,066 flops (90 spare) |
-| router violations, DRC, LVS | none | 0; 0 beyond stock; pass | 0; 0 beyond stock; pass | 0; 0 beyond stock; pass | 0; 0 beyond stock; pass | 0; 0 beyond stock; pass |
-| global-route edges over the reserve | (flow) | 50, none short of tracks | 72, none short of tracks | 19 nets routed again, every other wire held | 7, none short of tracks | 183, none short of tracks |
-| mutants, coverage | (sign-off bars) | 30 of 30, 20 of 20; 100% | 30 of 30, 20 of 20; 100% | 30 of 30, 20 of 20; 100%; 3 planted faults caught | 30 of 30, 20 of 20; 100%; 3 planted faults caught | 30 of 30, 20 of 20; 100%; 4 planted faults caught |
-| power at TT over the workload | (no target; recorded) | 145.8 mW | 146.2 mW | 146.1 mW | 181.5 mW (SRAMs at 5 and 2.5 mW; cells 13.7 mW against the final's 11.3) | 128.7 mW (SRAMs at 8 and 2 mW) |
-| cells, from synthesis | planned 35,573 base, about 38,500 final | 35,573 | 37,016 | 37,028 (patched RTL) | 36,837 | 41,181 (+708 um² of cells on the ECO revision) |
-| spare cells | clusters reaching every logic cell within about 20 um, under 1% of cell area | 45 clusters, 630 cells, 75.6 um², farthest cell 21.0 um | 45 clusters, 630 cells, 75.5 um², farthest cell 21.2 um | 10 in use, 575 gates and flops free in 45 clusters | 45 clusters, 630 cells, 75.5 um², farthest cell 21.3 um | 45 clusters, 630 cells, 75.6 um², farthest cell 21.1 um |
+| target | required | base, repaired (`fantail_l1d_eco1`) | final, repaired (`fantail_l1d_final_eco2`) | speed grade, repaired (1.0 ns) | derivative, repaired (256-bit data SRAMs) |
+|---|---|---|---|---|---|
+| core clock, setup at SS | 800 MHz, 0.63 V, 100 C | +169.5 ps, TNS 0 | +116.0 ps, TNS 0 | +1.2 ps at 1.0 ns, TNS 0 | +81.2 ps, TNS 0 |
+| setup at TT and FF (func) | met | +293.0, +353.9 ps | +283.3, +346.1 ps | +100.6, +145.5 ps | +241.0, +327.6 ps |
+| hold at SS, TT and FF (func and shift) | met | +24.3, +21.7, +12.5 ps | +27.4, +18.6, +11.9 ps | +31.5, +15.7, +9.2 ps | +11.2, +11.2, +10.3 ps |
+| scan shift, both clocks | 100 MHz | setup +345.3 ps at SS | setup +547.0 ps at SS | setup +233.2 ps at SS | setup +484.6 ps at SS |
+| maintenance clock | 100 MHz, asynchronous | timed, crossings pass | timed, crossings pass | timed, crossings pass | timed, crossings pass |
+| uncertainty, OCV, port delays | 40/8 ps; 5%, 10% on SRAMs; LSU 500, L2 625, mnt 4,500 ps | sdc check passes, port skew 10.6 ps | sdc check passes, port skew 22.4 ps | sdc check passes, port skew 18.7 ps | sdc check passes, port skew 19.8 ps |
+| load hit, forwarded load | at most 4 cycles pin to pin | 4 cycles on every uncontended hit | 4 cycles, forwarded loads included (`MODE` bit 2 clear), a store sent in an invalidation's cycle included | as the final, repaired | 4 cycles, as the final; a load waiting for chunk 0 or 2 is answered a cycle later |
+| throughput | access_rate_pct at least 99.5 | 99.98 (load_gbps 3.2) | 99.98 (load_gbps 3.2) | 99.91 at 1.0 ns | access_rate_pct 103.17, word_access_rate_pct 99.98 |
+| SLVT share | at most 35% of cells | 1.6% | 1.1% | 15.5% | 7.5% |
+| utilization | about 44% base, 48% final | **47.2%, missed** (pending) | 48.8% | 48.5% (against 48% within a point) | 48.2% (against 48% within a point) |
+| outline | strip of about 4:1, die at most 42,829 um² | die 432.216 x 99.09 um (4.4:1), 42,828 um², frozen check against the routed base passes | the same, frozen check against the final of release 1.2 passes | the same, frozen check against the final of release 1.2 passes | die 432.216 x 102.87 um (4.2:1), 44,462 um², frozen check against the derivative at RTL freeze passes |
+| pin sides | LSU north, L2 south, rest east | 287 north, 490 south, 96 east, pin order unchanged | the same | the same | the same, at the final's north and south x positions |
+| signal layers | M1 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 |
+| static IR drop | 3% per rail, 2% for the block | 0.74% (estimate) | 0.74% (estimate) | 0.92% (estimate, SRAMs at 5 and 2.5 mW) | 0.73% (estimate, SRAMs at 8 and 2 mW) |
+| modes, scan | func and shift, full scan, clock gating | 8 chains, 10,713 flops (90 spare) | 8 chains, 10,787 flops (90 spare) | 8 chains, 10,787 flops (90 spare) | 8 chains, 12,066 flops (90 spare) |
+| router violations, DRC, LVS | none | 0; 0 beyond stock; pass | 0; 0 beyond stock; pass | 0; 0 beyond stock; pass | 0; 0 beyond stock; pass |
+| global-route edges over the reserve | (flow) | 17, none short of tracks | 18, none short of tracks | 101, none short of tracks | 332, none short of tracks |
+| mutants, coverage, planted faults | (sign-off bars) | 30 of 30, 20 of 20; 100%; 2 of 2 | 30 of 30, 20 of 20; 100%; 6 of 6 | 30 of 30, 20 of 20; 100%; 6 of 6 | 30 of 30, 20 of 20; 100%; 7 of 7 |
+| power at TT over the workload | (no target; recorded) | 146.2 mW | 146.0 mW | 181.3 mW (SRAMs at 5 and 2.5 mW) | 129.2 mW (SRAMs at 8 and 2 mW) |
+| cells, from synthesis | planned 35,573 base, about 38,500 final | 35,639 | 37,937 | 36,773 | 41,107 |
+| spare cells | clusters reaching every logic cell within about 20 um, under 1% of cell area | 45 clusters, 630 cells, 75.5 um², farthest cell 21.0 um | the same, farthest cell 21.0 um | the same, farthest cell 21.1 um | the same, farthest cell 21.4 um |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | `make base_eco1-handoff`, check passes | `make eco2-handoff`, check passes | `make ghz_eco1-handoff`, check passes | `make w256_eco1-handoff`, check passes |
 
-Cells after layout (taps, clock tree, hold and port buffers and spares added) are 48,359 for the base and 50,772 for the final;
-they are not compared with the plan. The requirements' first estimate of about 47,000 cells was not reached with the
+Cells after layout (taps, clock tree, hold and port buffers and spares added) are 48,693 for the base, 51,564 for the
+final, 51,341 for the speed grade and 55,747 for the derivative, all repaired; they are not compared with the plan. The requirements' first estimate of about 47,000 cells was not reached with the
 segment buffer at its largest size, so the plan was corrected to the synthesized count and nothing was added or cut.
 Timing on SRAM paths rests on typical-only SRAM views and the IR drop on a feed along every M7 strap, so both are
 estimates.
 
 ## Status
+
+The design is delivered as four repair revisions (the flow description, section Repair revisions). In each, the
+held write enable, address and data of the maintenance unit load only at an edge at which the `mnt_req` pin
+register and the launch register were both low and have no reset, so a request abandoned by a maintenance reset is
+performed with the master's fields or not at all (`eco/maint_fields.patch`, with the assertion `a_held_steady`;
+design review R49). From the final on, an invalidation marks only the stores that have been on `l2_st_valid` in or
+before its cycle, so a store sent after it still forwards (`eco/forward_mark.patch`). The faults that these mend,
+and the runs, are in `runs/repair_01_held_fields_mark.rst`.
+
+Each frozen configuration keeps its RTL, scripts and layout, and its repair is a copy of its tree with the patches
+on top, laid out again in its own floorplan and signed off with its own configuration: `fantail_l1d_eco1` for the
+base, `fantail_l1d_final_eco2` for the final's line (on the ECO revision, so `MODE` bit 2 is kept),
+`fantail_l1d_final_1ghz_eco1` for the speed grade and `fantail_l1d_final_w256_eco1` for the derivative. Each
+frozen check holds ports, pins, pin order and outline to the layout the repair replaces. The repair's bench patches
+(`eco/maint_fields_bench.patch`, `eco/forward_mark_bench.patch`) add the cases to `test=reset_mnt` and
+`test=invalidate`, since the bench keeps its twelve runs, and every case failed on the unrepaired RTL and passes on
+the repaired one. Three planted faults, each putting back one cause (`tests/cases/repair_*.patch`), are caught by
+sign-off's fault check in every repair that holds them. The base's repair needed its maintenance spare cluster in
+narrower rows (`eco/base_eco1_flow.patch`), and the derivative's a buffer put back on `l2_miss_ready`
+(`eco/w256_eco1_flow.patch`). A new layout was chosen over a fix in metal, since the repair changes the reset and
+enable of 41 flops and the mark term of eight store-queue entries.
+
+The documents now state the repaired behaviour, and also the reset edges of the L2 inputs, `SEG_ENTRIES` of 40,
+the inputs that pass through logic before their first register, the kept low bits of the fault address, a missed
+load's answer 4 cycles after its beat, `l2_inv_ready` in the acknowledge cycle and when `clk_mnt` may stop.
 
 The derivative with 256-bit data SRAMs, `fantail_l1d_final_w256` (the specification, section Derivative with
 256-bit data SRAMs; design review R57 to R59), has had its first full pass and its RTL freeze; its closure and
@@ -93,19 +114,19 @@ passed 29 sign-off checks and failed the frozen and record checks, both of the c
 layout at 48%: 373 rows, die 432.216 x 102.87 um, 44,462 um² (the flow description, section Outline of the
 derivative). On that outline the whole sign-off run gave SIGNOFF PASS with 31 checks, the frozen check of ports and pin order against the final of release 1.2 and the record check included (`runs/w256_07_rtl_freeze.rst`). The released
 layouts are unchanged (`make released_layouts` passes; the ECO revision's and the speed grade's DEFs are those of
-release 1.4). CI runs the derivative's function checks with its planted faults, four-state run, placement, layout
-check and early run beside the other steps: on a clean clone of 1f91b9f with an empty home, 30 of 30 steps in 30
-minutes on 15 cores, beside a whole sign-off run of the derivative. `make model` passes its eight runs and `make
+release 1.4). CI then ran the derivative's function checks with its planted faults, four-state run, placement,
+layout check and early run beside the other steps: on a clean clone of 1f91b9f with an empty home, 30 of 30 steps
+in 30 minutes on 15 cores. `make model` passes its eight runs and `make
 model-broken` fails each of its seven copies with its error.
 
 Open for the derivative:
-- Its own equivalence proof of the placed netlist against the RTL (`make w256-equivalence`) ends undecided
-  (the equivalence checker reports INCONCLUSIVE, no relation found between the registers, also in its reset mode), so it is not in CI.
-  Sign-off's equivalence of the routed netlist with the synthesized one passes, 12,032 registers and 2,728 macro
-  inputs.
+- Its own equivalence proof of the placed netlist against the RTL (`make w256-equivalence`, and the same for its
+  repair) ends undecided (the equivalence checker reports INCONCLUSIVE, no relation found between the registers,
+  also in its reset mode), so it is not in CI. Sign-off's equivalence of the routed netlist with the synthesized one
+  passes.
 - The die area joins the derivative's limits as a goal only when the block owner locks it.
-- Closure and release: the hold margin at FF is +7.5 ps, the IR drop is an estimate, and the derivative has no
-  hand-off views yet.
+- Release: the repair's hold margin at FF is +10.3 ps and its IR drop an estimate. Its hand-off views are written
+  and pass `make w256_eco1-handoff_check`, and no release has been cut.
 
 Release 1.4 is commit ee719c8, tagged `v1.4` (`runs/release_1_4.rst`). It adds the speed grade
 `fantail_l1d_final_1ghz` at 1.0 ns. `make signoff` on a clean clone of it, with an empty build folder, home and
@@ -191,21 +212,31 @@ runs for each revision, with every mutant caught; constraints by mode; the flow 
 floorplan; the hand-off views with a stand-alone SDC of each mode (`make handoff`, `make final-handoff`, `make
 handoff_check`, passing on both); the integration notes; CI for both revisions; release 1.2 (`v1.2`); the ECO
 revision with `MODE` bit 2 and release 1.3 (`v1.3`); the speed grade at 1.0 ns signed off with the testbench's
-longer stream under `test=maint` (design review R56) and release 1.4 (`v1.4`).
+longer stream under `test=maint` (design review R56) and release 1.4 (`v1.4`); the repair revisions of all four,
+each signed off with SIGNOFF PASS, its own checks and its hand-off views checked.
 
 Open:
-- The base fills 46.8% of the free core area against the requirements' "about 44%", so the base is signed off by
-  the sign-off command but not against every target. No outline meets both utilization targets with the drop as
+- The base's repair fills 47.2% of the free core area against the requirements' "about 44%" (the frozen base
+  46.8%), so it is signed off by the sign-off command but not against every target. No outline meets both utilization targets with the drop as
   built, since the final has only 1.016 times the base's cell area where 48% and 44% need 1.091. The outline is
   sized for the final, as the requirements size the block, and nothing is added or removed to move either figure,
-  so the miss stands in `tb/pending` (`base_utilization`) and the base's own layout check fails that one item.
+  so the miss stands in `tb/pending` (`base_utilization`) and the base's layout check fails that one item.
   The choice between the two outlines is the block owner's.
 - The IR drop is an estimate until the tile's landing points on the M7 straps are known.
 - A second access to a line whose miss is open waits for it (design review R16, accepted).
 - The replay-timing and read-window checks of the testbench have run on the RTL and in the gate-level runs of
   sign-off only.
-- The global router leaves 50 (base) and 72 (final) edges one or two tracks over its reserve, none short of tracks;
-  the detailed router finishes clean on both.
+- The global router leaves edges over its reserve in every repair (17 base, 18 final, 101 speed grade, 332
+  derivative), none short of tracks; the detailed router finishes clean on all four.
+- The speed grade's repair meets setup at SS by 1.2 ps, on the bound of one `clk` period that the held maintenance
+  fields get into the core domain (the specification, section Clocks, takes any bound under 2.5 ns as enough).
+- The reference model of the testbench still counts a store sent in the cycle after an invalidation as possibly
+  marked, so only the directed case of `test=invalidate` would catch the mark fault again, not the random runs.
+- The case of `test=reset_mnt` with the request raised in the first cycle after the previous `mnt_ack` fell takes
+  the same path as the fresh one, since the handshake has already cleared by then. A write performed with part of
+  its fields cleared can't show in simulation, where the bits clear together, so that case shows only through the
+  assertion `a_held_steady`. The assertion is in the RTL, since the sign-off's bench rules keep the testbench from
+  looking inside the block.
 - A review draw of the ECO revision's mutants (`--seed 2`) leaves two survivors in the pseudo-LRU clear, which no
   port shows. The same draw found gaps (a GSID bit of a segment entry, an early fall of `mnt_ack`) that the ECO
   bench now covers and the base's and final's benches, which are frozen, still have.
@@ -214,7 +245,9 @@ Open:
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: what CI runs on every landing, for the base and then the final (sign-off's function checks with mutants and coverage, the four-state simulation, the flow through global placement, the layout check, the equivalence proof and the early sign-off), then the ECO revision (bench, mutants, coverage, the planted faults of its gate and the four-state simulation), then the speed grade (its bench, mutants and coverage at 1.0 ns, the bench in the four-state simulator, the four-state simulation, the flow through global placement at 1.0 ns, the layout check, the equivalence proof and the early sign-off), and beside these the derivative with 256-bit data SRAMs (its bench, mutants, coverage and planted faults, the four-state simulation, the flow through global placement, the layout check and the early sign-off); ends with `N passed, N failed` |
+| `make ci` | the test command: what CI runs on every landing, for the repairs of the base, the final and the speed grade in turn (sign-off's function checks with mutants, coverage and the planted faults, the four-state simulation, the flow through global placement, the layout check, the equivalence proof and the early sign-off, and for the speed grade also the bench in the four-state simulator), and beside these the derivative's repair (the same but the equivalence proof); ends with `N passed, N failed` |
+| `make base_eco1_tree`, `make eco2_tree`, `make ghz_eco1_tree`, `make w256_eco1_tree` | the repair revisions: a copy of the frozen tree of the base, the ECO revision, the speed grade or the derivative with `eco/maint_fields.patch`, `eco/forward_mark.patch` (not the base), their bench patches and the repair's flow patch, in `build/base_eco1/tree/`, `build/eco2/tree/`, `build/ghz_eco1/tree/`, `build/w256_eco1/tree/` |
+| `make base_eco1-TARGET`, `eco2-TARGET`, `ghz_eco1-TARGET`, `w256_eco1-TARGET` | any target below on a repair, for example `make eco2-final`, `make eco2-final_check`, `make eco2-handoff`, `make eco2-handoff_check`, `make w256_eco1-bench_sim` |
 | `make synth` | synthesis into `build/synth/` |
 | `make place_global`, `make place` | the layout flow through global or detailed placement, into `build/flow/` |
 | `make layout_check` | the placed design held to the floorplan and scan targets |
@@ -227,7 +260,7 @@ Open:
 | `make image_spares` | `doc/spares.png`, the spare clusters of the routed final (needs `PYTHON_EXE` with the klayout module) |
 | `make eco1_tree`, `make eco1-TARGET` | the final's ECO revision: `eco/eco1.patch` and `eco/eco1_bench.patch` applied on top of the final's tree in `build/eco1/tree/` |
 | `make eco1_start` | the routed final of release 1.2, built from the tag `v1.2` in `build/eco1/release_1_2/`, with its database, DEF and constraints in `build/eco1/start/` |
-| `make eco1_layout` | the ECO stage on that database: spares wired by `eco/eco1_layout.tcl`, the touched nets routed with every other wire held, and the layout in `build/eco1/flow/final/`; then `make eco1-final_check`, `eco1-clock_report`, `eco1-scan_shift`, `eco1-handoff` |
+| `make eco1_layout` | the ECO revision's metal-only stage on that database: spares wired by `eco/eco1_layout.tcl`, the touched nets routed with every other wire held, and the layout in `build/eco1/flow/final/`. No delivered configuration needs it since the repairs, so it is outside `make signoff` and CI; it runs as at commit 2f1d2fc (release 1.4 is ee719c8) |
 | `make eco1_import_fault` | plants a short on a touched net and requires the ECO stage's rule check to stop |
 | `make bench_sim`, `make eco1-bench_sim` | every bench run in the four-state simulator, for the base or the ECO revision (`BENCH_EXTRA` adds plusargs, see `tools/README.rst`) |
 | `make cts`, `make route`, `make final` | clock tree, routing, fill, GDS and the final DEF in `build/flow/final/` |
@@ -244,7 +277,7 @@ Open:
 | `make w256_tree`, `make w256-TARGET` | the derivative with 256-bit data SRAMs: the ECO revision's tree with `w256/rtl.patch`, `w256/bench.patch`, `w256/flow.patch`, `tools/w256.patch` and the constraints of `w256/constraints/`, in `build/w256/tree/`, then any target above run on it into `build/w256/` (for example `make w256-final`) |
 | `make w256-early`, `make w256-final_check`, `make w256-bench_sim`, `make w256-image_routed`, `make w256_frozen_start` | the derivative's early sign-off, layout check at 48%, bench runs in the four-state simulator, routed picture, and the start of its frozen check |
 | `make path_classes` | worst setup slack of each path class on a stage's database (`PATH_CLASSES_STAGE`, `PATH_CLASSES_PARASITICS`) |
-| `make signoff` | both revisions from the sources to GDS, then the ECO revision on the final of release 1.2 rebuilt from its tag, then the speed grade, then the derivative with 256-bit data SRAMs, the whole sign-off run of each and their own checks (`SIGNOFF_RECORD=1` writes `runs/signoff.csv`, `SIGNOFF_RELEASE=1` applies the release bars); 110 to 125 minutes on 8 cores for all four (`runs/ghz_06_signoff_again.rst`, `runs/ghz_04_release_attempt.rst`) |
+| `make signoff` | the frozen base from the sources to GDS, then the repairs of the base, of the final (on the final of release 1.2 rebuilt from its tag), of the speed grade and of the derivative (after the frozen derivative), the whole sign-off run of each and their own checks, and the released layouts of release 1.2 compared (`SIGNOFF_RECORD=1` writes `runs/signoff.csv`, `SIGNOFF_RELEASE=1` applies the release bars) |
 
 `build/` is where every result goes. It may be a link to a folder elsewhere, and nothing in it is committed.
 
@@ -258,7 +291,7 @@ equivalence checker that the flow uses, with their versions and the step each on
 | folder | contents |
 |---|---|
 | `rtl/` | the base RTL, one module per file (frozen) |
-| `eco/` | the final revision: its patch of the RTL, testbench and reference model, its make include and design description |
+| `eco/` | the final revision, the ECO revision and the repair revisions: their patches of the RTL, testbench, reference model and flow, make includes and design descriptions |
 | `ghz/` | the speed grade: its make include, constraints at 1.0 ns, flow settings patch and design description |
 | `w256/` | the derivative with 256-bit data SRAMs: its make include, RTL, bench and flow patches, constraints and design description |
 | `tb/`, `model/` | the self-checking testbench, the SRAM and clock-gate models, and the reference model |
@@ -267,7 +300,7 @@ equivalence checker that the flow uses, with their versions and the step each on
 | `flow/` | layout settings and hooks: floorplan, pins, macros, power grid, taps, scan, clock tree, routing |
 | `tools/` | synthesis, the layout driver, equivalence, simulation scripts and their README |
 | `scripts/` | own checks (layout check, layout picture, CI steps) |
-| `signoff/` | sign-off configurations of the base, the final, the ECO revision and the speed grade, and the locked limits |
+| `signoff/` | sign-off configurations of the base, the final, the ECO revision, the speed grade, the derivative and the four repair revisions, and the locked limits |
 | `doc/` | specification, interface, pipeline, segment buffer and maintenance unit, verification, models, constraints, flow, integration notes, design review |
 | `runs/` | the table of runs (`runs.csv`) and a record of each run that decided something |
-| `tests/cases/` | test inputs written here (four-state and scan benches, Murphi counterexample scenarios) |
+| `tests/cases/` | test inputs written here (four-state and scan benches, Murphi counterexample scenarios, planted faults) |
