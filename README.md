@@ -95,6 +95,10 @@ narrower rows (`eco/base_eco1_flow.patch`), and the derivative's a buffer put ba
 (`eco/w256_eco1_flow.patch`). A new layout was chosen over a fix in metal, since the repair changes the reset and
 enable of 41 flops and the mark term of eight store-queue entries.
 
+CI runs the repairs' checks alone, and passed on a clean clone of b601981 with an empty home: 28 of 28 steps in 21
+minutes on 15 cores. The frozen configurations' CI steps and own sign-off runs are left out, since their RTL and
+layouts are those of their records.
+
 The documents now state the repaired behaviour, and also the reset edges of the L2 inputs, `SEG_ENTRIES` of 40,
 the inputs that pass through logic before their first register, the kept low bits of the fault address, a missed
 load's answer 4 cycles after its beat, `l2_inv_ready` in the acknowledge cycle and when `clk_mnt` may stop.
