@@ -49,9 +49,9 @@ Each repair was laid out from its synthesis in minutes on 8 threads. Two needed 
   lays that cluster out in rows of 2 um, and the check then passed all but the listed utilization item.
 * Derivative: sign-off failed ``electrical/port_buffers`` on ``l2_miss_ready``, which met logic with no buffer.
   Timing-driven global placement had removed its port buffer, before any hook of ours runs. Marking every port
-  buffer as not to be touched before setup repair did not bring it back and left ``l2_st_data[127]`` and
-  ``[120]`` at 0.327 and 0.325 ns of slew against 0.32 ns at SS, since their output buffers could no longer be
-  sized. ``eco/w256_eco1_flow.patch`` now puts a BUFx3 back at the pin of any LSU, L2 or maintenance input left
+  buffer as not to be touched before setup repair did not bring it back and left three outputs over 0.32 ns of
+  slew at SS, the worst ``l2_st_data[127]`` and ``[120]`` at 0.327 and 0.325 ns, since their output buffers could
+  no longer be sized. ``eco/w256_eco1_flow.patch`` now puts a BUFx3 back at the pin of any LSU, L2 or maintenance input left
   without one, before setup repair, and keeps it.
 
 The speed grade's first whole run failed the fault check, 3 of 6: its three forward-disable faults were still built
