@@ -63,8 +63,8 @@ if [ "$failed" -eq "$failed_before" ]; then
   step eco2_four_state make eco2-fourstate
 fi
 
-# The released layouts: base and final byte for byte as in release 1.2
-step released_layouts make released_layouts
+# The released layouts: the frozen base and final, built from this tree, byte for byte as in release 1.2
+step released_layouts make final-final released_layouts
 
 # The speed grade's repair at 1.0 ns, held to the same
 failed_before=$failed
