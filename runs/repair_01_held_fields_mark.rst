@@ -110,5 +110,20 @@ grade and the derivative the twelve bench runs in the four-state simulator (12 o
 repair were written (``make X-handoff``) and pass ``make X-handoff_check``: both modes read back at SS and FF with
 TNS 0, and the three timing views hold to their corners.
 
-Not run: the equivalence proof of the derivative's repair against its RTL (the derivative's own ends undecided),
-and ``make signoff`` as one whole run on a clean clone; the CI runs on clean clones are in the README.
+``make signoff`` on a clean clone of 63c7f24 (empty build folder, home and environment, 8 threads, 117 minutes)
+built every repair again and gave the same verdicts, now with the record check comparing:
+
+::
+
+   SIGNOFF PASS fantail_l1d_eco1: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS fantail_l1d_final_eco2: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS fantail_l1d_final_1ghz_eco1: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS fantail_l1d_final_w256_eco1: 31 passed; not applicable: antenna, rebuilt, levels
+   failed: base_eco1_layout_targets released_layouts
+   26 passed, 2 failed
+
+The first failure is the listed utilization of the base. The second was the script's: it compared a final that it
+no longer built. ``scripts/signoff.sh`` builds it first since commit 2480b38, and ``make final-final
+released_layouts`` then passed in the working tree, the base and the final byte for byte as in release 1.2.
+
+Not run: the equivalence proof of the derivative's repair against its RTL (the derivative's own ends undecided).

@@ -96,7 +96,11 @@ narrower rows (`eco/base_eco1_flow.patch`), and the derivative's a buffer put ba
 enable of 41 flops and the mark term of eight store-queue entries.
 
 CI runs the repairs' checks alone, and passed on a clean clone of b601981 with an empty home: 28 of 28 steps in 21
-minutes on 15 cores. The frozen configurations' CI steps and own sign-off runs are left out, since their RTL and
+minutes on 15 cores. `make signoff` on a clean clone of 63c7f24, with an empty build folder, home and environment
+and 8 threads, took 117 minutes and gave SIGNOFF PASS for all four repairs with 31 checks each, every record check
+finding the recorded figures again. Of its own checks it failed the base's listed utilization and the comparison
+of the released layouts, which looked for a final that the script no longer built; it builds it first since
+2480b38, and `make final-final released_layouts` then passed (base and final byte for byte as in release 1.2). The frozen configurations' CI steps and own sign-off runs are left out, since their RTL and
 layouts are those of their records.
 
 The documents now state the repaired behaviour, and also the reset edges of the L2 inputs, `SEG_ENTRIES` of 40,
